@@ -84,7 +84,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
 
 # Power grid
-$(STAMPS)/pdn: flow/pdn.tcl flow/common.tcl $(BUILD)/2_floorplan.odb FORCE
+$(STAMPS)/pdn: flow/pdn.tcl flow/supply_shorts.tcl flow/common.tcl $(BUILD)/2_floorplan.odb FORCE
 	$(update_stamp)
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
@@ -119,10 +119,20 @@ $(STAMPS)/route: flow/route.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD
 $(BUILD)/6_route.odb: $(STAMPS)/route
 	$(call run_stage,$(OPENROAD) flow/route.tcl,6_route)
 
+# Repair on extracted parasitics
+.PHONY: eco
+eco: $(BUILD)/6_eco.odb
+
+$(STAMPS)/eco: flow/eco.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_route.odb FORCE
+	$(update_stamp)
+
+$(BUILD)/6_eco.odb: $(STAMPS)/eco
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,6_eco)
+
 # Final views
 finish: $(BUILD)/6_final.gds $(BUILD)/final.png
 
-$(STAMPS)/finish: flow/finish.tcl flow/common.tcl flow/def2gds.py flow/image_final.py $(BUILD)/6_route.odb FORCE
+$(STAMPS)/finish: flow/finish.tcl flow/common.tcl flow/def2gds.py flow/image_final.py $(BUILD)/6_eco.odb FORCE
 	$(update_stamp)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_power.v $(BUILD)/6_final.gds \
@@ -132,8 +142,10 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_po
 	$(call run_stage,klayout -zz -r flow/image_final.py -rd gds_file=$(BUILD)/6_final.gds -rd layer_file=$(KLAYOUT_LAYERS) -rd png_file=$(BUILD)/final.png,6_image)
 
 # Checks
-check-floorplan: $(BUILD)/4_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+CHECK_DB ?= $(BUILD)/4_place.odb
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Each case damages a copy of the placed database, and the check must fail on
 # it with the message that the case names in its first line.
@@ -191,7 +203,7 @@ OWN_OPENROAD := timeout 600 $(OPENROAD)
 
 .PHONY: own-checks check-scan check-scan-bad check-utilization check-utilization-bad
 
-own-checks: check-scan check-utilization check-reset-x
+own-checks: check-scan check-utilization check-reset-x check-capture-gate
 
 check-scan: $(NETLIST_DB) $(SCAN_CHAINS)
 	scripts/scan_flush $(NETLIST_DB) $(SCAN_CHAINS) $(OWN)/scan
@@ -236,7 +248,7 @@ RESET_X := build/icarus
 .PHONY: check-reset-x check-reset-x-bad
 
 check-reset-x:
-	scripts/reset_xcheck $(RESET_X)/reset
+	scripts/rtl_check reset $(RESET_X)/reset
 
 # The case takes the east valid register of a copy of the rotator out of its reset.
 check-reset-x-bad:
@@ -244,12 +256,34 @@ check-reset-x-bad:
 	@sed "/e_ch_valid <= 1'b0;/d" rtl/rotator.sv > $(RESET_X)/bad/rotator.sv
 	@[ "$$(diff rtl/rotator.sv $(RESET_X)/bad/rotator.sv | grep -c '^[<>]')" = 1 ] || \
 	  { echo "unreset_valid: could not build the case"; exit 1; }
-	@if scripts/reset_xcheck $(RESET_X)/reset_bad $(RESET_X)/bad/rotator.sv > $(RESET_X)/bad/unreset_valid.check 2>&1; then \
+	@if scripts/rtl_check reset $(RESET_X)/reset_bad $(RESET_X)/bad/rotator.sv > $(RESET_X)/bad/unreset_valid.check 2>&1; then \
 	  echo "unreset_valid: the check passed"; exit 1; \
 	fi
 	@grep '^RESET X FAIL e_ch_valid is x' $(RESET_X)/bad/unreset_valid.check || \
 	  { echo "unreset_valid: the check failed for another reason, see $(RESET_X)/bad/unreset_valid.check"; exit 1; }
 	@echo "check-reset-x-bad: the check fails when the east valid register has no reset"
+
+# Capture gates of the delay buffer in Icarus
+# The sign-off bench sees only ports, where a capture gate left open never
+# shows, so this bench watches each channel's gate enable and taps.
+.PHONY: check-capture-gate check-capture-gate-bad
+
+check-capture-gate:
+	scripts/rtl_check capture $(RESET_X)/capture
+
+# The case ties the capture gate enable of every channel high in a copy of the delay buffer.
+check-capture-gate-bad:
+	@mkdir -p $(RESET_X)/capture_bad
+	@sed "s/capture_enable <= ram_read;/capture_enable <= 1'b1;/" rtl/delay_buffer.sv > $(RESET_X)/capture_bad/delay_buffer.sv
+	@[ "$$(diff rtl/delay_buffer.sv $(RESET_X)/capture_bad/delay_buffer.sv | grep -c '^[<>]')" = 2 ] || \
+	  { echo "open_capture_gate: could not build the case"; exit 1; }
+	@if scripts/rtl_check capture $(RESET_X)/capture_bad/run $(RESET_X)/capture_bad/delay_buffer.sv \
+	    > $(RESET_X)/capture_bad/open_capture_gate.check 2>&1; then \
+	  echo "open_capture_gate: the check passed"; exit 1; \
+	fi
+	@grep '^CAPTURE GATE FAIL channel 0 enable 1 after a cycle with macro read 0' $(RESET_X)/capture_bad/open_capture_gate.check || \
+	  { echo "open_capture_gate: the check failed for another reason, see $(RESET_X)/capture_bad/open_capture_gate.check"; exit 1; }
+	@echo "check-capture-gate-bad: the check fails when the capture gates stay enabled"
 
 # Clock arrival at the port registers, on the clock-tree database or on another
 # through PORT_CLOCKS_DB
@@ -274,3 +308,33 @@ check-port-clocks-bad: $(PORT_CLOCKS_DB)
 	  { echo "delayed_clock: the check failed for another reason, see $(PORT_CLOCKS)/bad/delayed_clock.check"; exit 1; }
 	@grep '^FAIL clk_core [a-z]*: e_ch_valid_reg/CLK at' $(PORT_CLOCKS)/bad/delayed_clock.check
 	@echo "check-port-clocks-bad: the check fails with four delay cells in front of a port register"
+
+# Sign-off
+# Builds the final database and GDS from the sources (each stage reruns only
+# where its inputs' content changed, so from a clean checkout this is the whole
+# flow), runs the sign-off command on them, then our own checks on the final
+# database, each also on its bad case. Every step runs even when an earlier one
+# fails, and the target fails if any did. RECORD=1 writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+FINAL_DB := $(BUILD)/6_final.odb
+
+.PHONY: signoff
+signoff: finish
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) > $(BUILD)/signoff/full.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff/full.log; \
+	for target in check-floorplan check-scan check-scan-bad check-utilization check-utilization-bad \
+	    check-port-clocks check-port-clocks-bad check-reset-x check-reset-x-bad \
+	    check-capture-gate check-capture-gate-bad; do \
+	  if $(MAKE) --no-print-directory $$target NETLIST_DB=$(FINAL_DB) PORT_CLOCKS_DB=$(FINAL_DB) \
+	      CHECK_DB=$(FINAL_DB) > $(BUILD)/signoff/$$target.log 2>&1; then \
+	    echo "PASS $$target"; \
+	  else \
+	    echo "FAIL $$target, see $(BUILD)/signoff/$$target.log"; status=1; \
+	  fi; \
+	done | tee $(BUILD)/signoff/own_checks.txt; \
+	grep -q '^FAIL' $(BUILD)/signoff/own_checks.txt && status=1; \
+	tail -n 1 $(BUILD)/signoff/full.log; \
+	exit $$status

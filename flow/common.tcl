@@ -120,3 +120,13 @@ proc area_line {} {
   format "%d standard cells, %.0f um2 of cells, %.0f um2 of macros, utilization %.2f%%" \
     $cells $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 }
+
+# Slew, capacitance and fanout violations
+# The report is parsed, because OpenSTA's fanout count crashes when no report
+# has set up its checks yet.
+proc electrical_violations {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set log [utl::redirectStringEnd]
+  llength [regexp -all -inline {\(VIOLATED\)} $log]
+}

@@ -180,6 +180,13 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 set shift_hold_buffers [expr {[hold_buffer_count] - $hold_buffers}]
 read_design_constraints
 
+# Hold buffers go in beside the drivers, and on the nets to distant memories
+# they then drive most of the wire, so the design rules are repaired with the
+# routing stage's margins before the buffers are legalized.
+unset_case_analysis $test_ports
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 $test_ports
+
 # Legalization
 global_connect
 detailed_placement

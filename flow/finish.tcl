@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_libraries
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 check_placement -verbose
 
 write_db $build/6_final.odb

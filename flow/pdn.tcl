@@ -1,6 +1,7 @@
 # Power grid
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/supply_shorts.tcl
 
 read_libraries
 read_db $build/2_floorplan.odb
@@ -25,7 +26,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ohm, and 4 mA drops 31 mV (2.6%). At 50 um it sees 3.9 ohm and half the drop,
 # well inside the 3% budget. The TopMetal1 straps are 4 um wide, so that the via
 # stacks under them block 16% of the Metal2 and Metal4 tracks. Metal5 straps
-# every 30 um always cross the 38.8 um band of VDD! pins of each memory.
+# every 30.24 um always cross the 38.8 um band of VDD! pins of each memory.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths $::env(RING_WIDTH) \
   -spacings $::env(RING_SPACING) -core_offsets $::env(RING_OFFSET)
@@ -37,10 +38,20 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Metal5 straps
 # These lie in a grid of their own, because pdngen looks for the rail
 # connections on the first strap layer above the rails and Metal5 runs parallel
-# to them.
+# to them. The via stacks from the rails to TopMetal1 land on Metal5 too, so a
+# strap that crosses a rail of the other net shorts to the landing there. The
+# straps therefore run midway between rails: their pitch is eight rows, the
+# two nets lie four rows apart, and the offset (to the strap's centre) is two
+# and a half rows.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set rows_per_pitch [expr {$::env(STRAP_M5_PITCH) / $row_height}]
+if {abs($rows_per_pitch - round($rows_per_pitch)) > 1e-6 || int(round($rows_per_pitch)) % 2} {
+  fail "STRAP_M5_PITCH $::env(STRAP_M5_PITCH) is not an even number of $row_height um rows"
+}
+set m5_offset [expr {2.5 * $row_height}]
 define_pdn_grid -name upper -voltage_domains CORE
 add_pdn_stripe -grid upper -layer Metal5 -width $::env(STRAP_M5_WIDTH) -pitch $::env(STRAP_M5_PITCH) \
-  -offset [expr {$::env(STRAP_M5_PITCH) / 4}] -extend_to_core_ring
+  -offset $m5_offset -extend_to_core_ring
 add_pdn_connect -grid upper -layers {Metal5 TopMetal1}
 
 # Memories
@@ -54,6 +65,11 @@ add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
+
+set shorts [supply_shorts $block]
+if {[llength $shorts] > 0} {
+  fail "the power grid shorts VDD to VSS:\n[join $shorts \n]"
+}
 
 # Supply checks
 foreach inst [$block getInsts] {

@@ -89,7 +89,7 @@ summary route [slack_line "Global route before repair, functional"]
 global_route -start_incremental
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 # The resizer names its hold buffers hold1, hold2 and so on.
 proc hold_buffer_count {} {
@@ -100,14 +100,29 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 summary route "Hold buffers: [expr {[hold_buffer_count] - $hold_buffers}] more at global route, [hold_buffer_count] in all"
 
 # Hold buffers went in beside the drivers, so some of them drive wires of a
-# millimetre, and the design rules are repaired once more.
-repair_design
-set_case_analysis 0 $test_ports
-detailed_placement
-optimize_mirroring
-global_connect
-check_placement -verbose
-route_globally -end_incremental -congestion_report_file $congestion_report -verbose
+# millimetre, and the design rules are repaired once more. The global routes
+# of the touched nets then change, so the limits are read again on the new
+# routes, and repaired until they hold with the margins or three rounds are
+# spent. The margins are there because sign-off's extraction of run 7 read
+# up to a quarter more on these long nets than the estimate from the global
+# routes (slew 4.02 against 3.34 ns, capacitance 477 against 380 fF).
+for {set round 1} {1} {incr round} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 $test_ports
+  detailed_placement
+  optimize_mirroring
+  global_connect
+  check_placement -verbose
+  route_globally -end_incremental -congestion_report_file $congestion_report -verbose
+  estimate_parasitics -global_routing
+  set violations [electrical_violations]
+  summary route "Electrical repair round $round: $violations slew, capacitance and fanout violations on the new routes"
+  if {$violations == 0 || $round == 3} {
+    break
+  }
+  global_route -start_incremental
+  unset_case_analysis $test_ports
+}
 
 # Antennas
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
@@ -172,6 +187,9 @@ check_antennas -report_file $antenna_report
 set antennas [ant::antenna_violation_count]
 
 # Results
+estimate_parasitics -global_routing
+summary route "Electrical violations at the end, on global-route parasitics: [electrical_violations]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/route_electrical.rpt
 set violations [drt::detailed_route_num_drvs]
 set unrouted {}
 foreach net [$block getNets] {

@@ -37,7 +37,7 @@ export PIN_PITCH := 2
 # Power grid
 export RAIL_WIDTH := 0.44
 export STRAP_M5_WIDTH := 2.0
-export STRAP_M5_PITCH := 30.0
+export STRAP_M5_PITCH := 30.24
 export STRAP_TM1_WIDTH := 4.0
 export STRAP_TM1_PITCH := 50.0
 export RING_WIDTH := 5.0
@@ -61,7 +61,13 @@ export CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 50
 export CTS_BUFFER_DISTANCE := 100
-export HOLD_MARGIN := 0.04
+# Sign-off's extracted fast corner read hold 0.03 ns worse than the global
+# route's estimate in run 7 (-0.064 against -0.038 ns at a memory's data pin).
+export HOLD_MARGIN := 0.08
+# Extracted long nets read up to a quarter more slew and capacitance than
+# their global-route estimate in run 7, so the repairs keep 30% in hand.
+export SLEW_MARGIN := 30
+export CAP_MARGIN := 30
 
 # Routing
 export CLOCK_TRUNK_SPACING := *2
@@ -72,6 +78,9 @@ export ANTENNA_ITERATIONS := 5
 export ANTENNA_MARGIN := 20
 export ANTENNA_ROUTE_PASSES := 2
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Repair on extracted parasitics
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Final views
 export KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt

@@ -433,5 +433,10 @@ if {[file exists $build/scan_chains.txt]} {
 }
 check "scan_chains.txt matches the stitched order" [expr {$written eq $listed}]
 
+# Power grid
+source [file join [file dirname [info script]] .. flow supply_shorts.tcl]
+set shorts [supply_shorts $block]
+check "no VDD to VSS short in the power grid" [expr {[llength $shorts] == 0}] [lrange $shorts 0 4]
+
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
