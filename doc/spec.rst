@@ -500,9 +500,12 @@ register file and in front of each buffer's capture registers.
 Power grid
 ----------
 
-Metal1 rails feed the rows. Metal5 straps, 2 um wide every 30 um, run
-east-west across the whole core, including over the macros, where they reach
-the memories' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal1
+Metal1 rails feed the rows. Metal5 straps, 2 um wide every 30.24 um (eight
+rows), run east-west across the whole core, including over the macros, where
+they reach the memories' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+Each strap is centred between two rails, because the via stacks from the rails
+to TopMetal1 land on Metal5 and would short to a strap of the other net lying
+over a rail. TopMetal1
 straps, 4 um wide every 50 um, run north-south and are the block's supply
 pins. A Metal5 and TopMetal1 ring surrounds the core, and TopMetal2 stays
 empty for the chip.

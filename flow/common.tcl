@@ -121,6 +121,22 @@ proc area_line {} {
     $cells $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 }
 
+# Worst and total slack of both corners
+proc slack_line {label} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  format "%s: setup at slow WNS %.3f ns, TNS %.3f ns, hold at fast WNS %.3f ns, TNS %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]
+}
+
+# The resizer names its hold buffers hold1, hold2 and so on.
+proc hold_buffer_count {} {
+  llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]
+}
+
 # Slew, capacitance and fanout violations
 # The report is parsed, because OpenSTA's fanout count crashes when no report
 # has set up its checks yet.

@@ -147,22 +147,8 @@ estimate_parasitics -placement
 # As at placement, the scan enable and the test mode are set free while the
 # resizer works, so that the shift paths get their hold repair along with the
 # functional ones.
-proc slack_line {label} {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  format "%s: setup at slow WNS %.3f ns, TNS %.3f ns, hold at fast WNS %.3f ns, TNS %.3f ns" $label \
-    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]
-}
 report_worst_slack -max
 summary cts [slack_line "Before repair, functional"]
-
-# The resizer names its hold buffers hold1, hold2 and so on.
-proc hold_buffer_count {} {
-  llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]
-}
 
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports

@@ -23,17 +23,6 @@ proc extract_corners {} {
   }
 }
 
-proc slack_line {label} {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  format "%s: setup at slow WNS %.3f ns, TNS %.3f ns, hold at fast WNS %.3f ns, TNS %.3f ns" $label \
-    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]
-}
-
-
 proc misses {} {
   expr {[electrical_violations] > 0
         || [sta::worst_slack_scene [sta::find_scene slow] max] < 0
@@ -86,7 +75,60 @@ foreach inst [$block getInsts] {
   dict set status [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Wide clock nets
+# The tree builder drives a gated clock with few sinks from one buffer, which
+# can exceed the fanout limit of 8 (16 on the register file's count clock in
+# run 8). We add copies of such a buffer beside it, each driving a share of
+# the sinks taken in order along the row, so the tree keeps its depth.
+proc split_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    if {[llength $loads] <= $limit || ![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set ordered {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ordered [list $iterm [expr {$y * 100000 + $x}]]
+    }
+    set ordered [lmap entry [lsort -integer -index 1 $ordered] {lindex $entry 0}]
+    set groups [expr {([llength $ordered] + $limit - 1) / $limit}]
+    set share [expr {([llength $ordered] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set name "[$inst getName]_split$group"
+      set copy [odb::dbInst_create $block $master $name]
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$group"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $copy_net
+      set moved [lrange $ordered [expr {$group * $share}] [expr {($group + 1) * $share - 1}]]
+      lassign [[[lindex $moved 0] getInst] getLocation] x y
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr added
+    }
+  }
+  return $added
+}
+
 # Repair
+summary eco "Clock buffers added for fanout: [split_clock_nets 8]"
 remove_fillers
 global_route -start_incremental
 set test_ports [get_ports {scan_en test_mode}]

@@ -75,15 +75,6 @@ route_globally -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_
 # With the global routes, setup read 1 ns worse than with the placement
 # estimate, on the long paths of the NCO, so the resizer works once more here
 # and the touched nets are routed again.
-proc slack_line {label} {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  format "%s: setup at slow WNS %.3f ns, TNS %.3f ns, hold at fast WNS %.3f ns, TNS %.3f ns" $label \
-    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]
-}
 estimate_parasitics -global_routing
 summary route [slack_line "Global route before repair, functional"]
 global_route -start_incremental
@@ -91,10 +82,6 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
-# The resizer names its hold buffers hold1, hold2 and so on.
-proc hold_buffer_count {} {
-  llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]
-}
 set hold_buffers [hold_buffer_count]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 summary route "Hold buffers: [expr {[hold_buffer_count] - $hold_buffers}] more at global route, [hold_buffer_count] in all"

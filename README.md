@@ -93,13 +93,17 @@ was seen to fail on the bad input named beside it.
 
 | target | checks | bad input (make target) |
 |---|---|---|
-| `make check-floorplan` | utilization, outline, macro rows and orientation, keep-outs, pin edges, layers, scan chains by clock domain | flipped macro, narrowed notch, signal pin on Metal5, broken chain (`check-floorplan-bad`) |
+| `make check-floorplan` | utilization, outline, macro rows and orientation, keep-outs, pin edges, layers, scan chains by clock domain, no VDD to VSS overlap in the power grid | flipped macro, narrowed notch, signal pin on Metal5, broken chain, VSS strap over a VDD via stack (`check-floorplan-bad`) |
 | `make check-memory-list-bad` | the withdrawn 1024x64 memory stops synthesis | a module that instantiates it |
 | `make check-scan` | a flush through all eight chains of the gate netlist, each chain's length as stitched | two swapped scan inputs (`check-scan-bad`) |
 | `make check-reset-x` | no unknown control or data output after both resets, in Icarus | east valid register without reset (`check-reset-x-bad`) |
 | `make check-utilization` | 53% at the floorplan, placed value reported | shrunk core, raised target (`check-utilization-bad`) |
+| `make check-capture-gate` | each delay-buffer channel's capture gate opens only in the cycle after a macro read, and the taps hold otherwise, in Icarus | every capture gate held open (`check-capture-gate-bad`) |
 
-`make own-checks` runs the scan flush, reset and utilization checks.
+`make own-checks` runs the scan flush, reset, capture-gate and utilization
+checks. The capture-gate check answers the one mutant that the sign-off
+bench lets survive (channel 7's capture gate enable stuck at 1): its extra
+tap loads never reach a port, and the sign-off bench may only watch ports.
 `make check-port-clocks` holds the port registers of each clock to within
 300 ps of the clock's mean arrival on the clock-tree database, and fails on a
 copy with four delay cells in front of one port register's clock
