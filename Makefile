@@ -28,7 +28,7 @@ LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan pdn place check-floorplan check-floorplan-bad check-memory-list-bad \
-  ci ci-flow function-check early-check clean FORCE
+  ci ci-flow function-check early-check rtl-checks clean FORCE
 
 all: place
 
@@ -187,7 +187,10 @@ function-check:
 early-check: $(BUILD)/4_place.odb
 	$(SIGNOFF) --early $(BUILD)/4_place.odb --out $(BUILD)/signoff/early
 
-ci: function-check ci-flow early-check
+# Four-state RTL checks, each with its bad case
+rtl-checks: check-reset-x check-reset-x-bad check-capture-gate check-capture-gate-bad
+
+ci: function-check ci-flow early-check rtl-checks
 
 clean:
 	rm -rf $(BUILD)

@@ -47,11 +47,24 @@ through the bit-exact Farrow interpolator and rotator needs ten full
 multipliers (run 1). The lag count was set to 12, the allowed value nearest
 the plan.
 
+## RTL freeze
+
+The RTL is frozen as of commit f5d1c49 (`rtl/` and `design.json` have not
+changed since). After the freeze an RTL change needs a reason from a report,
+a review finding or a failing test, and names it in its commit. The frozen
+outline, from the floorplan of run 8:
+
+| item | value |
+|---|---|
+| die | 2259.44 x 1410.80 um, 3,187,618 um2 |
+| core | 2209.44 x 1360.80 um, 3,006,606 um2 (25 um margin) |
+| utilization at the floorplan | 53.05% (929,022 um2 of cells with scan flops, 665,886 um2 of macros) |
+
 ## Tools
 
 The sign-off tool is the installed `signoff` command, configured in
 `signoff/aligner.toml`. Only its SIGNOFF PASS counts as signed off. The flow
-needs Yosys (with `read_slang`), OpenROAD, Verilator, KLayout, GNU make,
+needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make,
 Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Test command
@@ -61,14 +74,32 @@ make ci
 ```
 
 runs the function checks of the sign-off tool (lock, design, bench,
-coverage and mutants), the flow from RTL to placement, the floorplan and scan check with
-its bad cases, the withdrawn-memory check, and `signoff run --early` on the
-placed database. `.ci/run` calls it.
+coverage and mutants), the flow from RTL to placement, the floorplan and scan
+check with its bad cases, the withdrawn-memory check, `signoff run --early`
+on the placed database, and the four-state reset and capture-gate checks with
+their bad cases (`make rtl-checks`). `.ci/run` calls it.
+
+```
+make signoff
+```
+
+builds the whole flow to GDS (synthesis, floorplan, power grid, placement
+with scan, clock tree, routing, the eco stage and the final views), runs
+`signoff run signoff/aligner.toml` on the result, then the own checks on the
+final database, each with its bad case. It fails if any of them fails, and
+`RECORD=1` writes the run's figures to `runs/signoff.csv`.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make check-floorplan`. Build output goes to `build/aligner/`. Each stage
-reruns only when the content of its inputs changes. `THREADS` (default 8)
-pins the thread count.
+`make cts`, `make route`, `make eco`, `make finish`, `make check-floorplan`.
+Build output goes to `build/aligner/`. Each stage reruns only when the content
+of its inputs changes. `THREADS` (default 8) pins the thread count, and runs
+repeat exactly at a fixed count.
+
+The eco stage extracts the routed database with the kit's OpenRCX rules (the
+slow corner's capacitance times 1.12, the fast one's times 0.88, as the
+sign-off tool does), and where slack or the design rules are missed it splits
+clock buffers over the fanout limit, repairs, and routes again only the nets
+whose cells were added, resized or moved.
 
 ## Contents
 
