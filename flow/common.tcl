@@ -146,3 +146,37 @@ proc electrical_violations {} {
   set log [utl::redirectStringEnd]
   llength [regexp -all -inline {\(VIOLATED\)} $log]
 }
+
+# Detailed route, then diodes where the antenna rule still fails
+# A diode goes in beside each gate that still breaks the rule, and the router
+# runs again on the nets around it. The fill comes out first, because the
+# diodes find no free site otherwise.
+proc route_with_diodes {drc_report antenna_report} {
+  detailed_route -output_drc $drc_report -verbose 1
+  for {set pass 1} {$pass <= $::env(ANTENNA_ROUTE_PASSES)} {incr pass} {
+    check_antennas -report_file $antenna_report
+    if {[ant::antenna_violation_count] == 0} {
+      break
+    }
+    remove_fillers
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  check_antennas -report_file $antenna_report
+}
+
+proc unrouted_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}

@@ -180,54 +180,51 @@ foreach inst [$block getInsts] {
 }
 summary eco "Cells added $added, resized $resized, moved $moved"
 
-# Routes of the touched nets
+# Routing
+# The router cannot read back some of its own wires in a new session (it
+# stopped on a false non-orthogonal wire of a tie net in a trial), so every
+# signal wire is removed and the whole block is routed again in detail, from
+# the kept global routes. Only the touched nets get new global routes.
 set after [net_signatures]
 set touched 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+  if {[$net isSpecial]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    incr touched
   }
-  incr touched
 }
-summary eco "Nets routed again: $touched"
+summary eco "Nets touched: $touched"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -verbose
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-
-# Antennas
-check_antennas -report_file $build/reports/eco_antenna.rpt
-if {[ant::antenna_violation_count] > 0} {
-  remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-  check_antennas -report_file $build/reports/eco_antenna.rpt
-}
+write_db $build/eco/6_eco_placed.odb
+route_with_diodes $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]
+set unrouted [unrouted_nets]
 
 # Results
 extract_corners
 summary eco [slack_line "After repair, functional"]
 summary eco "Electrical violations: [electrical_violations]"
-summary eco "Detailed route violations: $violations, antenna violations: $antennas"
+summary eco "Detailed route violations: $violations, unrouted nets: [llength $unrouted], antenna violations: $antennas"
 summary eco [area_line]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} > $build/reports/eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
   > $build/reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.rpt
-if {$violations > 0 || $antennas > 0} {
+if {$violations > 0 || [llength $unrouted] > 0 || $antennas > 0} {
   write_db $build/6_eco_unclean.odb
-  fail "the change left $violations routing violations and $antennas antenna violations"
+  fail "the change left $violations routing violations, [llength $unrouted] unrouted nets and $antennas antenna violations"
 }
 write_db $build/6_eco.odb

@@ -147,30 +147,7 @@ check_placement -verbose
 
 # Detailed route
 set drc_report $build/reports/route_drc.rpt
-proc route_in_detail {} {
-  detailed_route -output_drc $::drc_report -verbose 1
-}
-route_in_detail
-write_db $build/6_2_droute.odb
-
-# Antennas left by the router
-# A diode goes in beside each gate that still breaks the rule, and the router
-# runs again on the nets around it. The fill comes out first, because the
-# diodes find no free site otherwise.
-set antenna_report $build/reports/route_antenna.rpt
-for {set pass 1} {$pass <= $::env(ANTENNA_ROUTE_PASSES)} {incr pass} {
-  check_antennas -report_file $antenna_report
-  if {[ant::antenna_violation_count] == 0} {
-    break
-  }
-  remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  route_in_detail
-}
-check_antennas -report_file $antenna_report
+route_with_diodes $drc_report $build/reports/route_antenna.rpt
 set antennas [ant::antenna_violation_count]
 
 # Results
@@ -178,15 +155,7 @@ estimate_parasitics -global_routing
 summary route "Electrical violations at the end, on global-route parasitics: [electrical_violations]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/route_electrical.rpt
 set violations [drt::detailed_route_num_drvs]
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
+set unrouted [unrouted_nets]
 summary route "Detailed route violations: $violations"
 summary route "Unrouted nets: [llength $unrouted]"
 summary route "Antenna violations: $antennas"
