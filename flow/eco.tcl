@@ -36,6 +36,56 @@ proc shift_hold_misses {} {
   expr {$slack < 0}
 }
 
+# Well spacing beside the memories
+# A memory's n-well reaches its east edge near the top, and a row cell 2 um
+# away leaves 1.76 um of p-well between the wells, under the 1.8 um of rule
+# NW.b1 (53 misses in run 7). Rows that end closer than the clearance to a
+# memory lose whole sites at that end, and the cells on those sites move.
+# With apply 0 the procedure only counts the row ends.
+proc trim_rows_at_macros {clearance apply} {
+  set block [ord::get_db_block]
+  set clear [ord::microns_to_dbu $clearance]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set strips {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set width [$site getWidth]
+    set lx [$box xMin]
+    set ux [$box xMax]
+    foreach macro $macros {
+      if {[$macro yMax] <= [$box yMin] || [$macro yMin] >= [$box yMax]} {
+        continue
+      }
+      set gap [expr {$lx - [$macro xMax]}]
+      if {$gap >= 0 && $gap < $clear} {
+        set new_lx [expr {$lx + (($clear - $gap + $width - 1) / $width) * $width}]
+        lappend strips [list $lx [$box yMin] $new_lx [$box yMax]]
+        set lx $new_lx
+      }
+      set gap [expr {[$macro xMin] - $ux}]
+      if {$gap >= 0 && $gap < $clear} {
+        set new_ux [expr {$ux - (($clear - $gap + $width - 1) / $width) * $width}]
+        lappend strips [list $new_ux [$box yMin] $ux [$box yMax]]
+        set ux $new_ux
+      }
+    }
+    if {$apply && ($lx != [$box xMin] || $ux != [$box xMax])} {
+      set name [$row getName]
+      set orient [$row getOrient]
+      set y [lindex [$row getOrigin] 1]
+      odb::dbRow_destroy $row
+      odb::dbRow_create $block $name $site $lx $y $orient HORIZONTAL [expr {($ux - $lx) / $width}] $width
+    }
+  }
+  return $strips
+}
+
 extract_corners
 summary eco [slack_line "Extracted, functional"]
 summary eco "Electrical violations: [electrical_violations]"
@@ -45,7 +95,9 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
   > $build/reports/eco_before_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_before_electrical.rpt
 
-if {![misses] && ![shift_hold_misses]} {
+set row_ends [llength [trim_rows_at_macros $::env(WELL_CLEARANCE) 0]]
+summary eco "Row ends closer than $::env(WELL_CLEARANCE) um to a memory: $row_ends"
+if {![misses] && ![shift_hold_misses] && $row_ends == 0} {
   summary eco "Nothing to repair"
   write_db $build/6_eco.odb
   exit
@@ -128,8 +180,21 @@ proc split_clock_nets {limit} {
 }
 
 # Repair
-summary eco "Clock buffers added for fanout: [split_clock_nets 8]"
 remove_fillers
+set strips [trim_rows_at_macros $::env(WELL_CLEARANCE) 1]
+set displaced {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      lappend displaced [$inst getName]
+      break
+    }
+  }
+}
+summary eco "Cells on the removed sites: [llength $displaced]"
+summary eco "Clock buffers added for fanout: [split_clock_nets 8]"
 global_route -start_incremental
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
@@ -149,7 +214,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $status $name]} {
     lassign [dict get $status $name] was master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $name ni $displaced} {
       lappend kept [list $inst $was]
       $inst setPlacementStatus LOCKED
     }

@@ -81,6 +81,9 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Repair on extracted parasitics
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Row cells' n-well extends 0.24 um past their edge, and rule NW.b1 wants
+# 1.8 um of p-well to a memory's n-well.
+export WELL_CLEARANCE := 2.1
 
 # Final views
 export KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
