@@ -179,7 +179,7 @@ check-memory-list-bad:
 ci-flow: place check-floorplan check-floorplan-bad check-memory-list-bad
 
 # Sign-off checks that CI runs, each with its own output folder
-SIGNOFF := signoff run signoff/aligner.toml -j $(THREADS)
+SIGNOFF := signoff run signoff/aligner.toml -j $(THREADS) -D build=$(BUILD)
 
 function-check:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
@@ -198,7 +198,7 @@ clean:
 FORCE:
 
 # Own checks on the placed database, or on another through NETLIST_DB
-OWN := build/ownchecks
+OWN := $(BUILD)/ownchecks
 NETLIST_DB ?= $(BUILD)/4_place.odb
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
@@ -246,7 +246,7 @@ check-utilization-bad: $(NETLIST_DB) $(FLOORPLAN_DB)
 	@echo "check-utilization-bad: the check fails on a shrunk core and on a raised target"
 
 # Four-state reset check of the RTL in Icarus
-RESET_X := build/icarus
+RESET_X := $(BUILD)/icarus
 
 .PHONY: check-reset-x check-reset-x-bad
 
@@ -290,7 +290,7 @@ check-capture-gate-bad:
 
 # Clock arrival at the port registers, on the clock-tree database or on another
 # through PORT_CLOCKS_DB
-PORT_CLOCKS := build/portclk
+PORT_CLOCKS := $(BUILD)/portclk
 PORT_CLOCKS_DB ?= $(BUILD)/5_cts.odb
 
 .PHONY: check-port-clocks check-port-clocks-bad

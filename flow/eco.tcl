@@ -103,6 +103,14 @@ if {![misses] && ![shift_hold_misses] && $row_ends == 0} {
   exit
 }
 
+# ECO_REPAIR=0 passes the routed database on unchanged, for a quick sign-off
+# run on it.
+if {!$::env(ECO_REPAIR)} {
+  summary eco "Repair skipped (ECO_REPAIR=0)"
+  write_db $build/6_eco.odb
+  exit
+}
+
 # Cells and pins before the change
 # A net is routed again when any of its pins belongs to a new, resized or
 # moved cell, or when it gained or lost a pin.

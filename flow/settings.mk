@@ -80,6 +80,7 @@ export ANTENNA_ROUTE_PASSES := 2
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Repair on extracted parasitics
+export ECO_REPAIR ?= 1
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # Row cells' n-well extends 0.24 um past their edge, and rule NW.b1 wants
 # 1.8 um of p-well to a memory's n-well.

@@ -3,10 +3,14 @@ include = "signoff/aligner.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder, which make passes as -D build=$(BUILD)
+[vars]
+build = "build/aligner"
+
 [files]
-synth = "build/aligner/1_synth.v"
-odb = "build/aligner/6_final.odb"
-gds = "build/aligner/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Memories
 [[macro]]
