@@ -82,5 +82,16 @@ standard cells without macros (665,886 um2 of macros in every run).
      - 0 router, 1 supply short
      - 70,290 cells, 58.14%
 
+   * - 8
+     - f5d1c49 (frozen RTL)
+     - GDS, sign-off
+     - -0.305 (extracted)
+     - -2.742
+     - +0.010
+     - 0
+     - 0 router, 54 NW.b1
+     - 68,453 cells, 58.69%
+
 Records: :doc:`r01_first_synthesis`, :doc:`r02_place_without_timing_repair`,
-:doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`.
+:doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`. The routed picture
+``route.png`` is run 8's ``final.png``, written by ``flow/image_final.py``.

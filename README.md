@@ -11,36 +11,45 @@ channel path at the next pulse. The core clock is 117.6 MHz (8.5 ns), the
 register port runs at 25 MHz, and the block holds nine SRAM macros (eight
 512x32 delay buffers and a 256x16 code memory).
 
-![Placed layout, run 5](runs/place.png)
+![Routed layout, run 8](runs/route.png)
 
-The design is **not signed off**. `make ci` covers the flow to placement. The
-clock tree and global routing stages ran once on the placed database (run 6),
-and detailed routing, fill and GDS have not completed yet.
+The design is **not signed off**. The first full `make signoff` (run 8, with
+the eco stage's repairs skipped) built the block from synthesis to GDS and
+gave SIGNOFF FAIL. Its real misses are setup at the slow corner (-0.305 ns),
+one memory output's load and one clock buffer's fanout, and 54 n-well
+spacing errors beside the memories. The other failures it printed were
+pending rows with nothing left under them, which have been removed since.
+`signoff/pending` lists what is open, with figures.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
-"Bench" figures come from `signoff run signoff/aligner.toml --only bench` at
-commit a11b11c.
+"Sign-off" figures come from `make signoff BUILD=build/r8pre ECO_REPAIR=0`
+on run 8's routed database (flow of commit e61c772 for the eco and finish
+stages), at every corner of both modes.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | WNS -0.032 ns after placement, ideal clocks | run 5 |
-| hold at fast corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.032 ns after the clock tree and 1,066 hold buffers, -0.038 ns at global route | run 6 |
-| setup after the clock tree, propagated clocks | WNS >= 0 | +0.007 ns after the tree, -0.561 ns at global route before extraction | run 6 |
+| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | -0.305 ns, 22 of 15,843 endpoints, TNS -2.742 ns (func); +1.120 ns (shift) | run 8, sign-off |
+| setup at typical and fast corners | WNS >= 0 | +2.574 ns and +3.366 ns | run 8, sign-off |
+| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.191 (slow), +0.070 (typ), +0.010 ns (fast), both modes | run 8, sign-off |
+| clock tree | built, fanout at most 8 | skew 0.412 ns, clk_core insertion 2.42 ns at the slow corner; one gated-clock buffer drives 16 | run 8, sign-off `clocks`, `electrical` |
 | port register clock spread | 2% of the period or 300 ps | within 0.122 ns of the mean (clk_core), 0.050 ns (clk_reg) | run 6, `make check-port-clocks` |
-| channel path latency less 8 D | exactly 18 cycles | 18 | bench, workload |
-| channel throughput | 100 samples per 100 cycles | 100 | bench, workload |
-| estimate latency after window close | at most 256 cycles | 70 | bench, workload |
-| size | about 33,000 cells | 54,484 logic cells at 12 lags (7,717 flops) | run 4 |
-| outline | 1.6:1, long side east-west | die 2259.44 x 1410.80 um (1.6015) | run 4 |
-| utilization at the floorplan | 53% | 53.05% (55.20% after placement) | run 5 |
-| signal layers | Metal1 to Metal5 | pins on Metal2 to Metal4, global route on Metal2 to Metal5 with no overflow | run 6 |
-| supply layers | Metal5 and TopMetal1 | straps and ring on Metal5 and TopMetal1 | run 4 |
-| scan | full scan, chains by clock domain | 7 chains of 1,090 to 1,091 core flops, 1 chain of 81 register-port flops | run 4 |
-| static IR drop | at most 3% per rail | not measured yet | |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | `signoff --only coverage`, commit 8a2cf7b |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, commit 8a2cf7b |
+| channel path latency less 8 D | exactly 18 cycles | 18 | run 8, sign-off `bench` |
+| channel throughput | 100 samples per 100 cycles | 100 | run 8, sign-off `bench` |
+| estimate latency after window close | at most 256 cycles | 70 | run 8, sign-off `bench` |
+| size | about 33,000 cells | 54,534 logic cells at 12 lags (7,717 flops), 113,672 with synthesis buffers | run 8, sign-off `size` |
+| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 8, sign-off `placement` |
+| utilization | 53% at the floorplan | 53.04% at the floorplan, 58.69% routed (68,453 cells) | run 8 |
+| signal layers | Metal1 to Metal5 | 3,797,375 um of wire on Metal2 to Metal5, 0 router violations | run 8, sign-off `routing` |
+| supply layers | Metal5 and TopMetal1 | straps and ring on Metal5 and TopMetal1 | run 8 |
+| power | | 76.9 mW at 8.5 ns on the bench workload (17.6 mW clock, 13.4 mW memories) | run 8, sign-off `power` |
+| static IR drop | at most 3% per rail | 0.03% (0.39 mV) | run 8, sign-off `ir` |
+| DRC | clean | 54 NW.b1 errors beside the memories | run 8, sign-off `drc` |
+| LVS | clean | clean (memories as black boxes) | run 8, sign-off `lvs` |
+| scan | full scan, chains by clock domain | 7 chains of 1,090 to 1,091 core flops, 1 chain of 81 register-port flops | run 8, `make check-floorplan` |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 8, sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is answered by `make check-capture-gate` | run 8, sign-off `mutants` |
 
 The cell count is well above the plan of 33,000 because one sample a cycle
 through the bit-exact Farrow interpolator and rotator needs ten full
@@ -52,13 +61,16 @@ the plan.
 The RTL is frozen as of commit f5d1c49 (`rtl/` and `design.json` have not
 changed since). After the freeze an RTL change needs a reason from a report,
 a review finding or a failing test, and names it in its commit. The frozen
-outline, from the floorplan of run 8:
+outline, from run 8 (sign-off's placement figures):
 
 | item | value |
 |---|---|
-| die | 2259.44 x 1410.80 um, 3,187,618 um2 |
-| core | 2209.44 x 1360.80 um, 3,006,606 um2 (25 um margin) |
-| utilization at the floorplan | 53.05% (929,022 um2 of cells with scan flops, 665,886 um2 of macros) |
+| die | 2259.92 x 1410.80 um, 3,188,295 um2 |
+| core | 2209.92 x 1360.80 um, 3,007,259 um2 (25 um margin) |
+| utilization at the floorplan | 53.04% (929,022 um2 of cells with scan flops, 665,886 um2 of macros) |
+
+The floorplan stage's own summary line prints the die width before it is
+rounded to the site grid (2259.44 um).
 
 ## Tools
 
@@ -142,11 +154,22 @@ copy with four delay cells in front of one port register's clock
 
 ## Open items
 
-- Detailed routing, fill and GDS (`make cts route finish`), and the first full
-  sign-off run. Every check that needs them stands in `signoff/pending`.
-- Setup at global route (-0.561 ns) is to be judged again on extracted
-  parasitics after detailed routing.
-- Static IR drop at the workload's power.
-- One mutant survives (channel 7's capture clock-gate enable stuck at 1). It
-  only saves power: the capture registers shift exactly four times a frame
-  either way and the gather takes them before any extra shift.
+- The eco stage (extraction at both corners, repairs, row trims beside the
+  memories and a second detailed route) has run on run 8, but its result has
+  no complete sign-off run yet. `signoff/pending` holds the misses of run 8
+  before it.
+- The floorplan keeps 2 um between memories and rows (`ROW_HALO`), which
+  breaks NW.b1; the eco stage trims the row ends, and the floorplan should
+  keep 2.5 um instead.
+- The clock-tree stage repairs the design rules after hold repair, which
+  costs hold again (-0.078 ns in run 8); the order should be swapped.
+- The eco stage's own extraction reads setup about 0.25 ns worse than
+  sign-off's (-0.555 against -0.305 ns on run 8).
+- The kit's stricter antenna deck, which counts the memories' pins, has not
+  been run, and no diodes stand beside the memories' inputs.
+- Metal density was not checked by the sign-off run.
+- The cell count is 1.65 times the plan (`cell_count` in `signoff/pending`).
+- One mutant survives the sign-off bench (channel 7's capture clock-gate
+  enable stuck at 1). Its extra tap loads never reach a port, so the sign-off
+  bench cannot see it. `make check-capture-gate` watches the gates and fails
+  on it.
