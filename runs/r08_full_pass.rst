@@ -95,9 +95,8 @@ Metal2); the eco stage now passes the routed database on as a copy.
 Eco stage
 ---------
 
-On the full build, the eco stage read the routed database as follows, and
-repaired it (its detailed route was still running when this record was
-written):
+On the full build (``make signoff THREADS=8 RECORD=1``), the eco stage read
+the routed database, repaired it and routed the whole block again in 6,432 s:
 
 .. code-block:: text
 
@@ -107,3 +106,31 @@ written):
    Cells on the removed sites: 9
    Clock buffers added for fanout: 1
    Cells added 141, resized 68, moved 9
+   Nets touched: 464
+   After repair, functional: setup at slow WNS -0.576 ns, TNS -31.456 ns, hold at fast WNS -0.110 ns, TNS -0.285 ns
+   Electrical violations: 3
+   Detailed route violations: 0, unrouted nets: 0, antenna violations: 0
+
+By its own extraction the repair did not pay: the second detailed route moved
+every wire, and the repairs had been sized on the first route's parasitics,
+with wire-load estimates on the new nets. The stage's extraction also reads
+setup about 0.25 ns worse than sign-off's (-0.555 against -0.305 ns on the
+same database), so its figures only rank changes.
+
+Sign-off's timing, electrical, clock, routing, placement and antenna checks
+(``signoff run ... --only slack,electrical,clocks,routing,placement,antenna``)
+then judged the eco stage's final database. Setup is met at every corner of
+both modes, the gated clock buffer is within its fanout, and routing,
+placement, antennas and clocks pass. Hold and two memory outputs' loads
+miss:
+
+.. code-block:: text
+
+   OPEN  slack        hold/func/slow_1p08V_125C: -0.18041 ns, u_buffer.g_channel[0].ram_write_data[26]_reg/Q to u_buffer.g_channel[3].u_ram.u_macro/A_DIN[26]; 1 of 15839 endpoints
+                      hold/func/fast_1p32V_m40C: -0.10422 ns, same path; 6 of 15839 endpoints, by 0.2231 ns in all
+   OPEN  electrical   capacitance: u_buffer.g_channel[1].u_ram.u_macro/A_DOUT[28] 75.1 fF, u_correlator.u_code_ram.u_macro/A_DOUT[15] 65.39 fF (at most 64)
+
+The hold misses are on the write data that synthesis shares between the
+channels, so one register drives memories across the die. The full sign-off
+run on this database (DRC and LVS included) had not finished when this record
+was written.

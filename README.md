@@ -155,9 +155,14 @@ copy with four delay cells in front of one port register's clock
 ## Open items
 
 - The eco stage (extraction at both corners, repairs, row trims beside the
-  memories and a second detailed route) has run on run 8, but its result has
-  no complete sign-off run yet. `signoff/pending` holds the misses of run 8
-  before it.
+  memories and a second detailed route) has run on run 8. Sign-off's timing,
+  electrical, clock and layout checks on its result meet setup at every
+  corner and the clock fanout, and miss hold by 0.180 ns at one memory data
+  pin and the load limit at two memory outputs (runs/r08). The write data
+  that synthesis shares between channels drives memories across the die.
+  Its full sign-off run, DRC and LVS included, is still to come.
+  `signoff/pending` holds the misses of run 8 before the eco stage, and
+  these.
 - The floorplan keeps 2 um between memories and rows (`ROW_HALO`), which
   breaks NW.b1; the eco stage trims the row ends, and the floorplan should
   keep 2.5 um instead.
