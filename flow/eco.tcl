@@ -97,9 +97,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 
 set row_ends [llength [trim_rows_at_macros $::env(WELL_CLEARANCE) 0]]
 summary eco "Row ends closer than $::env(WELL_CLEARANCE) um to a memory: $row_ends"
+# Extraction drops the router's patches from the database in memory, so an
+# unchanged database is passed on as a copy of the routed one.
 if {![misses] && ![shift_hold_misses] && $row_ends == 0} {
   summary eco "Nothing to repair"
-  write_db $build/6_eco.odb
+  file copy -force $build/6_route.odb $build/6_eco.odb
   exit
 }
 
@@ -107,7 +109,7 @@ if {![misses] && ![shift_hold_misses] && $row_ends == 0} {
 # run on it.
 if {!$::env(ECO_REPAIR)} {
   summary eco "Repair skipped (ECO_REPAIR=0)"
-  write_db $build/6_eco.odb
+  file copy -force $build/6_route.odb $build/6_eco.odb
   exit
 }
 
@@ -286,6 +288,10 @@ set violations [drt::detailed_route_num_drvs]
 set unrouted [unrouted_nets]
 
 # Results
+# The database is written before the extraction, which drops the router's
+# patches (16,000 minimum-area misses in a trial that wrote it afterwards).
+set clean [expr {$violations == 0 && [llength $unrouted] == 0 && $antennas == 0}]
+write_db $build/[expr {$clean ? "6_eco.odb" : "6_eco_unclean.odb"}]
 extract_corners
 summary eco [slack_line "After repair, functional"]
 summary eco "Electrical violations: [electrical_violations]"
@@ -296,8 +302,6 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
   > $build/reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.rpt
-if {$violations > 0 || [llength $unrouted] > 0 || $antennas > 0} {
-  write_db $build/6_eco_unclean.odb
+if {!$clean} {
   fail "the change left $violations routing violations, [llength $unrouted] unrouted nets and $antennas antenna violations"
 }
-write_db $build/6_eco.odb
