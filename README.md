@@ -25,7 +25,7 @@ pending rows with nothing left under them, which have been removed since.
 
 Figures are from the runs named in the last column (records in `runs/`).
 "Sign-off" figures come from `make signoff BUILD=build/r8pre ECO_REPAIR=0`
-on run 8's routed database (flow of commit e61c772 for the eco and finish
+on run 8's routed database (flow of commit 433d0da for the eco and finish
 stages), at every corner of both modes.
 
 | target | specification | measured | source |
