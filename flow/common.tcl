@@ -180,3 +180,118 @@ proc unrouted_nets {} {
   }
   return $unrouted
 }
+
+# Memory pins
+# Memory pins of each instance of a block master, with a signal net.
+proc memory_pins {direction} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getIoType] ne $direction} {
+        continue
+      }
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# A cell of the given master goes in on a net, placed at (x, y) for a later
+# legalization. With a load pin, the cell drives that pin alone; otherwise it
+# takes every load of the net from its driver. The edits go straight to the
+# database, since the resizer's insert_buffer needs a legalizer set up first
+# (it stopped on a division by zero without one).
+proc insert_cell {master_name name net load x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    fail "no cell $master_name"
+  }
+  set cell [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  if {$load ne ""} {
+    set moved [list $load]
+  } else {
+    set driver [$net getFirstOutput]
+    set moved [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $new_net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# New cells are named after the stage's prefix and a count.
+#
+# The memories' data inputs want up to 0.82 ns of hold at the slow corner,
+# and synthesis shares one write data register between channels, so that a
+# register drives memories across the die. The hold repair left such pins at
+# -0.18 ns after a re-route in run 8. A delay cell goes in front of each
+# memory input whose hold slack, over every corner, is under the margin and
+# whose setup slack is more than the setup floor (the write paths have about
+# 6 ns to spare). The new cell sits beside the pin; legalization follows.
+proc memory_input_hold {margin cell setup_floor prefix} {
+  set inserted 0
+  # One delay cell was not enough for 16 of 140 pins in a trial, so a pin
+  # that still misses the margin gets another, for at most three rounds.
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach iterm [memory_pins INPUT] {
+      set inst [$iterm getInst]
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold ne "INF" && $hold < $margin && $setup ne "INF" && $setup >= $setup_floor} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] ok x y
+      incr inserted
+      insert_cell $cell ${prefix}_memory_hold$inserted [$iterm getNet] $iterm $x $y
+    }
+  }
+  return $inserted
+}
+
+# A memory output drives its wire alone, and the resizer does not buffer a
+# memory's output. Extraction read up to 75 fF on 240 um of such a wire in
+# run 8, against the limit of 64 fF, where the estimate from the global
+# routes had read under the repair's margin. A buffer goes in beside each
+# memory output whose net spans more than the given length.
+proc memory_output_buffers {length cell prefix} {
+  set inserted 0
+  foreach iterm [memory_pins OUTPUT] {
+    set net [$iterm getNet]
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= $length} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    incr inserted
+    insert_cell $cell ${prefix}_memory_out$inserted $net "" $x $y
+  }
+  return $inserted
+}

@@ -152,10 +152,13 @@ summary cts [slack_line "Before repair, functional"]
 
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
+# Long nets get their repeaters first, so that the hold repair sees the wires
+# as they will stay. In run 8 the design rules were repaired after the hold
+# buffers, and hold went from met to -0.078 ns at the fast corner.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 set hold_buffers [hold_buffer_count]
-set_case_analysis 0 $test_ports
 
 # Shift mode hold
 # Both modes constrain the same clocks and ports, so reading the shift
@@ -165,12 +168,15 @@ read_design_constraints $::env(SDC_SHIFT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 set shift_hold_buffers [expr {[hold_buffer_count] - $hold_buffers}]
 read_design_constraints
+unset_case_analysis $test_ports
 
 # Hold buffers go in beside the drivers, and on the nets to distant memories
-# they then drive most of the wire, so the design rules are repaired with the
-# routing stage's margins before the buffers are legalized.
-unset_case_analysis $test_ports
+# they can drive most of the wire, so the design rules are repaired once more,
+# and the hold misses that this makes are repaired again.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set count [hold_buffer_count]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+incr hold_buffers [expr {[hold_buffer_count] - $count}]
 set_case_analysis 0 $test_ports
 
 # Legalization

@@ -208,6 +208,7 @@ summary eco "Clock buffers added for fanout: [split_clock_nets 8]"
 global_route -start_incremental
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
+summary eco "Buffers at memory outputs: [memory_output_buffers $::env(MEMORY_OUTPUT_SPAN) $::env(MEMORY_OUTPUT_BUFFER) eco]"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
@@ -215,6 +216,7 @@ read_design_constraints $::env(SDC_SHIFT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 read_design_constraints
 set_case_analysis 0 $test_ports
+summary eco "Delay cells at memory inputs: [memory_input_hold $::env(MEMORY_HOLD_MARGIN) $::env(HOLD_DELAY_CELL) $::env(MEMORY_SETUP_FLOOR) eco]"
 
 # Legalization
 # Cells that kept their master and place are locked, so that only new and
@@ -256,33 +258,52 @@ foreach inst [$block getInsts] {
 summary eco "Cells added $added, resized $resized, moved $moved"
 
 # Routing
-# The router cannot read back some of its own wires in a new session (it
-# stopped on a false non-orthogonal wire of a tie net in a trial), so every
-# signal wire is removed and the whole block is routed again in detail, from
-# the kept global routes. Only the touched nets get new global routes.
+# Only the nets whose pins changed lose their wires, and the router keeps the
+# rest, so that the repair's view of the untouched nets stays true. A full
+# re-route, from the kept global routes, changed the extracted delays all over
+# the block in run 8, and a memory input that the repair had left with hold in
+# hand missed it by 0.18 ns afterwards. In a trial the router once stopped on a
+# wire of its own that it could not read back (DRT-1010, on a tie net); if the
+# incremental route stops, every signal wire is removed and the whole block is
+# routed again. ECO_ROUTE=full asks for that at once.
 set after [net_signatures]
-set touched 0
+set touched {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial]} {
     continue
   }
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    incr touched
+    lappend touched $net
   }
 }
-summary eco "Nets touched: $touched"
+summary eco "Nets touched: [llength $touched]"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -verbose
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+if {$::env(ECO_ROUTE) eq "full"} {
+  destroy_wires [$block getNets]
+} else {
+  destroy_wires $touched
+}
 write_db $build/eco/6_eco_placed.odb
-route_with_diodes $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt
+if {[catch {route_with_diodes $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt} message]} {
+  if {$::env(ECO_ROUTE) eq "full"} {
+    fail "detailed routing stopped: $message"
+  }
+  summary eco "Incremental detailed route stopped ($message); the block is routed again in full"
+  destroy_wires [$block getNets]
+  route_with_diodes $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt
+}
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]
 set unrouted [unrouted_nets]

@@ -30,7 +30,9 @@ export NOTCH_WIDTH := 120
 export PIN_STRIP := 20
 export CODE_MACRO_OFFSET := 40
 export CODE_MACRO_HALO := 10
-export ROW_HALO := 2
+# Row cells' n-well extends 0.24 um past their edge, and rule NW.b1 wants
+# 1.8 um of p-well to a memory's n-well: 54 misses at a halo of 2 um in run 8.
+export ROW_HALO := 2.2
 export ROW_MIN_WIDTH := 10
 export PIN_PITCH := 2
 
@@ -73,6 +75,14 @@ export CAP_MARGIN := 30
 export CLOCK_TRUNK_SPACING := *2
 export GRT_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export GRT_ITERATIONS := 50
+# Memory pins: a delay cell in front of a memory input with under 0.2 ns of
+# hold in hand (and over 2 ns of setup), a buffer behind a memory output whose
+# net spans over 120 um (about 38 fF extracted, 60% of the limit).
+export MEMORY_HOLD_MARGIN := 0.2
+export MEMORY_SETUP_FLOOR := 2.0
+export HOLD_DELAY_CELL := sg13g2_dlygate4sd3_1
+export MEMORY_OUTPUT_SPAN := 120
+export MEMORY_OUTPUT_BUFFER := sg13g2_buf_4
 export ANTENNA_DIODE := sg13g2_antennanp
 export ANTENNA_ITERATIONS := 5
 export ANTENNA_MARGIN := 20
@@ -81,6 +91,8 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Repair on extracted parasitics
 export ECO_REPAIR ?= 1
+# incremental: only the touched nets are routed again; full: every signal net
+export ECO_ROUTE ?= incremental
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # Row cells' n-well extends 0.24 um past their edge, and rule NW.b1 wants
 # 1.8 um of p-well to a memory's n-well.
