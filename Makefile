@@ -123,7 +123,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route
 .PHONY: eco
 eco: $(BUILD)/6_eco.odb
 
-$(STAMPS)/eco: flow/eco.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_route.odb FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/extract.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_route.odb FORCE
 	$(update_stamp)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco

@@ -179,6 +179,12 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 incr hold_buffers [expr {[hold_buffer_count] - $count}]
 set_case_analysis 0 $test_ports
 
+# Memory pins
+# These edits go to the database directly, after the last repair: the
+# resizer stopped on them at global route (EST-0104, inconsistent parasitics).
+summary cts "Buffers at memory outputs: [memory_output_buffers $::env(MEMORY_OUTPUT_SPAN) $::env(MEMORY_OUTPUT_BUFFER) cts]"
+summary cts "Delay cells at memory inputs: [memory_input_hold $::env(MEMORY_HOLD_MARGIN) $::env(HOLD_DELAY_CELL) $::env(MEMORY_SETUP_FLOOR) cts]"
+
 # Legalization
 global_connect
 detailed_placement

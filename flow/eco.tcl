@@ -11,14 +11,14 @@ set block [ord::get_db_block]
 file mkdir $build/eco
 
 # Extraction
-# The kit's extraction rules are nominal, so the slow and fast corners take
-# their capacitance times 1.12 and 0.88, as sign-off does.
-proc extract_corners {} {
-  define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-  foreach {scene factor} {slow 1.12 typ 1.0 fast 0.88} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $::build/eco/$scene.spef
+# The extraction runs in a session of its own. It changes the routed wires in
+# memory, and the router then stops on them (DRT-1010, a non-orthogonal wire)
+# when it is asked to keep them.
+proc extract_corners {db} {
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_DIR) $::build/eco
+  exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  foreach scene {slow typ fast} {
     read_spef -corner $scene $::build/eco/$scene.spef
   }
 }
@@ -86,7 +86,7 @@ proc trim_rows_at_macros {clearance apply} {
   return $strips
 }
 
-extract_corners
+extract_corners $build/6_route.odb
 summary eco [slack_line "Extracted, functional"]
 summary eco "Electrical violations: [electrical_violations]"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
@@ -309,11 +309,10 @@ set violations [drt::detailed_route_num_drvs]
 set unrouted [unrouted_nets]
 
 # Results
-# The database is written before the extraction, which drops the router's
-# patches (16,000 minimum-area misses in a trial that wrote it afterwards).
 set clean [expr {$violations == 0 && [llength $unrouted] == 0 && $antennas == 0}]
-write_db $build/[expr {$clean ? "6_eco.odb" : "6_eco_unclean.odb"}]
-extract_corners
+set eco_db $build/[expr {$clean ? "6_eco.odb" : "6_eco_unclean.odb"}]
+write_db $eco_db
+extract_corners $eco_db
 summary eco [slack_line "After repair, functional"]
 summary eco "Electrical violations: [electrical_violations]"
 summary eco "Detailed route violations: $violations, unrouted nets: [llength $unrouted], antenna violations: $antennas"

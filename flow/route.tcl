@@ -80,15 +80,11 @@ summary route [slack_line "Global route before repair, functional"]
 global_route -start_incremental
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-summary route "Buffers at memory outputs: [memory_output_buffers $::env(MEMORY_OUTPUT_SPAN) $::env(MEMORY_OUTPUT_BUFFER) route]"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 set hold_buffers [hold_buffer_count]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 summary route "Hold buffers: [expr {[hold_buffer_count] - $hold_buffers}] more at global route, [hold_buffer_count] in all"
-set_case_analysis 0 $test_ports
-summary route "Delay cells at memory inputs: [memory_input_hold $::env(MEMORY_HOLD_MARGIN) $::env(HOLD_DELAY_CELL) $::env(MEMORY_SETUP_FLOOR) route]"
-unset_case_analysis $test_ports
 
 # Hold buffers went in beside the drivers, so some of them drive wires of a
 # millimetre, and the design rules are repaired once more. The global routes

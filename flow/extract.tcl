@@ -1,0 +1,14 @@
+# Extraction of a routed database at the three corners
+# The kit's extraction rules are nominal, so the slow and fast corners take
+# their capacitance times 1.12 and 0.88, as sign-off does.
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::env(EXTRACT_DB)
+file mkdir $::env(EXTRACT_DIR)
+define_process_corner -ext_model_index 0 $::env(RCX_RULES)
+foreach {scene factor} {slow 1.12 typ 1.0 fast 0.88} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $::env(EXTRACT_DIR)/$scene.spef
+}
