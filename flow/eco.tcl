@@ -189,38 +189,6 @@ proc split_clock_nets {limit} {
   return $added
 }
 
-# Rebuffer chains
-# The resizer's setup repair strings single-fanout buffers in series on side
-# paths (20 of them, 2.3 ns, on the NCO's worst path at global route in run
-# 9). On run 9's tree database, removing them and repairing without new
-# buffers took setup at the slow corner from -0.541 to -0.172 ns with
-# placement parasitics, where a repair with buffering made 23 new ones and
-# ended at -0.352 ns.
-proc rebuffer_chains {} {
-  set single {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set out [[$inst findITerm X] getNet]
-    if {$out eq "NULL" || [llength [$out getITerms]] != 2 || [llength [$out getBTerms]] > 0} {
-      continue
-    }
-    dict set single [$inst getName] $inst
-  }
-  set chain {}
-  dict for {name inst} $single {
-    set output [$inst findITerm X]
-    set load [lindex [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output] 0]
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    set previous [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
-    if {[dict exists $single [[$load getInst] getName]] || [dict exists $single $previous]} {
-      lappend chain $name
-    }
-  }
-  return $chain
-}
-
 # Repair
 remove_fillers
 set strips [trim_rows_at_macros $::env(WELL_CLEARANCE) 1]
@@ -242,12 +210,7 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 summary eco "Buffers at memory outputs: [memory_output_buffers $::env(MEMORY_OUTPUT_SPAN) $::env(MEMORY_OUTPUT_BUFFER) eco]"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set chain [rebuffer_chains]
-summary eco "Rebuffer chain cells removed: [llength $chain]"
-if {[llength $chain] > 0} {
-  remove_buffers {*}[get_cells $chain]
-}
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) -skip_buffering
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 read_design_constraints $::env(SDC_SHIFT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
