@@ -211,6 +211,11 @@ proc insert_cell {master_name name net load x y} {
   if {$master eq "NULL"} {
     fail "no cell $master_name"
   }
+  # A second eco pass finds the first pass's names taken
+  set base $name
+  for {set index 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr index} {
+    set name ${base}_$index
+  }
   set cell [odb::dbInst_create $block $master $name]
   set new_net [odb::dbNet_create $block ${name}_net]
   if {$load ne ""} {

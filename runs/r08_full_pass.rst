@@ -16,10 +16,12 @@ Frozen outline
    Die 2259.44 x 1410.80 um, core 2209.44 x 1360.80 um, aspect 1.6015
    Cells 929022 um2 (flops as scan flops), macros 665886 um2, utilization 53.05%
 
-The summary line gives the die width before it is rounded up to the site
-grid. The database, and sign-off's placement figures, hold a die of
-2259.92 x 1410.80 um (3,188,295 um2) and a core of 2209.92 x 1360.80 um
-(3,007,259 um2), which puts the floorplan's utilization at 53.04%.
+Correction, from run 9: the two lines above come from the floorplan log of
+an earlier synthesis, not from this run. This run's own floorplan log reads
+``Die 2259.92 x 1410.80 um, core 2209.92 x 1360.80 um`` and ``Cells 929726
+um2 ... utilization 53.06%``, as does run 9's clean checkout. The database,
+and sign-off's placement figures, hold that die (3,188,295 um2) and core
+(3,007,259 um2).
 
 Placement and clock tree
 ------------------------

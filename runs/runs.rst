@@ -91,7 +91,18 @@ standard cells without macros (665,886 um2 of macros in every run).
      - 0
      - 0 router, 54 NW.b1
      - 68,453 cells, 58.69%
+   * - 9
+     - f5d1c49, flow dd6e116
+     - GDS, sign-off from a clean checkout
+     - -1.629 (extracted)
+     - -6.476
+     - +0.089
+     - 0
+     - 0 router, clean
+     - 1,106,890 um2, 58.95%
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_place_without_timing_repair`,
-:doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`. The routed picture
-``route.png`` is run 8's ``final.png``, written by ``flow/image_final.py``.
+:doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`, :doc:`r09_clean_checkout`. The routed picture
+``route.png`` is run 9's ``final.png``, written by ``flow/image_final.py``.
+``signoff.csv`` is written by ``make signoff RECORD=1`` (the sign-off
+command's ``--record``), from run 9.

@@ -274,8 +274,11 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $metal5} {
+      # A routed wire is read through the decoder, item by item
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        if {[[$decoder getLayer] getRoutingLevel] > $metal5} {
           lappend high_wires [$net getName]
           break
         }
@@ -332,7 +335,7 @@ proc clock_of {inst} {
   clock_source [[$inst findITerm CLK] getNet]
 }
 
-# Scan inputs and scan outputs reachable from a net, through buffers only
+# Scan inputs and scan outputs reachable from a net, through buffers and delay cells only
 proc scan_sinks {net} {
   set flops {}
   set ports {}
@@ -351,7 +354,9 @@ proc scan_sinks {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend flops $inst
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+                || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        # Hold repair puts delay cells on the routed chains
         lappend nets [[$inst findITerm X] getNet]
       }
     }

@@ -11,45 +11,46 @@ channel path at the next pulse. The core clock is 117.6 MHz (8.5 ns), the
 register port runs at 25 MHz, and the block holds nine SRAM macros (eight
 512x32 delay buffers and a 256x16 code memory).
 
-![Routed layout, run 8](runs/route.png)
+![Routed layout, run 9](runs/route.png)
 
-The design is **not signed off**. The first full `make signoff` (run 8, with
-the eco stage's repairs skipped) built the block from synthesis to GDS and
-gave SIGNOFF FAIL. Its real misses are setup at the slow corner (-0.305 ns),
-one memory output's load and one clock buffer's fanout, and 54 n-well
-spacing errors beside the memories. The other failures it printed were
-pending rows with nothing left under them, which have been removed since.
-`signoff/pending` lists what is open, with figures.
+The design is **not signed off**. Run 9 ran `make signoff` from a clean
+checkout, from synthesis to GDS, and the sign-off command gave SIGNOFF FAIL
+with one real miss: setup at the slow corner of the functional mode, -1.629
+ns on 7 of 15,843 endpoints. The eco stage's design-rule repair put three
+small fanout buffers on one net, and once routed the first of them drives
+0.24 pF. Hold, slew, capacitance and fanout, DRC, LVS, antennas, IR drop,
+power and the function checks pass. The other failures it printed were
+pending rows with nothing left under them, removed since. `signoff/pending`
+lists what is open, with figures.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
-"Sign-off" figures come from `make signoff BUILD=build/r8pre ECO_REPAIR=0`
-on run 8's routed database (flow of commit 433d0da for the eco and finish
-stages), at every corner of both modes.
+"Sign-off" figures come from run 9, `make signoff RECORD=1 THREADS=10` in a
+clean checkout (flow of commit dd6e116), at every corner of both modes.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | -0.305 ns, 22 of 15,843 endpoints, TNS -2.742 ns (func); +1.120 ns (shift) | run 8, sign-off |
-| setup at typical and fast corners | WNS >= 0 | +2.574 ns and +3.366 ns | run 8, sign-off |
-| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.191 (slow), +0.070 (typ), +0.010 ns (fast), both modes | run 8, sign-off |
-| clock tree | built, fanout at most 8 | skew 0.412 ns, clk_core insertion 2.42 ns at the slow corner; one gated-clock buffer drives 16 | run 8, sign-off `clocks`, `electrical` |
-| port register clock spread | 2% of the period or 300 ps | within 0.122 ns of the mean (clk_core), 0.050 ns (clk_reg) | run 6, `make check-port-clocks` |
-| channel path latency less 8 D | exactly 18 cycles | 18 | run 8, sign-off `bench` |
-| channel throughput | 100 samples per 100 cycles | 100 | run 8, sign-off `bench` |
-| estimate latency after window close | at most 256 cycles | 70 | run 8, sign-off `bench` |
-| size | about 33,000 cells | 54,534 logic cells at 12 lags (7,717 flops), 113,672 with synthesis buffers | run 8, sign-off `size` |
-| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 8, sign-off `placement` |
-| utilization | 53% at the floorplan | 53.04% at the floorplan, 58.69% routed (68,453 cells) | run 8 |
-| signal layers | Metal1 to Metal5 | 3,797,375 um of wire on Metal2 to Metal5, 0 router violations | run 8, sign-off `routing` |
-| supply layers | Metal5 and TopMetal1 | straps and ring on Metal5 and TopMetal1 | run 8 |
-| power | | 76.9 mW at 8.5 ns on the bench workload (17.6 mW clock, 13.4 mW memories) | run 8, sign-off `power` |
-| static IR drop | at most 3% per rail | 0.03% (0.39 mV) | run 8, sign-off `ir` |
-| DRC | clean | 54 NW.b1 errors beside the memories | run 8, sign-off `drc` |
-| LVS | clean | clean (memories as black boxes) | run 8, sign-off `lvs` |
-| scan | full scan, chains by clock domain | 7 chains of 1,090 to 1,091 core flops, 1 chain of 81 register-port flops | run 8, `make check-floorplan` |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 8, sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is answered by `make check-capture-gate` | run 8, sign-off `mutants` |
+| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | -1.629 ns, 7 of 15,843 endpoints, TNS -6.476 ns (func); +1.364 ns (shift) | run 9, sign-off |
+| setup at typical and fast corners | WNS >= 0 | +2.374 ns and +3.385 ns | run 9, sign-off |
+| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.321 (slow), +0.191 (typ), +0.089 ns (fast), both modes | run 9, sign-off |
+| clock tree | built, fanout at most 8 | clk_core skew 0.423 ns, insertion 2.45 to 2.88 ns at the slow corner; sign-off `clocks` and fanout pass | run 9, tree stage and sign-off |
+| port register clock spread | 2% of the period or 300 ps | passes on the final database | run 9, `make check-port-clocks` |
+| channel path latency less 8 D | exactly 18 cycles | 18 | run 9, sign-off `bench` |
+| channel throughput | 100 samples per 100 cycles | 100 | run 9, sign-off `bench` |
+| estimate latency after window close | at most 256 cycles | 70 | run 9, sign-off `bench` |
+| size | about 33,000 cells | 54,534 logic cells at 12 lags (7,717 flops), 113,672 with synthesis buffers | run 8 and run 9, sign-off `size` |
+| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 9, sign-off `placement` |
+| utilization | 53% at the floorplan | 53.06% at the floorplan; 1,106,890 um2 of cells routed (58.95%) | run 9 |
+| signal layers | Metal1 to Metal5 | 3,799,950 um of wire on Metal2 to Metal5, 0 router violations | run 9, sign-off `routing` |
+| supply layers | Metal5 and TopMetal1 | straps and ring on Metal5 and TopMetal1 | run 9 |
+| power | | 77.2 mW at 8.5 ns on the bench workload | run 9, sign-off `power` |
+| static IR drop | at most 3% per rail | 0.04% (VDD), 0.03% (VSS) | run 9, sign-off `ir` |
+| DRC | clean | clean (density not checked) | run 9, sign-off `drc` |
+| LVS | clean | clean (memories as black boxes) | run 9, sign-off `lvs` |
+| scan | full scan, chains by clock domain | 7 chains of 1,090 to 1,091 core flops, 1 chain of 81 register-port flops; flush passes | run 9, `make check-scan`; `make check-floorplan` on its final database |
+| coverage | 90% of lines and branches | passes; 100% of lines, 99.8% of branches in run 8 on the same RTL and bench | run 9 and run 8, sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20; the survivor is answered by `make check-capture-gate` | run 9, sign-off `mutants` |
 
 The cell count is well above the plan of 33,000 because one sample a cycle
 through the bit-exact Farrow interpolator and rotator needs ten full
@@ -67,10 +68,11 @@ outline, from run 8 (sign-off's placement figures):
 |---|---|
 | die | 2259.92 x 1410.80 um, 3,188,295 um2 |
 | core | 2209.92 x 1360.80 um, 3,007,259 um2 (25 um margin) |
-| utilization at the floorplan | 53.04% (929,022 um2 of cells with scan flops, 665,886 um2 of macros) |
+| utilization at the floorplan | 53.06% (929,726 um2 of cells with scan flops, 665,886 um2 of macros) |
 
-The floorplan stage's own summary line prints the die width before it is
-rounded to the site grid (2259.44 um).
+Run 8's record quoted the floorplan line of an earlier synthesis (929,022
+um2, die 2259.44 um). Run 8's own floorplan log and run 9's clean checkout
+both give the figures above.
 
 ## Tools
 
@@ -109,9 +111,13 @@ repeat exactly at a fixed count.
 
 The eco stage extracts the routed database with the kit's OpenRCX rules (the
 slow corner's capacitance times 1.12, the fast one's times 0.88, as the
-sign-off tool does), and where slack or the design rules are missed it splits
-clock buffers over the fanout limit, repairs, and routes again only the nets
-whose cells were added, resized or moved.
+sign-off tool does), in an OpenROAD session of its own. Where slack or the
+design rules are missed it splits clock buffers over the fanout limit,
+buffers long memory outputs, repairs, puts delay cells in front of memory
+inputs short of hold, and routes again only the
+nets whose cells were added, resized or moved. If the router stops on the
+kept wires, the stage routes the whole block again (`ECO_ROUTE=full` asks
+for that at once).
 
 ## Contents
 
@@ -154,25 +160,30 @@ copy with four delay cells in front of one port register's clock
 
 ## Open items
 
-- The eco stage (extraction at both corners, repairs, row trims beside the
-  memories and a second detailed route) has run on run 8. Sign-off's timing,
-  electrical, clock and layout checks on its result meet setup at every
-  corner and the clock fanout, and miss hold by 0.180 ns at one memory data
-  pin and the load limit at two memory outputs (runs/r08). The write data
-  that synthesis shares between channels drives memories across the die.
-  Its full sign-off run, DRC and LVS included, is still to come.
-  `signoff/pending` holds the misses of run 8 before the eco stage, and
-  these.
-- The floorplan keeps 2 um between memories and rows (`ROW_HALO`), which
-  breaks NW.b1; the eco stage trims the row ends, and the floorplan should
-  keep 2.5 um instead.
-- The clock-tree stage repairs the design rules after hold repair, which
-  costs hold again (-0.078 ns in run 8); the order should be swapped.
-- The eco stage's own extraction reads setup about 0.25 ns worse than
-  sign-off's (-0.555 against -0.305 ns on run 8).
-- The kit's stricter antenna deck, which counts the memories' pins, has not
-  been run, and no diodes stand beside the memories' inputs.
-- Metal density was not checked by the sign-off run.
+- Setup at the slow corner misses by 1.629 ns (run 9). The eco stage's
+  design-rule repair splits an over-fanout net into `sg13g2_buf_1` buffers,
+  and the nets it creates have no extracted parasitics in that session, so
+  the following timing repair did not size them for their wire. The stage
+  read -0.125 ns after its repair and -1.842 ns once routed. The next step
+  is to estimate the new nets from their legal placement and repair once
+  more before routing; a second eco pass on run 9's result stopped on a
+  name clash of the memory delay cells, fixed since, and was not rerun.
+- The eco stage cannot take out the rebuffer chains that the setup repair
+  strings on side paths: `remove_buffers` stops inside the incremental
+  global route (GRT-0703). Taken out before that session, they changed
+  nothing in the eco stage's repair on run 9 (-0.125 ns either way). At the
+  tree and global-route stages, repairing without buffering was worse at
+  global route (-1.135 against -0.837 ns), so that change was not kept.
+- Our own extraction in the eco stage reads setup about 0.2 to 0.25 ns worse
+  than sign-off's (run 8: -0.555 against -0.305 ns; run 9: -1.842 against
+  -1.629 ns).
+- `make check-floorplan` stopped on the routed database in runs 8 and 9 (it
+  read routed wires with a method that `dbWire` does not have). It now reads
+  them through the wire decoder and follows chains through delay cells, and
+  passes all 65 checks on run 9's final database, outside the run.
+- Metal density was not checked by the sign-off run, and the kit's stricter
+  antenna deck has not been run. The memories' LEF views carry antenna gate
+  areas, so the router's antenna check counts their pins.
 - The cell count is 1.65 times the plan (`cell_count` in `signoff/pending`).
 - One mutant survives the sign-off bench (channel 7's capture clock-gate
   enable stuck at 1). Its extra tap loads never reach a port, so the sign-off
