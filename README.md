@@ -62,7 +62,7 @@ the plan.
 The RTL is frozen as of commit f5d1c49 (`rtl/` and `design.json` have not
 changed since). After the freeze an RTL change needs a reason from a report,
 a review finding or a failing test, and names it in its commit. The frozen
-outline, from run 8 (sign-off's placement figures):
+outline, from run 8 and run 9 (sign-off's placement figures):
 
 | item | value |
 |---|---|
