@@ -165,7 +165,24 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_SPEF := $(VIEW_CORNERS:%=$(VIEWS)/aligner_%.spef)
 VIEW_FILES := $(VIEWS)/aligner.gds $(VIEWS)/aligner.lef $(VIEWS)/aligner.v $(VIEWS)/aligner_power.v \
-  $(VIEW_CORNERS:%=$(VIEWS)/aligner_%.lib) $(VIEW_SPEF) $(VIEW_MODES:%=$(VIEWS)/aligner_%.sdc)
+  $(VIEW_CORNERS:%=$(VIEWS)/aligner_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/aligner_%_min.lib) $(VIEW_SPEF) \
+  $(VIEW_MODES:%=$(VIEWS)/aligner_%.sdc)
+
+# Timing models of one corner
+# The raw model is read back under an empty top, moved onto the block's own
+# port figures, and the result read back and held to them.
+define view_model
+	$(call run_stage,env VIEW_CORNER=$(1) $(OPENROAD) flow/views_model.tcl,7_views_$(1)_raw)
+	$(call run_stage,env VIEW_CORNER=$(1) $(OPENROAD) flow/views_target.tcl,7_views_$(1)_target)
+	$(call run_stage,env VIEW_CORNER=$(1) VIEW_LIB=$(VIEWS)/work/aligner_$(1)_raw.lib \
+	  VIEW_LIB_MIN=$(VIEWS)/work/aligner_$(1)_raw.lib READBACK_RESULT=$(VIEWS)/work/raw_readback_$(1).txt \
+	  $(OPENROAD) scripts/readback.tcl,7_views_$(1)_raw_readback)
+	$(call run_stage,env VIEW_CORNER=$(1) tclsh flow/views_calibrate.tcl,7_views_$(1)_lib)
+	$(call run_stage,env VIEW_CORNER=$(1) $(OPENROAD) scripts/readback.tcl,7_views_$(1)_readback)
+	$(call run_stage,tclsh scripts/check_views_model.tcl $(VIEWS)/work/readback_$(1).txt \
+	  $(VIEWS)/work/target_$(1).txt,7_views_$(1)_check)
+
+endef
 
 .PHONY: views views-bad
 views: $(VIEW_FILES)
@@ -183,7 +200,7 @@ $(VIEW_SPEF) &: $(STAMPS)/views_spef
 	@for corner in $(VIEW_CORNERS); do mv $(VIEWS)/work/extract/$$corner.spef $(VIEWS)/aligner_$$corner.spef; done
 
 $(STAMPS)/views: $(FLOW_LIBS) flow/views.tcl flow/views_lef.tcl flow/views_sdc.tcl flow/views_model.tcl flow/common.tcl \
-    scripts/readback_lef.tcl scripts/readback_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/setup/memories.txt \
+    flow/views_target.tcl flow/views_calibrate.tcl scripts/readback.tcl scripts/check_views_model.tcl scripts/readback_lef.tcl scripts/readback_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/setup/memories.txt \
     $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final_power.v $(VIEW_SPEF) FORCE
 	$(update_stamp)
 
@@ -198,14 +215,13 @@ $(filter-out $(VIEW_SPEF),$(VIEW_FILES)) &: $(STAMPS)/views
 	$(call run_stage,env VIEW_MODE=func $(OPENROAD) scripts/readback_sdc.tcl,7_views_func_readback)
 	$(call run_stage,env VIEW_MODE=shift $(OPENROAD) flow/views_sdc.tcl,7_views_shift_sdc)
 	$(call run_stage,env VIEW_MODE=shift $(OPENROAD) scripts/readback_sdc.tcl,7_views_shift_readback)
-	$(call run_stage,env VIEW_CORNER=slow $(OPENROAD) flow/views_model.tcl,7_views_slow_lib)
-	$(call run_stage,env VIEW_CORNER=typ $(OPENROAD) flow/views_model.tcl,7_views_typ_lib)
-	$(call run_stage,env VIEW_CORNER=fast $(OPENROAD) flow/views_model.tcl,7_views_fast_lib)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner)))
 
 # Bad cases of the view checks
 # The tool's own abstract leaves gaps on every covered layer and covers the
 # pins, one copy of the abstract gives VDD no use, one copy of the functional
-# constraints moves an output budget, and one sources the budgets' script.
+# constraints moves an output budget, one sources the budgets' script, and
+# the raw timing model lacks the block's on-chip variation.
 VIEWS_BAD := $(VIEWS)/bad
 
 views-bad: $(VIEW_FILES)
@@ -236,7 +252,13 @@ views-bad: $(VIEW_FILES)
 	  grep "^FAIL $$expected" $(VIEWS_BAD)/$$name.check || \
 	    { echo "$$name: the check failed for another reason, see $(VIEWS_BAD)/$$name.check"; exit 1; }; \
 	done
-	@echo "views-bad: the abstract and constraint checks fail on all four bad cases"
+	@if tclsh scripts/check_views_model.tcl $(VIEWS)/work/raw_readback_slow.txt $(VIEWS)/work/target_slow.txt \
+	    > $(VIEWS_BAD)/raw_model.check 2>&1; then \
+	  echo "raw_model: the model check passed"; exit 1; \
+	fi
+	@grep "^FAIL .*optimistic" $(VIEWS_BAD)/raw_model.check | head -n 3 || \
+	  { echo "raw_model: the check failed for another reason, see $(VIEWS_BAD)/raw_model.check"; exit 1; }
+	@echo "views-bad: the abstract, constraint and model checks fail on all five bad cases"
 
 # Read-back of the views under an empty top at each corner, against the port
 # timing of a sign-off run (SIGNOFF_TIMING, its functional timing folder)
@@ -250,6 +272,12 @@ views-readback: $(VIEW_FILES)
 	  VIEW_CORNER=$$corner SIGNOFF_TIMING=$(SIGNOFF_TIMING) $(OPENROAD) scripts/readback_signoff.tcl \
 	    > $(VIEWS)/work/signoff_$$corner.log 2>&1 || \
 	    { echo "sign-off figures at $$corner failed, see $(VIEWS)/work/signoff_$$corner.log"; exit 1; }; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$$corner, against the block timed again:"; \
+	  tclsh scripts/check_views_model.tcl $(VIEWS)/work/readback_$$corner.txt $(VIEWS)/work/retimed_$$corner.txt || exit 1; \
+	  echo "$$corner, against sign-off:"; \
+	  tclsh scripts/check_views_model.tcl $(VIEWS)/work/readback_$$corner.txt $(VIEWS)/work/signoff_$$corner.txt partial || exit 1; \
 	done
 	tclsh scripts/readback_table.tcl > $(VIEWS)/work/readback_tables.rst
 	@cat $(VIEWS)/work/readback_tables.rst

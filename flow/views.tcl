@@ -75,3 +75,27 @@ proc port_timing {file} {
   close $out
   return [llength $lines]
 }
+
+# Latest or earliest arrival at a port, over both edges, and its clock
+proc port_arrival {port side} {
+  set vertex [lindex [[sta::get_port_pin_error pin $port] vertices] 0]
+  set found ""
+  set clocks {}
+  foreach rf {rise fall} {
+    set paths [$vertex path_iterator $rf $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\d+ \S+ [v^](min|max) (\S+) \^} [$path tag] -> tag_side clock] || $tag_side ne $side} {
+        continue
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
+      lappend clocks $clock
+    }
+    $paths finish
+  }
+  if {$found eq ""} {
+    return ""
+  }
+  list $found [lsort -unique $clocks]
+}

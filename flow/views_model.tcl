@@ -1,4 +1,4 @@
-# Timing model of the block at one corner
+# Raw timing model of the block at one corner
 
 source $::env(FLOW_DIR)/views.tcl
 
@@ -22,6 +22,10 @@ puts $out [join $kept \n]
 close $out
 read_design_constraints $sdc
 
-set lib $views/aligner_$corner.lib
-write_timing_model -library_name aligner_$corner -cell_name $top $lib
-puts "Timing model: $lib"
+# Raw model
+# write_timing_model sets the derates aside, so this model lacks the block's
+# on-chip variation. views_calibrate.tcl moves its arcs onto the figures of
+# views_target.tcl.
+set raw $work/aligner_${corner}_raw.lib
+write_timing_model -library_name aligner_$corner -cell_name $top $raw
+puts "Raw timing model: $raw"

@@ -7,7 +7,12 @@ set views $build/views
 set work $views/work
 set lef $views/aligner.lef
 set lib $views/aligner_$corner.lib
-foreach path [list $lef $lib] {
+set lib_min $views/aligner_${corner}_min.lib
+if {[info exists ::env(VIEW_LIB)]} {
+  set lib $::env(VIEW_LIB)
+  set lib_min $::env(VIEW_LIB_MIN)
+}
+foreach path [list $lef $lib $lib_min] {
   if {![file exists $path] || [file size $path] == 0} {
     puts "FAIL $path is missing or empty"
     exit 1
@@ -18,7 +23,8 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)
 read_lef $lef
 read_liberty $::env(STDCELL_LIB_[string toupper $corner])
-read_liberty $lib
+read_liberty -max $lib
+read_liberty -min $lib_min
 
 # Empty top
 # Every signal pin of the block goes to a top port of the same name.
@@ -71,14 +77,22 @@ create_clock -name clk_reg -period 40 [get_ports clk_reg]
 set_propagated_clock [all_clocks]
 set periods {clk_core 8.5 clk_reg 40.0}
 set groups {
-  w_* clk_core input
-  n_pulse_start clk_core input
-  n_reg_* clk_reg input
-  e_* clk_core output
-  n_reg_* clk_reg output
+  {w_*} clk_core input
+  {n_pulse_start} clk_core input
+  {n_reg_*} clk_reg input
+  {e_*} clk_core output
+  {n_reg_*} clk_reg output
+  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} clk_core input
+  {scan_in[7]} clk_reg input
+  {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} clk_core output
+  {scan_out[7]} clk_reg output
 }
-foreach {pattern clock direction} $groups {
-  set ports [get_ports $pattern -filter "direction == $direction"]
+foreach {patterns clock direction} $groups {
+  set ports [get_ports $patterns -filter "direction == $direction"]
+  if {[llength $ports] == 0} {
+    puts "FAIL no $direction port matches $patterns"
+    exit 1
+  }
   if {$direction eq "input"} {
     set_input_delay 0 -clock $clock $ports
   } else {
@@ -86,7 +100,7 @@ foreach {pattern clock direction} $groups {
   }
 }
 set_load 0.010 [get_ports e_*]
-set_load 0.020 [get_ports {n_reg_ack n_reg_rdata*}]
+set_load 0.020 [get_ports {n_reg_ack n_reg_rdata* scan_out*}]
 
 proc port_name {pin} {
   set name [get_full_name $pin]
@@ -133,6 +147,9 @@ dict for {key value} [port_figures] {
 }
 
 set result $work/readback_$corner.txt
+if {[info exists ::env(READBACK_RESULT)]} {
+  set result $::env(READBACK_RESULT)
+}
 set out [open $result w]
 dict for {key value} $figures {
   puts $out [format "%s %s %.4f" {*}$key $value]

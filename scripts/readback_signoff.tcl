@@ -158,24 +158,6 @@ puts "readback_signoff: $result, $count port figures from $facts"
 # shares its endpoints with worse paths is missing or understated there. Here
 # an input's requirement follows from its arrival and its worst slack over
 # every path that starts there, and an output's times are its arrivals.
-proc port_arrival {port side} {
-  set vertex [lindex [[sta::get_port_pin_error pin $port] vertices] 0]
-  set found ""
-  foreach rf {rise fall} {
-    set paths [$vertex path_iterator $rf $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\d+ \S+ [v^](min|max) (\S+) \^} [$path tag] -> tag_side clock] || $tag_side ne $side} {
-        continue
-      }
-      set time [sta::time_sta_ui [$path arrival]]
-      set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
-    }
-    $paths finish
-  }
-  return $found
-}
-
 set result $work/retimed_$corner.txt
 set out [open $result w]
 set count 0
@@ -189,8 +171,8 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set setup_slack [get_property $port slack_max]
   set hold_slack [get_property $port slack_min]
   if {[sta::port_direction $port] eq "input"} {
-    set late [port_arrival $port max]
-    set early [port_arrival $port min]
+    set late [lindex [port_arrival $port max] 0]
+    set early [lindex [port_arrival $port min] 0]
     if {$late eq "" || $early eq "" || $setup_slack eq "INF" || $hold_slack eq "INF"} {
       continue
     }
@@ -198,8 +180,8 @@ foreach port [concat [all_inputs] [all_outputs]] {
       [expr {$period - [dict get $uncertainty $clock setup] - $late - $setup_slack}]]
     puts $out [format "hold %s %.4f" $name [expr {$early - [dict get $uncertainty $clock hold] - $hold_slack}]]
   } else {
-    set late [port_arrival $port max]
-    set early [port_arrival $port min]
+    set late [lindex [port_arrival $port max] 0]
+    set early [lindex [port_arrival $port min] 0]
     if {$late eq "" || $early eq ""} {
       continue
     }
