@@ -467,3 +467,30 @@ signoff: finish views
 	grep -q '^FAIL' $(BUILD)/signoff/own_checks.txt && status=1; \
 	tail -n 1 $(BUILD)/signoff/full.log; \
 	exit $$status
+
+# Figures of the integration notes
+# One OpenROAD session per corner times the final database with that corner's
+# parasitics alone, and a last session writes the report from those timings,
+# the database, the build's reports and sign-off's output (HANDOFF_SIGNOFF).
+# The target has no prerequisites, so that it reads a finished build folder,
+# which may be read-only, without rebuilding anything in it.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+HANDOFF_REPORT ?= $(BUILD)/reports/handoff_figures.txt
+HANDOFF_WORK ?= $(basename $(HANDOFF_REPORT))
+HANDOFF_ENV = HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_REPORT=$(HANDOFF_REPORT) HANDOFF_WORK=$(HANDOFF_WORK)
+
+.PHONY: handoff-figures
+
+handoff-figures:
+	@rm -f $(HANDOFF_REPORT)
+	@mkdir -p $(HANDOFF_WORK)
+	@for corner in $(VIEW_CORNERS); do \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(OPENROAD) scripts/handoff_figures.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 || \
+	    { grep '^FAIL' $(HANDOFF_WORK)/$$corner.log; \
+	      echo "FAIL handoff-figures: the $$corner session failed, see $(HANDOFF_WORK)/$$corner.log"; exit 1; }; \
+	done
+	@$(HANDOFF_ENV) $(OPENROAD) scripts/handoff_figures.tcl > $(HANDOFF_WORK)/report.log 2>&1 || \
+	  { grep '^FAIL' $(HANDOFF_WORK)/report.log; \
+	    echo "FAIL handoff-figures: the report failed, see $(HANDOFF_WORK)/report.log"; exit 1; }
+	@cat $(HANDOFF_REPORT)
+
