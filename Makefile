@@ -479,7 +479,7 @@ HANDOFF_REPORT ?= $(BUILD)/reports/handoff_figures.txt
 HANDOFF_WORK ?= $(basename $(HANDOFF_REPORT))
 HANDOFF_ENV = HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_REPORT=$(HANDOFF_REPORT) HANDOFF_WORK=$(HANDOFF_WORK)
 
-.PHONY: handoff-figures
+.PHONY: handoff-figures handoff-figures-bad
 
 handoff-figures:
 	@rm -f $(HANDOFF_REPORT)
@@ -494,3 +494,35 @@ handoff-figures:
 	    echo "FAIL handoff-figures: the report failed, see $(HANDOFF_WORK)/report.log"; exit 1; }
 	@cat $(HANDOFF_REPORT)
 
+# Each case links to every file of the sign-off folder but one sta.tsv, which
+# is left out or cut short, and the report must fail with the message named.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+handoff-figures-bad:
+	@rm -rf $(HANDOFF_BAD)
+	@for case in missing_timing truncated_timing; do \
+	  folder=$(HANDOFF_BAD)/$$case; \
+	  mkdir -p $$folder; \
+	  for entry in $(HANDOFF_SIGNOFF)/*; do \
+	    [ "$$(basename $$entry)" = timing ] || ln -s $$(realpath $$entry) $$folder/; \
+	  done; \
+	  for table in $(HANDOFF_SIGNOFF)/timing/*/*/sta.tsv; do \
+	    relative=$${table#$(HANDOFF_SIGNOFF)/}; \
+	    mkdir -p $$folder/$$(dirname $$relative); \
+	    ln -s $$(realpath $$table) $$folder/$$relative; \
+	  done; \
+	done
+	@rm $(HANDOFF_BAD)/missing_timing/timing/shift/fast_*/sta.tsv
+	@table=$$(echo $(HANDOFF_BAD)/truncated_timing/timing/func/slow_*/sta.tsv); \
+	  rm $$table; head -n 40000 $(HANDOFF_SIGNOFF)/timing/func/slow_*/sta.tsv > $$table
+	@for case in missing_timing:'timing/shift/fast_[^/]*/sta.tsv is missing' \
+	    truncated_timing:'timing/func/slow_[^/]*/sta.tsv has no end line'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if HANDOFF_SIGNOFF=$(HANDOFF_BAD)/$$name HANDOFF_REPORT=$(HANDOFF_BAD)/$$name.txt HANDOFF_WORK=$(HANDOFF_WORK) \
+	      $(OPENROAD) scripts/handoff_figures.tcl > $(HANDOFF_BAD)/$$name.check 2>&1; then \
+	    echo "$$name: the report was written"; exit 1; \
+	  fi; \
+	  grep "^FAIL .*$$expected" $(HANDOFF_BAD)/$$name.check || \
+	    { echo "$$name: the report failed for another reason, see $(HANDOFF_BAD)/$$name.check"; exit 1; }; \
+	done
+	@echo "handoff-figures-bad: the report fails on a missing and on a truncated sta.tsv"
