@@ -383,7 +383,7 @@ set tree_lines [read_lines $build/reports/cts.txt]
 set own_lines [read_lines $build/signoff/own_checks.txt]
 set views_bad_line [lindex [read_lines $build/signoff/views-bad.log] end]
 set view_names {aligner.gds aligner.lef aligner.v aligner_power.v aligner_slow.lib aligner_typ.lib aligner_fast.lib
-  aligner_slow.spef aligner_typ.spef aligner_fast.spef aligner_func.sdc aligner_shift.sdc}
+  aligner_slow_min.lib aligner_typ_min.lib aligner_fast_min.lib aligner_slow.spef aligner_typ.spef aligner_fast.spef aligner_func.sdc aligner_shift.sdc}
 foreach name $view_names {
   need_file $build/views/$name
 }
@@ -394,6 +394,13 @@ foreach log {7_views_lef_readback 7_views_func_readback 7_views_shift_readback} 
     fail_report "$build/logs/$log.log has no result line"
   }
   lappend readback_lines $found
+}
+foreach corner {slow typ fast} {
+  set found [lsearch -inline -regexp [read_lines $build/logs/7_views_${corner}_check.log] {^PASS }]
+  if {$found eq ""} {
+    fail_report "$build/logs/7_views_${corner}_check.log has no PASS line"
+  }
+  lappend readback_lines "timing models, $corner: [string range $found 5 end]"
 }
 
 # Clock arrivals of the three corner sessions
