@@ -1,9 +1,11 @@
 // Per-channel delay buffers with their access schedule, read capture and row gather.
 // Every macro follows the frame counter: at edge T(n)+c-3 to T(n)+c channel c reads its four
 // taps, at T(n)+c+2 it writes the sample of slot c, and the pins for an edge are loaded one edge
-// earlier from the slot in the west input register. Each macro's capture registers form a
-// four-deep shift register on a gated clock, so the taps of a frame stand together after the
-// newest one arrives and the row gather register picks the channel of the current sample.
+// earlier from the slot in the west input register. While the channel's D holds, it reads only
+// the newest tap at T(n)+c and keeps the three older ones from the frame before. Each macro's
+// capture registers form a four-deep shift register on a gated clock, so the taps of a frame
+// stand together after the newest one arrives and the row gather register picks the channel of
+// the current sample.
 module delay_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -63,6 +65,10 @@ module delay_buffer (
     logic [2:0]  schedule;
     logic        read_first;
     logic        read_next;
+    logic        read_newest;
+    logic        taps_held;
+    logic        taps_kept;
+    logic        read_now;
     logic        write_now;
     logic        ram_enable;
     logic        ram_read;
@@ -78,7 +84,28 @@ module delay_buffer (
     assign schedule = sample_slot + 3'd2 - 3'(c);
     assign read_first = schedule == 3'd5;
     assign read_next = schedule == 3'd6 || schedule == 3'd7 || schedule == 3'd0;
+    assign read_newest = schedule == 3'd0;
     assign write_now = schedule == 3'd2 && sample_written;
+
+    // Kept taps
+    // We keep the three older taps only when D holds and the channel's last two samples were
+    // written. The one write between the two frames' reads goes to the word of frame n - 1,
+    // which no kept tap uses for D of 2 to 510, and a lock of the frame counter restarts the
+    // count, so a kept tap always equals a fresh read.
+    assign taps_held = first_delay == channel_delay[c] && written_count[c] > 10'd1;
+    assign read_now = (read_first && !taps_held) || (read_next && !taps_kept) || read_newest;
+
+    // The flag clears at the newest tap read, so that reads entered by a lock's slot jump
+    // without a first read go ahead.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        taps_kept <= 1'b0;
+      end else if (read_first) begin
+        taps_kept <= taps_held;
+      end else if (read_newest) begin
+        taps_kept <= 1'b0;
+      end
+    end
 
     // Macro pins
     always_ff @(posedge clk or negedge rst_n) begin
@@ -89,8 +116,8 @@ module delay_buffer (
         ram_address <= '0;
         capture_enable <= 1'b0;
       end else begin
-        ram_enable <= read_first || read_next || write_now;
-        ram_read <= read_first || read_next;
+        ram_enable <= read_now || write_now;
+        ram_read <= read_now;
         ram_write <= write_now;
         capture_enable <= ram_read;
         if (read_first) begin
