@@ -306,8 +306,9 @@ CHAIN_DB ?= $(BUILD)/6_1_groute.odb
 buffer-chains:
 	CHAIN_DB=$(CHAIN_DB) $(OPENROAD) scripts/buffer_chains.tcl
 
-# Four-state RTL checks, each with its bad case
-rtl-checks: check-reset-x check-reset-x-bad check-capture-gate check-capture-gate-bad
+# Four-state RTL checks and the buffer read check, each with its bad case
+rtl-checks: check-reset-x check-reset-x-bad check-capture-gate check-capture-gate-bad \
+  check-buffer-reads check-buffer-reads-bad
 
 ci: function-check ci-flow early-check rtl-checks
 
@@ -413,6 +414,45 @@ check-capture-gate-bad:
 	@grep '^CAPTURE GATE FAIL channel 0 enable 1 after a cycle with macro read 0' $(RESET_X)/capture_bad/open_capture_gate.check || \
 	  { echo "open_capture_gate: the check failed for another reason, see $(RESET_X)/capture_bad/open_capture_gate.check"; exit 1; }
 	@echo "check-capture-gate-bad: the check fails when the capture gates stay enabled"
+
+# Delay-buffer reads over the sign-off bench runs in Verilator
+# A buffer that keeps taps when it should read them can still pass the sign-off
+# bench, whose outputs stay invalid for D + 3 frames after a lock, so this
+# check compares the buffer's outputs and taps with those of release 1.0's
+# four-read buffer in every cycle, and reports the macro reads of each run.
+BUFFER_READS := $(BUILD)/reads
+
+.PHONY: check-buffer-reads check-buffer-reads-bad
+
+check-buffer-reads:
+	scripts/buffer_reads $(BUFFER_READS)/check
+
+# One case drops the written-sample count from the condition for kept taps in a
+# copy of the delay buffer, and one holds channel 7's newest-tap read decode at
+# 1 (the mutant that survives the sign-off bench). The sign-off bench passes on
+# both, and the check must fail on each.
+check-buffer-reads-bad:
+	@mkdir -p $(BUFFER_READS)/bad
+	@for case in uncounted_keep newest_read_stuck; do \
+	  case $$case in \
+	    uncounted_keep) edit='s/ && written_count\[c\] > 10.d1;/;/' ;; \
+	    newest_read_stuck) edit="s/assign read_newest = schedule == 3'd0;/assign read_newest = c == 7 || schedule == 3'd0;/" ;; \
+	  esac; \
+	  mkdir -p $(BUFFER_READS)/bad/$$case; \
+	  sed "$$edit" rtl/delay_buffer.sv > $(BUFFER_READS)/bad/$$case/delay_buffer.sv; \
+	  [ "$$(diff rtl/delay_buffer.sv $(BUFFER_READS)/bad/$$case/delay_buffer.sv | grep -c '^[<>]')" = 2 ] || \
+	    { echo "$$case: could not build the case"; exit 1; }; \
+	  if scripts/buffer_reads $(BUFFER_READS)/bad/$$case/run $(BUFFER_READS)/bad/$$case/delay_buffer.sv \
+	      > $(BUFFER_READS)/bad/$$case.check 2>&1; then \
+	    echo "$$case: the check passed"; exit 1; \
+	  fi; \
+	  if grep '^BUFFER READS FAIL .*the bench did not pass' $(BUFFER_READS)/bad/$$case.check; then \
+	    echo "$$case: the sign-off bench failed as well, so the case no longer shows what it should"; exit 1; \
+	  fi; \
+	  grep -m 1 '^BUFFER READS FAIL [0-9]* cycles with other outputs' $(BUFFER_READS)/bad/$$case.check || \
+	    { echo "$$case: the check failed for another reason, see $(BUFFER_READS)/bad/$$case.check"; exit 1; }; \
+	done
+	@echo "check-buffer-reads-bad: the check fails on kept taps without two written samples and on a newest-tap read held at 1"
 
 # Clock arrival at the port registers, on the clock-tree database or on another
 # through PORT_CLOCKS_DB
