@@ -60,8 +60,8 @@ with nothing added or cut. The specification's size section gives both.
 
 ## RTL freeze
 
-The RTL is frozen at commit f5d1c49, and `rtl/` equals it again since
-333c74d. After the freeze an RTL change needs a reason from a report, a
+The RTL was frozen at commit f5d1c49 for release 1.0, and `rtl/` equals it
+again at 333c74d. After the freeze an RTL change needs a reason from a report, a
 review finding or a failing test, and names it in its commit.
 
 Run 9's reports named the NCO and the delay buffer's address logic, so both
@@ -74,6 +74,20 @@ raised utilization at the floorplan from 53.06% to 53.81% for 0.1 ns at
 global route. Run 11 had met setup on the frozen RTL with the flow's own
 changes, so the RTL changes were withdrawn. They remain in the history
 (merge commit acd8f58) for a later attempt.
+
+Commit 7892ccc, after release 1.0, changes the delay buffer's read schedule
+to recover power: while a channel's D holds, it reads only the newest tap and
+keeps the other three in its capture registers (the specification's buffer
+slot schedule, and rows B1 to B5 of the design review). On the bench's
+workload the eight macros read 8.12 times a frame instead of 32 (the buffer
+mapping's macro reads). On that commit the sign-off bench, coverage (100% of
+lines, 447 of 448 branches) and mutants (29 of 30, 20 of 20 in control) pass,
+and `make synth` gives 54,844 logic cells with 7,727 flops against 54,534 and
+7,717 for the frozen RTL. The mutant draw there catches channel 7's capture
+gate held open, since kept taps now depend on the gate, and its one survivor
+is channel 7's newest-tap read held at 1, which reads the macro in every cycle
+but leaves the ports as they are. `make check-buffer-reads` fails on it. The
+change has not been built beyond synthesis.
 
 The outline was frozen with the RTL (run 8 and run 9, sign-off's placement
 figures), and utilization at the floorplan is measured against it:
@@ -100,8 +114,9 @@ make ci
 runs the function checks of the sign-off tool (lock, design, bench,
 coverage and mutants), the flow from RTL to placement, the floorplan and scan
 check with its bad cases, the withdrawn-memory check, `signoff run --early`
-on the placed database, and the four-state reset and capture-gate checks with
-their bad cases (`make rtl-checks`). `.ci/run` calls it.
+on the placed database, and the four-state reset and capture-gate checks and
+the buffer read check with their bad cases (`make rtl-checks`). `.ci/run`
+calls it.
 
 ```
 make signoff
@@ -163,6 +178,7 @@ was seen to fail on the bad input named beside it.
 | `make check-reset-x` | no unknown control or data output after both resets, in Icarus | east valid register without reset (`check-reset-x-bad`) |
 | `make check-utilization` | 53% at the floorplan, placed value reported | shrunk core, raised target (`check-utilization-bad`) |
 | `make check-capture-gate` | each delay-buffer channel's capture gate opens only in the cycle after a macro read, and the taps hold otherwise, in Icarus | every capture gate held open (`check-capture-gate-bad`) |
+| `make check-buffer-reads` | over the nine sign-off bench runs in Verilator, the delay buffer's outputs in every cycle and each channel's taps in every frame equal those of release 1.0's four-read buffer (`rtl/delay_buffer.sv` of f5d1c49, so the check needs the history), and the macro reads of each run | taps kept without the written-sample count, channel 7's newest-tap read held at 1 (`check-buffer-reads-bad`) |
 
 `make own-checks` runs the scan flush, reset, capture-gate and utilization
 checks. The capture-gate check answers the one mutant that the sign-off
