@@ -67,7 +67,8 @@ Buffer slot schedule
 Channel c owns buffer macro c (``u_buffer.g_channel[c].u_ram``, 512 words of one
 sample each). Sample n of channel c is stored at address n mod 512, where n is
 the frame number. Reads and writes follow the frame counter, never the arriving
-sample, so macro c sees at most one access per edge:
+sample, so macro c sees at most one access per edge. In a frame that reads all
+four taps the schedule is:
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +92,18 @@ Addresses are taken mod 512. D is the integer delay that channel c uses for
 frame n, between 2 and 510. The newest tap x[n - D + 1] was written at least
 six edges before it is read, and the oldest tap is read before x[n] overwrites
 its word.
+
+While D holds, the taps of frame n are those of frame n - 1 moved on by one
+sample. Channel c then reads only the newest tap, at edge T(n) + c, and keeps
+the other three in its capture registers, which shift once. Its edges
+T(n) + c - 3 to T(n) + c - 1 are idle in such a frame. Channel c reads all four
+taps of frame n when its D for frame n differs from its D for frame n - 1, or
+when its written-sample count is below 2 at edge T(n) + c - 3. The count is
+short there when sample n - 1 or n - 2 of the channel was not written, or when
+a core reset or a lock of the frame counter restarted it. A kept tap equals the
+word that a read would return, because the only write to macro c between the
+two frames' reads stores x[n - 1], and for D of 2 to 510 that word is the
+newest tap of frame n or no tap at all.
 
 Written-sample count
 ~~~~~~~~~~~~~~~~~~~~
