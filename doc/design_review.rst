@@ -19,6 +19,18 @@ Run 13, the release run at 333c74d with the same RTL, model and testbench,
 passed the same bench (13 of 13 items) and gate-level simulation (18 of 18
 items) in its own sign-off, but the rows below were not read again from it.
 
+Rows B1 to B5 came with the delay buffer's kept taps (commit 7892ccc, after
+release 1.0), and their results are from that commit, not from run 11: the
+sign-off bench (``signoff run signoff/aligner.toml --only lock,design,bench``)
+and ``make check-buffer-reads``. The check counts, for each bench run, the
+frames of each case whose output leaves the buffer valid, since only those
+reach the bench's comparison with the reference model (table below). Kept
+taps change nothing outside the capture registers, and those only in the
+cycles between a frame's first tap read and its newest tap's capture, when
+the row gather does not read them. The check compares the gather registers
+and the applied D with those of release 1.0's four-read buffer in every cycle,
+so R1 and the valid rule hold as before.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -163,3 +175,163 @@ items) in its own sign-off, but the rows below were not read again from it.
      - The window and the chip index advance every core cycle. A sample with
        ``w_ref_valid`` low adds zero.
      - ``test=estimates``, a reference gap inside a window: passes
+   * - B1
+     - D changes in the frame after a frame with kept taps. Channel 2 kept
+       its taps at D = 100 in frame n - 1, and D is 101 in frame n. Keeping
+       three taps again gives x[n - 102] to x[n - 100] where x[n - 103] to
+       x[n - 101] are due.
+     - high
+     - A channel keeps taps only when the D that it takes at its first tap
+       read equals its D of the frame before. In a frame where its D
+       changes, a channel reads all four taps, whatever it did in the frame
+       before.
+     - ``test=updates`` (112 such frames with a valid output), and 8 to 63
+       in six more runs: pass. A copy that keeps taps whatever D does fails
+       seven of the nine runs
+   * - B2
+     - A changed D makes kept taps stale while the channels switch one
+       after another. Channel 0 holds the new D from T(U) - 3, channel 7
+       only from T(U) + 4. A rule that looked for a change of channel 0's D
+       alone would let channels 1 to 7 keep taps of the old D in frame U.
+     - high
+     - Each channel compares the D that it takes at its own first tap read
+       with its own D register, which holds its D of the frame before.
+       Channels 5 to 7 of frame U - 1 take the old D (S2) and keep their
+       taps.
+     - ``test=updates``, every channel of the frames around each switch
+       (the frames of B1 on all eight channels): passes. The sign-off
+       mutant that inverts channel 2's compare is caught by
+       ``test=stream_errors``
+   * - B3
+     - D = 510 and the wrap of the 9-bit frame number. The oldest tap of
+       frame n, x[n - 512], shares its word with x[n], which the frame
+       writes at T(n) + c + 2, and the kept copy was read in frame n - 1.
+       Frame 0 keeps taps read under frame number 511, and frames 509 to
+       511 read words across address 511 to 0.
+     - high
+     - No change needed. x[n] is written after the frame's reads and after
+       the kept copy was read. The only other write between the two reads
+       stores x[n - 1], which is no tap of frame n at D = 510. Addresses are
+       taken mod 512 as in the four-read schedule.
+     - ``test=delay_limits`` keeps taps at D = 510 in 1,951 frames with a
+       valid output: passes. The locked bench does not exercise the wrap
+       at D = 510: its 8 such frames across the frame number wrap and 24
+       across address 511 to 0 all have invalid outputs, because the
+       written-sample count is still below 513 there. ``make
+       check-buffer-reads`` compares the taps of those frames with the
+       four-read buffer's: passes. Kept taps across the frame number wrap
+       with a valid output occur at other D in seven runs
+   * - B4
+     - D = 2. The one write between two frames' reads, x[n - 1] at
+       T(n - 1) + c + 2, lands on the newest tap of frame n. A kept newest
+       tap would carry that word's sample from 512 frames earlier.
+     - high
+     - The newest tap is always read, at T(n) + c, six edges after the
+       write. The kept taps x[n - 4] to x[n - 2] were read in frame n - 1,
+       after their own writes.
+     - ``test=delay_limits`` (1,648 frames with kept taps at D = 2 and a
+       valid output, latency measured at D = 2), ``test=estimates``
+       (1,452), ``test=updates`` (432, the taps at D = 2 and
+       mu = 62259): pass
+   * - B5
+     - The frame counter locks between two frames' reads. The slot jump can
+       cut a frame's reads short, start reads without a first read, repeat a
+       slot so that its word is written again, or hold the frame number at
+       the wrap, so the capture registers need not hold the frame before's
+       taps.
+     - high
+     - A channel keeps taps only when its written-sample count is at least
+       2 at its first tap read. Every lock and core reset restarts the count,
+       so the frame before's reads then follow the last lock in an unbroken
+       schedule. The flag of kept taps clears at the newest tap read, so
+       reads that a slot jump starts without a first read go ahead.
+     - Not visible to the locked bench: outputs stay invalid for D + 3
+       frames after a lock, and a copy without the count condition passes
+       all nine runs. ``make check-buffer-reads`` compares outputs and taps
+       with the four-read buffer's in every cycle, over 6 locks in
+       ``test=resets``, 3 in ``test=stream_errors`` and one in every other
+       run, and fails on that copy (``check-buffer-reads-bad``): passes
+
+.. list-table:: Frames with a valid output for each case, ``make check-buffer-reads`` on the RTL of commit 7892ccc
+   :header-rows: 1
+
+   * - case
+     - workload
+     - resets
+     - updates
+     - delay_limits
+     - estimates
+     - tracking
+     - stream_errors
+     - code
+     - registers
+   * - taps kept
+     - 9,842
+     - 7,545
+     - 6,715
+     - 4,934
+     - 6,411
+     - 6,703
+     - 1,384
+     - 16,384
+     - 670
+   * - taps kept across the frame number wrap
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 0
+     - 32
+     - 0
+   * - taps kept at D = 2
+     - 0
+     - 0
+     - 432
+     - 1,648
+     - 1,452
+     - 0
+     - 0
+     - 0
+     - 0
+   * - taps kept at D = 510
+     - 0
+     - 0
+     - 0
+     - 1,951
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - taps kept at D = 510 across the frame number wrap or address 511 to 0
+     - 0
+     - 0
+     - 0
+     - 0 (of 32)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - four reads, D changed after a frame with kept taps
+     - 48
+     - 16
+     - 112
+     - 63
+     - 48
+     - 40
+     - 8
+     - 0
+     - 0
+   * - four reads, written-sample count below 2
+     - 0 (of 15)
+     - 0 (of 92)
+     - 0 (of 15)
+     - 0 (of 15)
+     - 0 (of 15)
+     - 0 (of 15)
+     - 0 (of 137)
+     - 0 (of 15)
+     - 0 (of 7,431)
