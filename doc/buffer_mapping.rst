@@ -57,7 +57,8 @@ its own eight-edge frame, offset by its tag:
    * - edge
      - access of macro c
    * - T(n) + c - 3 to T(n) + c
-     - read the four taps, oldest first
+     - read the four taps, oldest first, or only the newest at T(n) + c
+       while the channel's D holds
    * - T(n) + c + 1
      - idle
    * - T(n) + c + 2
@@ -69,6 +70,46 @@ Reads and writes follow the frame counter, never the arriving sample, so two
 accesses can never meet on one macro. A slot that is not written leaves its
 word unchanged, and the channel's output stays invalid until D + 3 samples
 have been written in a row.
+
+While D holds, a channel reads only its newest tap and keeps the three older
+ones of the frame before in its capture registers. It reads all four in a
+frame where its D changes, and while its written-sample count is below 2
+(the specification's buffer slot schedule gives the rule).
+
+Macro reads
+-----------
+
+A read costs 36.0 pJ and a write 42.3 pJ in the macro's Liberty model at the
+typical corner. ``make check-buffer-reads`` counts the reads of all eight
+macros over each sign-off bench run, for the RTL and for the four-read buffer
+of release 1.0 on the same inputs. In the throughput window of
+``test=workload`` (4,800 cycles, D from the delay loop, one pulse every 1,200
+cycles) the counts were:
+
+.. list-table:: Macro reads of the eight buffers, ``make check-buffer-reads`` on the RTL of commit 7892ccc
+   :header-rows: 1
+
+   * - schedule
+     - reads per frame
+     - writes per frame
+     - read and write energy per frame
+   * - four reads a frame (release 1.0)
+     - 32.00
+     - 8.00
+     - 1,491 pJ
+   * - newest tap only while D holds
+     - 8.12
+     - 8.00
+     - 631 pJ
+
+The 0.12 extra reads per frame come from the three frames inside the window
+where D changed, with three more reads on each of the eight macros. The
+capture registers take one clock per read, so their clock falls by the same
+factor. Over whole runs the reads per frame range from 8.02 (``test=code``) to
+9.65 (``test=stream_errors``), except in ``test=registers``, whose stream is
+mostly not written, so that most frames read all four taps (29.91). The power
+of the macros was not measured with the change, since no layout has been built
+from it.
 
 Latency
 -------
