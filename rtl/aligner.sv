@@ -100,6 +100,7 @@ module aligner #(
   input_stage u_input (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .w_ch_data      (w_ch_data),
     .w_ch_tag       (w_ch_tag),
     .w_ch_valid     (w_ch_valid),

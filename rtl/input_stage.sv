@@ -7,6 +7,7 @@
 module input_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] w_ch_data,
   input  logic [2:0]  w_ch_tag,
   input  logic        w_ch_valid,
@@ -113,18 +114,10 @@ module input_stage (
     if (!rst_n) begin
       update_pending <= 1'b0;
       pending_wait <= '0;
-      delay_new <= '0;
-      pending_mu <= '0;
-      pending_phase <= '0;
-      pending_freq <= '0;
     end else begin
       if (update_valid) begin
         update_pending <= 1'b1;
         pending_wait <= 4'd10;
-        delay_new <= update_delay;
-        pending_mu <= update_mu;
-        pending_phase <= update_phase;
-        pending_freq <= update_freq;
       end else begin
         if (update_take) begin
           update_pending <= 1'b0;
@@ -136,24 +129,65 @@ module input_stage (
     end
   end
 
+  // Pending set on a gated clock
+  // Every clock gate also opens while the reset is asserted, so that the gated
+  // flops are reset even in a simulation that starts with the reset low.
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (update_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_new <= '0;
+      pending_mu <= '0;
+      pending_phase <= '0;
+      pending_freq <= '0;
+    end else if (update_valid) begin
+      delay_new <= update_delay;
+      pending_mu <= update_mu;
+      pending_phase <= update_phase;
+      pending_freq <= update_freq;
+    end
+  end
+
   // Staged and current frame settings
+  // The staged set and the frame mu share one gated clock, which runs in the cycles where either loads.
   logic [15:0] stage_mu;
+  logic        stage_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+    end else if (update_take) begin
+      stage_valid <= 1'b1;
+    end else if (frame_wrap) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (update_take || (frame_wrap && stage_valid) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage_mu <= '0;
       stage_phase <= '0;
       stage_freq <= '0;
       frame_mu <= '0;
     end else begin
       if (update_take) begin
-        stage_valid <= 1'b1;
         stage_mu <= pending_mu;
         stage_phase <= pending_phase;
         stage_freq <= pending_freq;
-      end else if (frame_wrap) begin
-        stage_valid <= 1'b0;
       end
 
       if (frame_wrap && stage_valid) begin
