@@ -154,6 +154,8 @@ module aligner #(
   nco u_nco (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .stream_locked (stream_locked),
     .sample_slot   (sample_slot),
     .frame_wrap    (frame_wrap),
     .update_take   (update_take),

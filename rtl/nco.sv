@@ -9,6 +9,8 @@
 module nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        stream_locked,
   input  logic [2:0]  sample_slot,
   input  logic        frame_wrap,
   input  logic        update_take,
@@ -69,10 +71,20 @@ module nco (
 
   // Frame phase
   // phase_ahead holds p(n+1) = p(n) + f(n) during frame n, the candidate when no update comes.
+  // Every clock gate also opens while the reset is asserted, so that the gated
+  // flops are reset even in a simulation that starts with the reset low.
   logic [31:0] phase_ahead;
   logic [31:0] freq;
+  logic        phase_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (frame_wrap || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_ahead <= '0;
       freq <= '0;
@@ -88,11 +100,30 @@ module nco (
 
   // Start state of both candidates, in two steps of one adder each
   // Angles in the left half plane are turned by half a turn, and the results negated.
+  // An engine reads the start state only at a slot 3 cycle, so the first step loads only at slot 1
+  // and the second only at slot 2. While the frame counter is unlocked both load every cycle,
+  // because a lock can jump the slot to 2 or 3 and skip those cycles.
   logic [31:0] candidate_phase [2];
   logic [27:0] candidate_start [2];
+  logic        half_clk;
+  logic        start_clk;
 
   assign candidate_phase[0] = phase_ahead;
   assign candidate_phase[1] = pending_phase;
+
+  clock_gate u_half_gate (
+    .clk       (clk),
+    .enable    (sample_slot == 3'd1 || !stream_locked || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (half_clk)
+  );
+
+  clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (sample_slot == 3'd2 || !stream_locked || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
 
   for (genvar k = 0; k < 2; k++) begin : g_candidate
     logic               left_half;
@@ -114,16 +145,22 @@ module nco (
     assign z2 = direction1 ? z1 - arctangent(4'd1) : z1 + arctangent(4'd1);
     assign direction2 = half_z >= 0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge half_clk or negedge rst_n) begin
       if (!rst_n) begin
         half_negate <= 1'b0;
         half_directions <= '0;
         half_z <= '0;
-        candidate_start[k] <= '0;
       end else begin
         half_negate <= left_half;
         half_directions <= {direction1, direction0};
         half_z <= z2;
+      end
+    end
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        candidate_start[k] <= '0;
+      end else begin
         candidate_start[k] <= {half_negate, direction2, half_directions,
                                direction2 ? half_z - arctangent(4'd2) : half_z + arctangent(4'd2)};
       end
@@ -205,7 +242,16 @@ module nco (
   assign x_clamp = x_round > 18'sd32768 ? 17'sd32768 : x_round < -18'sd32768 ? -17'sd32768 : 17'(x_round);
   assign y_clamp = y_round > 18'sd32768 ? 17'sd32768 : y_round < -18'sd32768 ? -17'sd32768 : 17'(y_round);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (sample_slot == 3'd1 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_cos <= '0;
       nco_sin <= '0;
