@@ -89,7 +89,18 @@ module correlator #(
 
   assign window_effective = (window_start < 14'd8) ? 14'd8 : window_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every clock gate also opens while the reset is asserted, so that the gated
+  // flops are reset even in a simulation that starts with the reset low.
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (accept || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_start_used <= 14'd8;
       chip_last <= 13'd0;
@@ -152,16 +163,32 @@ module correlator #(
   logic return_port_q;
   logic code_read_valid_q;
   logic [15:0] code_word_q;
+  logic code_clk;
+
+  // The pins and the capture register share one gated clock, which runs in
+  // the cycles where any of them loads.
+  clock_gate u_code_gate (
+    .clk       (clk),
+    .enable    (read_command || code_request || read_return_q || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (code_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_enable_q <= 1'b0;
+    end else begin
+      ram_enable_q <= read_command || code_request;
+    end
+  end
+
+  always_ff @(posedge code_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ram_write_q <= 1'b0;
       ram_port_q <= 1'b0;
       ram_address_q <= 8'h00;
       ram_write_data_q <= 16'h0000;
     end else begin
-      ram_enable_q <= read_command || code_request;
       if (read_command) begin
         ram_write_q <= 1'b0;
         ram_port_q <= 1'b0;
@@ -197,7 +224,7 @@ module correlator #(
   end
 
   // The macro output goes straight into the capture register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_word_q <= 16'h0000;
     end else if (read_return_q) begin
@@ -209,11 +236,23 @@ module correlator #(
   assign code_read_data = code_word_q;
 
   // Chip sequencer and chip shift register
+  // The chip word, the chip signs and the reference chain run only while the
+  // window schedule is active. A lag adds only with its chip valid bit set,
+  // which follows the window, and the last group adds its last sample before
+  // active falls, so a sign or reference sample is never used stale.
   logic [15:0] chip_word;
   logic [CHIPS-1:0] chip_valid;
   logic [CHIPS-1:0] chip_sign;
+  logic chain_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_chain_gate (
+    .clk       (clk),
+    .enable    (active || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_word <= 16'h0000;
     end else if (active) begin
@@ -228,9 +267,15 @@ module correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_valid <= '0;
-      chip_sign <= '0;
     end else begin
       chip_valid <= {chip_valid[CHIPS-2:0], chip_in_range};
+    end
+  end
+
+  always_ff @(posedge chain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_sign <= '0;
+    end else begin
       chip_sign <= {chip_sign[CHIPS-2:0], chip_word[0]};
     end
   end
@@ -247,13 +292,19 @@ module correlator #(
     if (!rst_n) begin
       stage_clear[0] <= 1'b0;
       stage_valid[0] <= 1'b0;
+    end else begin
+      stage_clear[0] <= accept;
+      stage_valid[0] <= ref_valid;
+    end
+  end
+
+  always_ff @(posedge chain_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage_pos_i[0] <= 16'sd0;
       stage_pos_q[0] <= 16'sd0;
       stage_neg_i[0] <= 17'sd0;
       stage_neg_q[0] <= 17'sd0;
     end else begin
-      stage_clear[0] <= accept;
-      stage_valid[0] <= ref_valid;
       stage_pos_i[0] <= ref_data[31:16];
       stage_pos_q[0] <= ref_data[15:0];
       stage_neg_i[0] <= -$signed({ref_data[31], ref_data[31:16]});
@@ -266,13 +317,19 @@ module correlator #(
       if (!rst_n) begin
         stage_clear[g] <= 1'b0;
         stage_valid[g] <= 1'b0;
+      end else begin
+        stage_clear[g] <= stage_clear[g - 1];
+        stage_valid[g] <= stage_valid[g - 1];
+      end
+    end
+
+    always_ff @(posedge chain_clk or negedge rst_n) begin
+      if (!rst_n) begin
         stage_pos_i[g] <= 16'sd0;
         stage_pos_q[g] <= 16'sd0;
         stage_neg_i[g] <= 17'sd0;
         stage_neg_q[g] <= 17'sd0;
       end else begin
-        stage_clear[g] <= stage_clear[g - 1];
-        stage_valid[g] <= stage_valid[g - 1];
         stage_pos_i[g] <= stage_pos_i[g - 1];
         stage_pos_q[g] <= stage_pos_q[g - 1];
         stage_neg_i[g] <= stage_neg_i[g - 1];
@@ -357,6 +414,10 @@ module correlator #(
   // Accumulator read-out for the peak estimator. The selected lag is
   // registered, and the pending carry is added after the register, so
   // read_i and read_q show the lag that read_lag selected one cycle earlier.
+  // The read-out register runs only while busy. The accumulators and
+  // read_lag change only while busy or at the accepted pulse start, and busy
+  // still holds in the cycle after the last such change, so the register
+  // always holds the lag that read_lag selects.
   logic [14:0] select_low_i;
   logic [14:0] select_low_q;
   logic [13:0] select_high_i;
@@ -369,6 +430,7 @@ module correlator #(
   logic [13:0] read_high_q;
   logic read_carry_i;
   logic read_carry_q;
+  logic read_clk;
 
   always_comb begin
     select_low_i = 15'd0;
@@ -389,7 +451,14 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (busy_q || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_low_i <= 15'd0;
       read_low_q <= 15'd0;
