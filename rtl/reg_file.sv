@@ -147,7 +147,19 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Access copy on a gated clock
+  // Every clock gate also opens while the reset is asserted, so that the gated
+  // flops are reset even in a simulation that starts with the reset low.
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    ((state == ST_IDLE && request_sync) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
       address_q <= 10'h000;
@@ -164,8 +176,6 @@ module reg_file (
   assign code_write_data = write_data_q[15:0];
 
   // Configuration registers
-  // Every clock gate also opens while the reset is asserted, so that the gated
-  // flops are reset even in a simulation that starts with the reset low.
   logic config_clk;
 
   clock_gate u_config_gate (
