@@ -306,6 +306,11 @@ CHAIN_DB ?= $(BUILD)/6_1_groute.odb
 buffer-chains:
 	CHAIN_DB=$(CHAIN_DB) $(OPENROAD) scripts/buffer_chains.tcl
 
+# Register activity of the RTL on the bench's workload run (a report, not a check)
+.PHONY: register-activity
+register-activity:
+	scripts/register_activity $(BUILD)/activity
+
 # Four-state RTL checks, each with its bad case
 rtl-checks: check-reset-x check-reset-x-bad check-capture-gate check-capture-gate-bad
 

@@ -116,9 +116,13 @@ final database, each with its bad case. It fails if any of them fails, and
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make groute`, `make route`, `make eco`, `make finish`,
 `make views` (the hand-off views, see the integration notes),
-`make check-floorplan`, and `make buffer-chains`, which reports series chains
+`make check-floorplan`, `make buffer-chains`, which reports series chains
 of single-fanout buffers on a database (`CHAIN_DB`, by default the global
-route's).
+route's), and `make register-activity`, which counts for every register of
+the RTL the cycles of the bench's workload run in which it takes a new value,
+with its load enable and clock gate, and the edges that each clock gate lets
+through (`activity/registers.tsv` and `activity/gates.tsv` in the build
+folder).
 Build output goes to `build/aligner/`. Each stage reruns only when the content
 of its inputs changes. `THREADS` (default 8) pins the thread count, and runs
 repeat exactly at a fixed count.
