@@ -19,6 +19,12 @@ Run 13, the release run at 333c74d with the same RTL, model and testbench,
 passed the same bench (13 of 13 items) and gate-level simulation (18 of 18
 items) in its own sign-off, but the rows below were not read again from it.
 
+The clock gates added to the input stage, NCO, correlator and register file
+after release 1.0 brought the cases G1 to G7. Their results are those of the
+sign-off function checks (lock, design, bench, coverage and mutants) and of
+``make rtl-checks`` on the RTL of commit 93a4096, and of the same nine bench
+runs compared signal by signal with the RTL of release 1.0.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -163,3 +169,63 @@ items) in its own sign-off, but the rows below were not read again from it.
      - The window and the chip index advance every core cycle. A sample with
        ``w_ref_valid`` low adds zero.
      - ``test=estimates``, a reference gap inside a window: passes
+   * - G1
+     - An update reaches the pending set in a cycle where its gate stays
+       shut, and the update frame applies the previous D, mu, phase and
+       frequency.
+     - high
+     - The pending set's gate runs on ``update_valid``, its own load
+       condition, and the staged set's on ``update_take`` or a frame wrap
+       with a staged update.
+     - ``test=updates``, every channel of the frames around each switch, and
+       ``test=workload``, seven loop updates: pass
+   * - G2
+     - The NCO's frame phase misses a frame wrap, and every later frame is
+       rotated by one frequency step too little.
+     - high
+     - The phase gate runs on ``frame_wrap``, the phase's own load condition.
+     - ``test=tracking`` and ``test=updates``, phase of every valid output:
+       pass
+   * - G3
+     - A lock jumps the frame counter to slot 2 or 3, and the NCO starts from
+       a candidate start state of an older phase.
+     - medium
+     - Both candidate steps load every cycle while the frame counter is
+       unlocked. The outputs after a lock are invalid in any case, since every
+       written-sample count restarts.
+     - ``test=stream_errors``: passes, and the engines, cosine and sine are
+       the same as in release 1.0 in every cycle of every run
+   * - G4
+     - The reference chain stops when the window closes, and the last group
+       of lags adds stale samples.
+     - high
+     - The chain runs while the window schedule is active, which lasts until
+       the last group's last add, ``GROUPS + 1`` cycles after the window
+       close.
+     - ``test=estimates`` and ``test=workload``, each estimate word: pass.
+       The accumulators are the same as in release 1.0 in every cycle of
+       every run
+   * - G5
+     - The accumulator read-out keeps the lag of the previous pulse because
+       ``read_lag`` changed at the accepted pulse start, before busy rose.
+     - high
+     - The read-out runs while busy, which rises at the edge after the pulse
+       start and lasts until after the estimate word, one cycle past the last
+       change of ``read_lag``.
+     - ``test=estimates``, ``test=tracking`` and ``test=workload``, each
+       estimate word: pass
+   * - G6
+     - A code memory access from the register port, or a read return, falls
+       in a cycle where the code port's gate is shut, so a code word is lost
+       or read back stale.
+     - medium
+     - One gate for the pins and the capture register runs on the OR of
+       their load conditions.
+     - ``test=code`` and ``test=registers``: pass
+   * - G7
+     - A gated flop is not reset when a simulation starts with the reset
+       low, and its unknown value reaches a port.
+     - low
+     - These gates open while the core reset is asserted, as the older ones
+       do.
+     - ``make check-reset-x`` and ``test=resets``: pass

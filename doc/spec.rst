@@ -425,7 +425,54 @@ flops. No chain ends on a synchronizer's first stage. ``scan_en`` drives every
 scan enable and the SCE pin of every clock gate. The correlator's accumulators,
 the peak estimator, the tracking loop, the register file and each buffer's
 capture registers are gated by their enables. The channel path runs every
-cycle.
+cycle, but the settings beside it and the correlator's window logic are gated
+as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - clock runs in a cycle where
+   * - ``u_input.u_pending_gate``
+     - pending update (D, mu, phase, frequency)
+     - the tracking loop sends new settings
+   * - ``u_input.u_stage_gate``
+     - staged mu, phase and frequency, frame mu
+     - the pending update is taken, or a frame wraps with a staged update
+   * - ``u_nco.u_phase_gate``
+     - frame phase and frequency
+     - a frame wraps
+   * - ``u_nco.u_half_gate``
+     - first step of both candidate start states
+     - the slot is 1, or the frame counter is unlocked
+   * - ``u_nco.u_start_gate``
+     - candidate start states
+     - the slot is 2, or the frame counter is unlocked
+   * - ``u_nco.u_output_gate``
+     - cosine and sine
+     - the slot is 1
+   * - ``u_correlator.u_window_gate``
+     - window start and the window's end positions
+     - a pulse start is accepted
+   * - ``u_correlator.u_code_gate``
+     - code memory pins and capture register
+     - a chip word is read, a register access reaches the memory, or a read
+       returns
+   * - ``u_correlator.u_chain_gate``
+     - chip word, chip signs and reference chain
+     - the window schedule is active
+   * - ``u_correlator.u_read_gate``
+     - accumulator read-out
+     - the block is busy
+   * - ``u_reg_file.u_copy_gate``
+     - copy of the held write flag, address and data
+     - an access starts from idle
+
+The gates in the table also open while the core reset is asserted. The NCO
+reads the candidate start states only at slot 3 and the lags read the chip
+signs and the reference chain only inside the window, so the values these
+registers hold between their loads are never used.
 
 Size
 ----
@@ -543,8 +590,8 @@ resets into their synchronizers, are bounded by ``set_max_delay 8.5
 group and no full false path.
 
 The clock tree must keep the kit's fanout limit of 8. Clock gates
-(``sg13g2_slgcp_1``) sit in the correlator, peak estimator, tracking loop,
-register file and in front of each buffer's capture registers.
+(``sg13g2_slgcp_1``) sit in the input stage, NCO, correlator, peak estimator,
+tracking loop, register file and in front of each buffer's capture registers.
 
 Power grid
 ----------

@@ -60,9 +60,9 @@ with nothing added or cut. The specification's size section gives both.
 
 ## RTL freeze
 
-The RTL is frozen at commit f5d1c49, and `rtl/` equals it again since
-333c74d. After the freeze an RTL change needs a reason from a report, a
-review finding or a failing test, and names it in its commit.
+The RTL is frozen at commit f5d1c49, and release 1.0 (333c74d) has that
+RTL. After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test, and names it in its commit.
 
 Run 9's reports named the NCO and the delay buffer's address logic, so both
 were changed at the register level (08ff8bf, d8386e6, 507d80e, 384eb8e,
@@ -74,6 +74,18 @@ raised utilization at the floorplan from 53.06% to 53.81% for 0.1 ns at
 global route. Run 11 had met setup on the frozen RTL with the flow's own
 changes, so the RTL changes were withdrawn. They remain in the history
 (merge commit acd8f58) for a later attempt.
+
+For the next release, the register activity of the workload run (`make
+register-activity`) put 814 more flops of the input stage, NCO, correlator
+and register file behind eleven new clock gates (3c01a92, 2bf09af, 01df874
+and 93a4096), each on the load condition of its registers or on the cycles
+where their value is used. Compared in Verilator dumps of all nine bench
+runs, every signal of the block takes the same values in every cycle as in
+release 1.0, except the chip and reference chain, the NCO's candidate start
+states and the logic they feed, in the cycles where nothing reads them.
+Synthesis gives 54,671 logic cells against 54,534 and 53.09% utilization at
+the floorplan against 53.06%. The layout flow and the sign-off checks on a
+final database have not run on this RTL.
 
 The outline was frozen with the RTL (run 8 and run 9, sign-off's placement
 figures), and utilization at the floorplan is measured against it:
