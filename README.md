@@ -84,8 +84,12 @@ runs, every signal of the block takes the same values in every cycle as in
 release 1.0, except the chip and reference chain, the NCO's candidate start
 states and the logic they feed, in the cycles where nothing reads them.
 Synthesis gives 54,671 logic cells against 54,534 and 53.09% utilization at
-the floorplan against 53.06%. The layout flow and the sign-off checks on a
-final database have not run on this RTL.
+the floorplan against 53.06%. Both RTLs placed with `THREADS=3` give 62,870
+standard cells (54.85%) against 62,712 (54.82%) and setup WNS +0.087 ns
+against +0.025 ns at the slow corner, and the floorplan, scan flush and
+utilization checks and `make early-check` pass on the gated one. The flow past
+placement and the sign-off checks on a final database have not run on this
+RTL.
 
 The outline was frozen with the RTL (run 8 and run 9, sign-off's placement
 figures), and utilization at the floorplan is measured against it:
