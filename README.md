@@ -89,6 +89,22 @@ is channel 7's newest-tap read held at 1, which reads the macro in every cycle
 but leaves the ports as they are. `make check-buffer-reads` fails on it. The
 change has not been built beyond synthesis.
 
+For the next release, the register activity of the workload run (`make
+register-activity`) put 814 more flops of the input stage, NCO, correlator
+and register file behind eleven new clock gates (3c01a92, 2bf09af, 01df874
+and 93a4096), each on the load condition of its registers or on the cycles
+where their value is used. Compared in Verilator dumps of all nine bench
+runs, every signal of the block takes the same values in every cycle as in
+release 1.0, except the chip and reference chain, the NCO's candidate start
+states and the logic they feed, in the cycles where nothing reads them.
+Synthesis gives 54,671 logic cells against 54,534 and 53.09% utilization at
+the floorplan against 53.06%. Both RTLs placed with `THREADS=3` give 62,870
+standard cells (54.85%) against 62,712 (54.82%) and setup WNS +0.087 ns
+against +0.025 ns at the slow corner, and the floorplan, scan flush and
+utilization checks and `make early-check` pass on the gated one. The flow past
+placement and the sign-off checks on a final database have not run on this
+RTL.
+
 The outline was frozen with the RTL (run 8 and run 9, sign-off's placement
 figures), and utilization at the floorplan is measured against it:
 
@@ -131,9 +147,13 @@ final database, each with its bad case. It fails if any of them fails, and
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make groute`, `make route`, `make eco`, `make finish`,
 `make views` (the hand-off views, see the integration notes),
-`make check-floorplan`, and `make buffer-chains`, which reports series chains
+`make check-floorplan`, `make buffer-chains`, which reports series chains
 of single-fanout buffers on a database (`CHAIN_DB`, by default the global
-route's).
+route's), and `make register-activity`, which counts for every register of
+the RTL the cycles of the bench's workload run in which it takes a new value,
+with its load enable and clock gate, and the edges that each clock gate lets
+through (`activity/registers.tsv` and `activity/gates.tsv` in the build
+folder).
 Build output goes to `build/aligner/`. Each stage reruns only when the content
 of its inputs changes. `THREADS` (default 8) pins the thread count, and runs
 repeat exactly at a fixed count.
