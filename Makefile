@@ -438,6 +438,47 @@ check-port-clocks-bad: $(PORT_CLOCKS_DB)
 	@grep '^FAIL clk_core [a-z]*: e_ch_valid_reg/CLK at' $(PORT_CLOCKS)/bad/delayed_clock.check
 	@echo "check-port-clocks-bad: the check fails with four delay cells in front of a port register"
 
+# Power on the bench's workload at the typical corner, on the placed database
+# or on another through POWER_DB
+POWER_DB ?= $(BUILD)/4_place.odb
+POWER_OUT ?= $(BUILD)/power/$(basename $(notdir $(POWER_DB)))
+
+POWER_BAD := $(BUILD)/power/bad
+# Clock tree energy per clock sink and clock cycle, for a database without its
+# tree: on run 13's clock tree database the estimate gave 15.91 mW for the
+# clk_core tree of 7,645 sinks at 117.6 MHz.
+export POWER_TREE_SINK_FJ ?= 17.7
+
+.PHONY: power-estimate power-estimate-bad
+
+power-estimate: $(POWER_DB)
+	scripts/power_estimate $(POWER_DB) $(POWER_OUT)
+	@cat $(POWER_OUT)/breakdown.txt
+
+# One case gives an empty activity file, and one keeps only the clock nets of
+# the activity that power-estimate simulated on the same database.
+power-estimate-bad:
+	@[ -s $(POWER_OUT)/activity/activity.saif ] || { echo "power-estimate-bad: no activity in $(POWER_OUT), run power-estimate first"; exit 1; }
+	@rm -rf $(POWER_BAD)/empty_activity $(POWER_BAD)/clock_activity
+	@mkdir -p $(POWER_BAD)/empty_activity $(POWER_BAD)/clock_activity
+	@: > $(POWER_BAD)/empty_activity/activity.saif
+	@awk '!/\(TC [0-9]+\)\)$$/ || /^ *\((clk_core|clk_reg) /' $(POWER_OUT)/activity/activity.saif \
+	  > $(POWER_BAD)/clock_activity/activity.saif
+	@[ "$$(grep -c '(TC ' $(POWER_BAD)/clock_activity/activity.saif)" -ge 2 ] || \
+	  { echo "clock_activity: could not build the case"; exit 1; }
+	@for case in empty_activity:'.*activity.saif: no duration or time scale' \
+	    clock_activity:'activity covers [0-9]* of [0-9]* pins'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  cp $(POWER_OUT)/activity/memory_accesses.txt $(POWER_BAD)/$$name/; \
+	  if scripts/power_estimate $(POWER_DB) $(POWER_BAD)/$$name/estimate $(POWER_BAD)/$$name \
+	      > $(POWER_BAD)/$$name.check 2>&1; then \
+	    echo "$$name: the estimate passed"; exit 1; \
+	  fi; \
+	  grep "^POWER ESTIMATE FAIL $$expected" $(POWER_BAD)/$$name.check || \
+	    { echo "$$name: the estimate failed for another reason, see $(POWER_BAD)/$$name.check"; exit 1; }; \
+	done
+	@echo "power-estimate-bad: the estimate fails on an empty activity file and on clock activity alone"
+
 # Sign-off
 # Builds the final database and GDS from the sources (each stage reruns only
 # where its inputs' content changed, so from a clean checkout this is the whole
