@@ -449,7 +449,7 @@ POWER_BAD := $(BUILD)/power/bad
 # clk_core tree of 7,645 sinks at 117.6 MHz.
 export POWER_TREE_SINK_FJ ?= 17.7
 
-.PHONY: power-estimate power-estimate-bad
+.PHONY: power-estimate power-estimate-bad power-breakdown power-breakdown-bad
 
 power-estimate: $(POWER_DB)
 	scripts/power_estimate $(POWER_DB) $(POWER_OUT)
@@ -478,6 +478,35 @@ power-estimate-bad:
 	    { echo "$$name: the estimate failed for another reason, see $(POWER_BAD)/$$name.check"; exit 1; }; \
 	done
 	@echo "power-estimate-bad: the estimate fails on an empty activity file and on clock activity alone"
+
+# Breakdown of a sign-off run's instance power by unit and group, with the
+# units taken from the final netlist
+SIGNOFF_POWER ?= $(BUILD)/signoff/full/power/instances.tsv
+POWER_NETLIST ?= $(BUILD)/6_final.v
+POWER_BREAKDOWN ?= $(BUILD)/power/signoff_breakdown.tsv
+MEMORY_TYP_LIBS := $(foreach macro,$(call design_field,macros),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_BREAKDOWN))
+	python3 scripts/power_breakdown.py $(SIGNOFF_POWER) $(POWER_NETLIST) $(STDCELL_LIB_TYP) $(MEMORY_TYP_LIBS) \
+	  --tsv $(POWER_BREAKDOWN)
+
+# One case cuts the table short after three fields of its last line, and one
+# puts a word in a power column.
+power-breakdown-bad:
+	@mkdir -p $(POWER_BAD)
+	@head -n 1000 $(SIGNOFF_POWER) | sed '$$ s/\t[^\t]*\t[^\t]*\t[^\t]*$$//' > $(POWER_BAD)/cut_table.tsv
+	@awk -F'\t' -v OFS='\t' 'NR == 2 {$$4 = "n/a"} {print}' $(SIGNOFF_POWER) > $(POWER_BAD)/word_in_column.tsv
+	@for case in cut_table:'.*line 1000: 3 fields, expected 6' word_in_column:'.*line 2: a power figure is not a number'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if python3 scripts/power_breakdown.py $(POWER_BAD)/$$name.tsv $(POWER_NETLIST) $(STDCELL_LIB_TYP) $(MEMORY_TYP_LIBS) \
+	      --tsv $(POWER_BAD)/$$name.breakdown.tsv > $(POWER_BAD)/$$name.check 2>&1; then \
+	    echo "$$name: the breakdown passed"; exit 1; \
+	  fi; \
+	  grep "^POWER BREAKDOWN FAIL $$expected" $(POWER_BAD)/$$name.check || \
+	    { echo "$$name: the breakdown failed for another reason, see $(POWER_BAD)/$$name.check"; exit 1; }; \
+	done
+	@echo "power-breakdown-bad: the breakdown fails on a table cut short and on a word in a power column"
 
 # Sign-off
 # Builds the final database and GDS from the sources (each stage reruns only
