@@ -511,6 +511,76 @@ check-port-clocks-bad: $(PORT_CLOCKS_DB)
 	@grep '^FAIL clk_core [a-z]*: e_ch_valid_reg/CLK at' $(PORT_CLOCKS)/bad/delayed_clock.check
 	@echo "check-port-clocks-bad: the check fails with four delay cells in front of a port register"
 
+# Power on the bench's workload at the typical corner, on the placed database
+# or on another through POWER_DB
+POWER_DB ?= $(BUILD)/4_place.odb
+POWER_OUT ?= $(BUILD)/power/$(basename $(notdir $(POWER_DB)))
+
+POWER_BAD := $(BUILD)/power/bad
+# Clock tree energy per clock sink and clock cycle, for a database without its
+# tree: on run 13's clock tree database the estimate gave 15.91 mW for the
+# clk_core tree of 7,645 sinks at 117.6 MHz.
+export POWER_TREE_SINK_FJ ?= 17.7
+
+.PHONY: power-estimate power-estimate-bad power-breakdown power-breakdown-bad
+
+power-estimate: $(POWER_DB)
+	scripts/power_estimate $(POWER_DB) $(POWER_OUT)
+	@cat $(POWER_OUT)/breakdown.txt
+
+# One case gives an empty activity file, and one keeps only the clock nets of
+# the activity that power-estimate simulated on the same database.
+power-estimate-bad:
+	@[ -s $(POWER_OUT)/activity/activity.saif ] || { echo "power-estimate-bad: no activity in $(POWER_OUT), run power-estimate first"; exit 1; }
+	@rm -rf $(POWER_BAD)/empty_activity $(POWER_BAD)/clock_activity
+	@mkdir -p $(POWER_BAD)/empty_activity $(POWER_BAD)/clock_activity
+	@: > $(POWER_BAD)/empty_activity/activity.saif
+	@awk '!/\(TC [0-9]+\)\)$$/ || /^ *\((clk_core|clk_reg) /' $(POWER_OUT)/activity/activity.saif \
+	  > $(POWER_BAD)/clock_activity/activity.saif
+	@[ "$$(grep -c '(TC ' $(POWER_BAD)/clock_activity/activity.saif)" -ge 2 ] || \
+	  { echo "clock_activity: could not build the case"; exit 1; }
+	@for case in empty_activity:'.*activity.saif: no duration or time scale' \
+	    clock_activity:'activity covers [0-9]* of [0-9]* pins'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  cp $(POWER_OUT)/activity/memory_accesses.txt $(POWER_BAD)/$$name/; \
+	  if scripts/power_estimate $(POWER_DB) $(POWER_BAD)/$$name/estimate $(POWER_BAD)/$$name \
+	      > $(POWER_BAD)/$$name.check 2>&1; then \
+	    echo "$$name: the estimate passed"; exit 1; \
+	  fi; \
+	  grep "^POWER ESTIMATE FAIL $$expected" $(POWER_BAD)/$$name.check || \
+	    { echo "$$name: the estimate failed for another reason, see $(POWER_BAD)/$$name.check"; exit 1; }; \
+	done
+	@echo "power-estimate-bad: the estimate fails on an empty activity file and on clock activity alone"
+
+# Breakdown of a sign-off run's instance power by unit and group, with the
+# units taken from the final netlist
+SIGNOFF_POWER ?= $(BUILD)/signoff/full/power/instances.tsv
+POWER_NETLIST ?= $(BUILD)/6_final.v
+POWER_BREAKDOWN ?= $(BUILD)/power/signoff_breakdown.tsv
+MEMORY_TYP_LIBS := $(foreach macro,$(call design_field,macros),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_BREAKDOWN))
+	python3 scripts/power_breakdown.py $(SIGNOFF_POWER) $(POWER_NETLIST) $(STDCELL_LIB_TYP) $(MEMORY_TYP_LIBS) \
+	  --tsv $(POWER_BREAKDOWN)
+
+# One case cuts the table short after three fields of its last line, and one
+# puts a word in a power column.
+power-breakdown-bad:
+	@mkdir -p $(POWER_BAD)
+	@head -n 1000 $(SIGNOFF_POWER) | sed '$$ s/\t[^\t]*\t[^\t]*\t[^\t]*$$//' > $(POWER_BAD)/cut_table.tsv
+	@awk -F'\t' -v OFS='\t' 'NR == 2 {$$4 = "n/a"} {print}' $(SIGNOFF_POWER) > $(POWER_BAD)/word_in_column.tsv
+	@for case in cut_table:'.*line 1000: 3 fields, expected 6' word_in_column:'.*line 2: a power figure is not a number'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if python3 scripts/power_breakdown.py $(POWER_BAD)/$$name.tsv $(POWER_NETLIST) $(STDCELL_LIB_TYP) $(MEMORY_TYP_LIBS) \
+	      --tsv $(POWER_BAD)/$$name.breakdown.tsv > $(POWER_BAD)/$$name.check 2>&1; then \
+	    echo "$$name: the breakdown passed"; exit 1; \
+	  fi; \
+	  grep "^POWER BREAKDOWN FAIL $$expected" $(POWER_BAD)/$$name.check || \
+	    { echo "$$name: the breakdown failed for another reason, see $(POWER_BAD)/$$name.check"; exit 1; }; \
+	done
+	@echo "power-breakdown-bad: the breakdown fails on a table cut short and on a word in a power column"
+
 # Sign-off
 # Builds the final database and GDS from the sources (each stage reruns only
 # where its inputs' content changed, so from a clean checkout this is the whole
