@@ -138,3 +138,9 @@ reason = "the core holds its read data while done is high, and reg_port loads it
 
 [power]
 mode = "func"
+
+# Power on the bench workload at 8.5 ns (typical corner, functional mode), at
+# least 15% below release 1.0's 77.79 mW
+[[goal]]
+figure = "power_mw"
+max = 66.0
