@@ -439,20 +439,22 @@ check-port-clocks-bad: $(PORT_CLOCKS_DB)
 	@echo "check-port-clocks-bad: the check fails with four delay cells in front of a port register"
 
 # Power on the bench's workload at the typical corner, on the placed database
-# or on another through POWER_DB
+# or on another through POWER_DB. POWER_ACTIVITY names the activity folder of
+# an earlier estimate of the same database, whose simulation is then reused.
 POWER_DB ?= $(BUILD)/4_place.odb
 POWER_OUT ?= $(BUILD)/power/$(basename $(notdir $(POWER_DB)))
+POWER_ACTIVITY ?=
 
 POWER_BAD := $(BUILD)/power/bad
 # Clock tree energy per clock sink and clock cycle, for a database without its
-# tree: on run 13's clock tree database the estimate gave 15.91 mW for the
+# tree: on run 13's clock tree database the estimate gave 19.01 mW for the
 # clk_core tree of 7,645 sinks at 117.6 MHz.
-export POWER_TREE_SINK_FJ ?= 17.7
+export POWER_TREE_SINK_FJ ?= 21.1
 
 .PHONY: power-estimate power-estimate-bad power-breakdown power-breakdown-bad
 
 power-estimate: $(POWER_DB)
-	scripts/power_estimate $(POWER_DB) $(POWER_OUT)
+	scripts/power_estimate $(POWER_DB) $(POWER_OUT) $(POWER_ACTIVITY)
 	@cat $(POWER_OUT)/breakdown.txt
 
 # One case gives an empty activity file, and one keeps only the clock nets of
