@@ -451,11 +451,16 @@ POWER_BAD := $(BUILD)/power/bad
 # clk_core tree of 7,645 sinks at 117.6 MHz.
 export POWER_TREE_SINK_FJ ?= 21.1
 
-.PHONY: power-estimate power-estimate-bad power-breakdown power-breakdown-bad
+.PHONY: power-estimate power-estimate-bad power-pulse power-breakdown power-breakdown-bad
 
 power-estimate: $(POWER_DB)
 	scripts/power_estimate $(POWER_DB) $(POWER_OUT) $(POWER_ACTIVITY)
 	@cat $(POWER_OUT)/breakdown.txt
+
+# Power between pulses and energy per pulse, by unit, from windows of the
+# workload run that power-estimate built for the same database
+power-pulse:
+	python3 scripts/power_pulse.py $(POWER_DB) $(POWER_OUT)
 
 # One case gives an empty activity file, and one keeps only the clock nets of
 # the activity that power-estimate simulated on the same database.

@@ -87,6 +87,13 @@ def window(header, nets, since_header, since_nets, path):
     return dict(header, DURATION=str(duration)), difference
 
 
+def add(header, nets, more_header, more_nets, path):
+    if more_header["TIMESCALE"] != header["TIMESCALE"] or set(more_nets) != set(nets):
+        raise PowerError(f"{path}: another time scale or other nets")
+    total = {net: {state: record[state] + more_nets[net][state] for state in STATES} for net, record in nets.items()}
+    return dict(header, DURATION=str(int(header["DURATION"]) + int(more_header["DURATION"]))), total
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("simulation", help="SAIF file of the bench's run")
@@ -94,10 +101,14 @@ def main():
     parser.add_argument("output", help="SAIF file of pin activity to write")
     parser.add_argument("liberty", nargs="+", help="Liberty files that give the cells' pin directions")
     parser.add_argument("--since", help="SAIF file of the same run stopped earlier, whose activity is taken off")
+    parser.add_argument("--window", nargs=2, action="append", default=[], metavar=("END", "START"),
+                        help="adds the activity between two more stops of the same run")
     arguments = parser.parse_args()
     header, nets = read_nets(arguments.simulation)
     if arguments.since:
         header, nets = window(header, nets, *read_nets(arguments.since), arguments.since)
+    for end, start in arguments.window:
+        header, nets = add(header, nets, *window(*read_nets(end), *read_nets(start), start), end)
     ports, instances = read_netlist(arguments.netlist)
     outputs = read_directions(arguments.liberty)
     found = 0

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Clock energy of the memory macros from counted accesses"""
 
+import argparse
 import re
 import sys
 
@@ -129,7 +130,20 @@ def saif_duration_ns(path):
     return duration
 
 
-def energy(accesses_path, saif_path, instances_in, instances_out, libraries, since_path=None):
+def window_accesses(end_path, start_path):
+    accesses = read_accesses(end_path)
+    earlier = read_accesses(start_path)
+    if set(earlier) != set(accesses):
+        raise PowerError(f"{start_path} counts other macros than {end_path}")
+    for instance, (cell, edges) in accesses.items():
+        edges = [count - before for count, before in zip(edges, earlier[instance][1])]
+        if min(edges) < 0:
+            raise PowerError(f"{instance} has fewer clock edges in {end_path} than in {start_path}")
+        accesses[instance] = (cell, edges)
+    return accesses
+
+
+def energy(accesses_path, saif_path, instances_in, instances_out, libraries, since_path=None, windows=()):
     """Adds each macro's clock power over the run to its internal power, and
     lists the macros"""
     energies = {}
@@ -140,16 +154,13 @@ def energy(accesses_path, saif_path, instances_in, instances_out, libraries, sin
             raise PowerError(f"{library}: no cell")
         energies[cell.group(1)] = clock_energies(library)[0]
     duration_ns = saif_duration_ns(saif_path)
-    accesses = read_accesses(accesses_path)
-    if since_path:
-        earlier = read_accesses(since_path)
-        if set(earlier) != set(accesses):
-            raise PowerError(f"{since_path} counts other macros")
-        for instance, (cell, edges) in accesses.items():
-            edges = [count - before for count, before in zip(edges, earlier[instance][1])]
-            if min(edges) < 0:
-                raise PowerError(f"{instance} has fewer clock edges than in {since_path}")
-            accesses[instance] = (cell, edges)
+    accesses = window_accesses(accesses_path, since_path) if since_path else read_accesses(accesses_path)
+    for end_path, start_path in windows:
+        more = window_accesses(end_path, start_path)
+        if set(more) != set(accesses):
+            raise PowerError(f"{end_path} counts other macros than {accesses_path}")
+        for instance, (cell, edges) in more.items():
+            accesses[instance] = (cell, [count + added for count, added in zip(accesses[instance][1], edges)])
     rows = read_instances(instances_in)
     macros = {name for name, row in rows.items() if row[0] in energies}
     if macros != set(accesses):
@@ -175,16 +186,20 @@ def energy(accesses_path, saif_path, instances_in, instances_out, libraries, sin
 def main(arguments):
     if len(arguments) == 3 and arguments[0] == "strip":
         strip(arguments[1], arguments[2])
-    elif len(arguments) >= 6 and arguments[0] == "energy":
-        since = None
-        if "--since" in arguments:
-            position = arguments.index("--since")
-            since = arguments[position + 1]
-            arguments = arguments[:position] + arguments[position + 2:]
-        energy(*arguments[1:5], arguments[5:], since)
-    else:
-        raise PowerError("usage: power_memories.py strip LIBERTY OUTPUT | "
-                         "energy ACCESSES SAIF INSTANCES OUTPUT_INSTANCES LIBERTY... [--since ACCESSES]")
+        return
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("command", choices=["energy"])
+    parser.add_argument("accesses", help="memory access counts of the bench's run")
+    parser.add_argument("saif", help="pin activity over the same time")
+    parser.add_argument("instances", help="instance power table without the memories' clock energy")
+    parser.add_argument("output", help="instance power table to write")
+    parser.add_argument("liberty", nargs="+", help="the memories' Liberty files")
+    parser.add_argument("--since", help="access counts of the same run stopped earlier, which are taken off")
+    parser.add_argument("--window", nargs=2, action="append", default=[], metavar=("END", "START"),
+                        help="adds the accesses between two more stops of the same run")
+    options = parser.parse_args(arguments)
+    energy(options.accesses, options.saif, options.instances, options.output, options.liberty,
+           options.since, options.window)
 
 
 if __name__ == "__main__":
