@@ -1,0 +1,382 @@
+Power
+=====
+
+The aligner draws 77.79 mW on the bench's workload at the typical corner
+(1.20 V, 25 C) in functional mode. The figure comes from the sign-off
+``power`` check of run 13 (release 1.0, commit 333c74d), which ran the
+workload on the final netlist, annotated all 224,201 pins with its activity
+and read the power with extracted parasitics. Most of it goes into the
+channel path, which takes one sample every cycle: the delay buffer with its
+eight memories, the resampler, the rotator, the NCO and the clock tree that
+drives their flops.
+
+Workload
+--------
+
+The workload is the bench's ``test=workload`` run, and the check averages
+over all of it, 84,983 ns or 9,998 core cycles. After both resets the bench
+loads a 127-chip code and the window, delay and loop registers through the
+register port (21 accesses in the run, on the 25 MHz register clock) and
+starts both west streams. From 86 ns on every channel slot is written:
+``w_ch_valid`` stays high and the tags follow the slots in order, so each
+channel delivers one sample per eight-cycle frame, and the reference stream
+is valid every cycle. The channel path first runs at the manual delay while
+the bench measures its latency. Then the bench enables the tracking loop and
+sends seven pulse starts 1,200 cycles (10.2 us) apart, and each pulse's code
+arrives in the reference stream inside its correlation window, which opens
+40 cycles after the pulse start. The first pulse start comes at cycle 2,168
+and the run ends 630 cycles after the last, so the run as a whole holds fewer
+pulses than a steady train at the same period.
+
+Each buffer memory is enabled in five cycles of every frame, four reads and
+one write (4,992 reads and 1,248 writes in the run). The code memory is read
+eight words a pulse and written once for each word of the code.
+
+By group
+--------
+
+The breakdown below is computed from the check's ``power/instances.tsv`` and
+the final netlist by ``make power-breakdown`` (``scripts/power_breakdown.py``),
+which fails on a malformed table. Each row holds the internal and switching
+power of its cells, and leakage is summed over all cells in a row of its own.
+The check's own groups map onto these: its clock power (18.74 mW) is the
+clock tree buffers and clock gates, its sequential power (29.73 mW) the
+flops, its combinational power (15.93 mW) the hold and repair buffers and the
+combinational cells, and its macro power (13.39 mW) the memories.
+
+.. list-table:: Power by group, run 13, sign-off ``power`` check
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+     - share
+   * - clock tree buffers
+     - 2,104
+     - 18.66
+     - 24.0%
+   * - clock gates
+     - 30
+     - 0.09
+     - 0.1%
+   * - flops
+     - 7,717
+     - 29.73
+     - 38.2%
+   * - memories, eight delay buffers
+     - 8
+     - 13.34
+     - 17.1%
+   * - memories, code memory
+     - 1
+     - 0.05
+     - 0.1%
+   * - hold and repair buffers
+     - 8,802
+     - 4.52
+     - 5.8%
+   * - combinational
+     - 47,922
+     - 11.41
+     - 14.7%
+   * - leakage (all cells)
+     -
+     - 0.02
+     - 0.0%
+   * - total
+     -
+     - 77.79
+     - 100%
+
+The memories' figure is low. The macros' Liberty gives the energy of a clock
+edge for each combination of the three enables (36.0 pJ for a read and
+42.3 pJ for a write of a delay buffer), and OpenSTA weighs each combination
+by the product of the enables' time-high fractions, as if they were
+independent. Our estimate, with the kit's Liberty and the activity of run
+13's placed database, gives 13.3 mW for the memories that way. Counting four
+reads and a write in every frame instead, a delay buffer draws 2.74 mW and
+not 1.66 mW, the eight of them draw 21.9 mW, and the block 87.0 mW with the
+rest of run 13's figures. The placement estimate below counts the accesses
+for that reason.
+
+By unit
+-------
+
+A cell belongs to the unit whose instance name prefixes its own name (such
+as ``u_resampler``). A cell that synthesis or the flow named anew belongs to
+the unit named by its output net, and otherwise to the unit that most of its
+neighbours belong to, where the cells that drive it count twice as much as
+those it drives. Hold and repair buffers thus belong to the unit whose paths
+they sit on, and the clock tree buffers form a row of their own.
+
+.. list-table:: Power by unit, run 13, sign-off ``power`` check (mW)
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - memories
+     - buffers
+     - combinational
+     - total
+     - share
+   * - delay buffer (``u_buffer``)
+     - 6.66
+     - 13.34
+     - 2.46
+     - 1.46
+     - 23.95
+     - 30.8%
+   * - clock tree
+     -
+     -
+     -
+     -
+     - 18.66
+     - 24.0%
+   * - resampler (``u_resampler``)
+     - 10.37
+     -
+     - 1.04
+     - 5.27
+     - 16.69
+     - 21.5%
+   * - correlator (``u_correlator``)
+     - 5.20
+     - 0.05
+     - 0.37
+     - 1.90
+     - 7.55
+     - 9.7%
+   * - rotator (``u_rotator``)
+     - 3.51
+     -
+     - 0.26
+     - 1.52
+     - 5.29
+     - 6.8%
+   * - NCO (``u_nco``)
+     - 2.05
+     -
+     - 0.37
+     - 1.22
+     - 3.64
+     - 4.7%
+   * - peak estimator (``u_estimator``)
+     - 0.85
+     -
+     - 0.01
+     - 0.02
+     - 0.89
+     - 1.1%
+   * - input stage (``u_input``)
+     - 0.61
+     -
+     - 0.00
+     - 0.01
+     - 0.63
+     - 0.8%
+   * - register file and port (``u_reg_file``, ``u_reg_port``)
+     - 0.27
+     -
+     - 0.00
+     - 0.00
+     - 0.28
+     - 0.4%
+   * - tracking loop (``u_loop``)
+     - 0.18
+     -
+     - 0.00
+     - 0.00
+     - 0.20
+     - 0.3%
+   * - reset synchronizers
+     - 0.02
+     -
+     -
+     -
+     - 0.02
+     - 0.0%
+
+The totals include the clock gates (0.09 mW, in the delay buffer, the
+correlator, the estimator, the loop and the register file) and leakage.
+
+Pulse period
+------------
+
+Only part of the block works per pulse. The input stage, the delay buffer,
+the resampler, the NCO and the rotator handle one sample every cycle whatever
+the pulses do, and so does most of the clock tree. Once a pulse the
+correlator accumulates over a window of L + LAGS - 1 cycles (138 here), the
+estimator runs for about 70 cycles and the tracking loop updates its state,
+each behind its own clock gates. The correlator's reference chain and chip
+shift registers are clocked every cycle all the same, so the correlator
+draws 7.0 mW between pulses.
+
+``make power-pulse`` splits the estimate of run 13's final database (see
+below) into each unit's power between pulses and energy per pulse. It takes
+the activity of three whole pulse periods of the workload run (from the third
+pulse start to the sixth) and of the last 800 cycles of each period, from
+runs of the same bench stopped at the window edges. A unit that draws P
+between pulses and E per pulse then draws P + E / T at a pulse period T.
+
+.. list-table:: Power between pulses and energy per pulse, estimate on run 13's final database
+   :header-rows: 1
+
+   * - unit
+     - between pulses (mW)
+     - per pulse (nJ)
+     - share at 1,200 cycles
+     - share at 12,000 cycles
+   * - delay buffer
+     - 33.33
+     - -0.3
+     - 36.9%
+     - 37.4%
+   * - clock tree
+     - 18.57
+     - 7.1
+     - 21.3%
+     - 20.9%
+   * - resampler
+     - 18.27
+     - -1.8
+     - 20.1%
+     - 20.5%
+   * - correlator
+     - 7.01
+     - 6.5
+     - 8.5%
+     - 8.0%
+   * - rotator
+     - 6.07
+     - -1.3
+     - 6.6%
+     - 6.8%
+   * - NCO
+     - 3.84
+     - 0.1
+     - 4.3%
+     - 4.3%
+   * - peak estimator
+     - 0.67
+     - 2.9
+     - 1.1%
+     - 0.8%
+   * - input stage
+     - 0.66
+     - 0.0
+     - 0.7%
+     - 0.7%
+   * - register file and port
+     - 0.28
+     - 0.0
+     - 0.3%
+     - 0.3%
+   * - tracking loop
+     - 0.17
+     - 0.3
+     - 0.2%
+     - 0.2%
+   * - total
+     - 88.88
+     - 13.6
+     - 90.21 mW
+     - 89.01 mW
+
+The clock tree's gated branches, the correlator, the estimator and the loop
+take 16.8 nJ a pulse, 1.6 mW at the bench's period, and their shares fall as
+the period grows. The channel path's shares rise by as much. Its figures per
+pulse (-1.8 to +0.1 nJ) come from its data-dependent activity varying between
+the windows, and are zero within that variation. A pulse period ten times the
+bench's takes the block from 90.2 to 89.0 mW, so the field's pulse period
+hardly moves the power, which the channel path sets at one sample a cycle.
+The pulse train draws more than the whole run's average (87.7 mW on the same
+database). Before the first pulse start the channel path runs at the manual
+setting, a whole-sample delay (mu of 0), and its resampler and rotator toggle
+less: the estimate gives 81.6 mW for that part of the run.
+
+Placement estimate
+------------------
+
+``make power-estimate`` gives the same breakdown before the layout is
+finished, on the placed database or on another (``POWER_DB``). It builds the
+workload bench on the database's netlist in Verilator, runs it with zero-delay
+cells from their Liberty functions, and writes each net's activity as SAIF,
+which OpenSTA reads by pin. It then reads the power at the typical corner with
+parasitics estimated from the placement, where sign-off extracts them, and
+takes the memories' clock energy from their counted accesses. A database
+without its clock tree gets an allowance for it of 21.1 fJ per clock sink and
+cycle, the figure of run 13's clock tree database. The estimate fails when
+under 95% of the pins have activity or an input is missing, and
+``make power-estimate-bad`` shows it failing on an empty activity file and on
+the activity of the clocks alone.
+
+It annotated every pin on all three of run 13's databases (216,865 on the
+placed one and 224,487 on the final one). One estimate takes about 7 minutes at 4 threads, nearly all of
+it building and running the bench (6.5 to 11 minutes were seen on the shared
+machine), and under a minute when ``POWER_ACTIVITY`` reuses the activity of an
+earlier estimate of the same database.
+
+.. list-table:: Estimate on run 13's databases against its sign-off figures (mW)
+   :header-rows: 1
+
+   * - group
+     - placed
+     - clock tree
+     - final
+     - sign-off
+   * - clock tree buffers
+     - 19.02 (allowance)
+     - 19.10
+     - 19.16
+     - 18.66
+   * - clock gates
+     - 0.41
+     - 0.09
+     - 0.09
+     - 0.09
+   * - flops
+     - 29.80
+     - 29.59
+     - 29.65
+     - 29.73
+   * - memories
+     - 22.61
+     - 22.61
+     - 22.61
+     - 13.39
+   * - hold and repair buffers
+     - 3.87
+     - 4.43
+     - 4.51
+     - 4.52
+   * - combinational
+     - 11.58
+     - 11.61
+     - 11.66
+     - 11.41
+   * - leakage
+     - 0.01
+     - 0.02
+     - 0.02
+     - 0.02
+   * - total
+     - 87.31
+     - 87.44
+     - 87.69
+     - 77.79
+   * - total without the memories
+     - 64.69
+     - 64.83
+     - 65.08
+     - 64.41
+
+Apart from the memories, the estimate reads 0.29 mW (0.4%) above sign-off on
+the placed database, 0.42 mW on the clock tree database and 0.67 mW (1.0%) on
+the final one. The allowance comes within 0.4 mW of the tree that sign-off
+reads, and about 0.3 mW of it is counted twice on the placed database, where
+the clock gates still drive their flops directly. The hold buffers are added
+after placement (0.65 mW), and the combinational cells read about 0.2 mW high
+on every database. The memories differ by 9.2 mW for the reason given under
+By group. The estimate was compared with this one sign-off run, not on a
+changed design, and like sign-off it leaves glitches out.

@@ -119,6 +119,10 @@ Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make check-floorplan`, and `make buffer-chains`, which reports series chains
 of single-fanout buffers on a database (`CHAIN_DB`, by default the global
 route's).
+`make power-estimate` estimates the power on the bench's workload from the
+placed database (`POWER_DB` for another), `make power-pulse` then splits it
+into power between pulses and energy per pulse, and `make power-breakdown`
+breaks a sign-off run's power down by unit and group (see the power page).
 Build output goes to `build/aligner/`. Each stage reruns only when the content
 of its inputs changes. `THREADS` (default 8) pins the thread count, and runs
 repeat exactly at a fixed count.
@@ -146,7 +150,7 @@ stops on the kept wires, the stage routes the whole block again
 | `scripts/` | the project's own checks |
 | `tests/cases/` | bad inputs that the own checks must reject |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, buffer mapping, integration notes, design review |
+| `doc/` | specification, interface, buffer mapping, power, integration notes, design review |
 | `runs/` | run table and records |
 
 ## Own checks
