@@ -559,6 +559,33 @@ power-estimate-bad:
 	done
 	@echo "power-estimate-bad: the estimate fails on an empty activity file and on clock activity alone"
 
+# Power goal on the final database
+# Sign-off weighs the memories' enables as independent, which reads their
+# power far too low once reads are rare, so the estimate with counted memory
+# accesses is held to the same goal.
+POWER_GOAL_MW = $(shell python3 -c 'import tomllib; print(next(goal["max"] for goal in tomllib.load(open("signoff/aligner.toml", "rb"))["goal"] if goal["figure"] == "power_mw"))')
+POWER_FINAL := $(BUILD)/power/6_final
+
+.PHONY: check-power check-power-bad
+check-power: $(FINAL_DB)
+	@[ -n "$(POWER_GOAL_MW)" ] || { echo "check-power: signoff/aligner.toml has no power_mw goal"; exit 1; }
+	scripts/power_estimate $(FINAL_DB) $(POWER_FINAL)
+	python3 scripts/check_power.py $(POWER_FINAL)/breakdown.tsv $(POWER_GOAL_MW)
+
+# The final estimate with 20 mW more in one unit, as a unit that toggled more
+# would read
+check-power-bad:
+	@[ -s $(POWER_FINAL)/breakdown.tsv ] || { echo "check-power-bad: run check-power first"; exit 1; }
+	@mkdir -p $(POWER_BAD)
+	@awk -F'\t' -v OFS='\t' '$$1 == "u_resampler" || $$1 == "total" { $$7 += 20; $$9 += 20 } { print }' \
+	  $(POWER_FINAL)/breakdown.tsv > $(POWER_BAD)/raised.tsv
+	@if python3 scripts/check_power.py $(POWER_BAD)/raised.tsv $(POWER_GOAL_MW) > $(POWER_BAD)/raised.check 2>&1; then \
+	  echo "check-power-bad: the check passed"; exit 1; \
+	fi
+	@grep '^CHECK POWER FAIL .* mW on the workload' $(POWER_BAD)/raised.check || \
+	  { echo "check-power-bad: the check failed for another reason, see $(POWER_BAD)/raised.check"; exit 1; }
+	@echo "check-power-bad: the power check fails on an estimate 20 mW higher"
+
 # Breakdown of a sign-off run's instance power by unit and group, with the
 # units taken from the final netlist
 SIGNOFF_POWER ?= $(BUILD)/signoff/full/power/instances.tsv
@@ -606,7 +633,8 @@ signoff: finish views
 	cat $(BUILD)/signoff/full.log; \
 	for target in views-bad check-floorplan check-scan check-scan-bad check-utilization check-utilization-bad \
 	    check-port-clocks check-port-clocks-bad check-reset-x check-reset-x-bad \
-	    check-capture-gate check-capture-gate-bad; do \
+	    check-capture-gate check-capture-gate-bad check-buffer-reads check-buffer-reads-bad \
+	    check-power check-power-bad; do \
 	  if $(MAKE) --no-print-directory $$target NETLIST_DB=$(FINAL_DB) PORT_CLOCKS_DB=$(FINAL_DB) \
 	      CHECK_DB=$(FINAL_DB) > $(BUILD)/signoff/$$target.log 2>&1; then \
 	    echo "PASS $$target"; \
