@@ -306,6 +306,24 @@ CHAIN_DB ?= $(BUILD)/6_1_groute.odb
 buffer-chains:
 	CHAIN_DB=$(CHAIN_DB) $(OPENROAD) scripts/buffer_chains.tcl
 
+# Clock tree figures on a database after the tree (CLOCK_TREE_DB, by default
+# the tree stage's), and the same report on the placed database, which has no
+# tree and must fail
+CLOCK_TREE_DB ?= $(BUILD)/5_cts.odb
+.PHONY: clock-tree-report clock-tree-report-bad
+
+clock-tree-report: $(CLOCK_TREE_DB)
+	CLOCK_TREE_DB=$(CLOCK_TREE_DB) $(OWN_OPENROAD) scripts/clock_tree_report.tcl
+
+clock-tree-report-bad: $(BUILD)/4_place.odb
+	@mkdir -p $(BAD)
+	@if CLOCK_TREE_DB=$(BUILD)/4_place.odb $(OWN_OPENROAD) scripts/clock_tree_report.tcl > $(BAD)/clock_tree_report.check 2>&1; then \
+	  echo "no_tree: the report passed the placed database"; exit 1; \
+	fi
+	@grep '^FAIL clk_core: no clock tree' $(BAD)/clock_tree_report.check || \
+	  { echo "no_tree: the report failed for another reason, see $(BAD)/clock_tree_report.check"; exit 1; }
+	@echo "clock-tree-report-bad: the report fails on the placed database"
+
 # Four-state RTL checks, each with its bad case
 rtl-checks: check-reset-x check-reset-x-bad check-capture-gate check-capture-gate-bad
 
