@@ -116,9 +116,13 @@ final database, each with its bad case. It fails if any of them fails, and
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make groute`, `make route`, `make eco`, `make finish`,
 `make views` (the hand-off views, see the integration notes),
-`make check-floorplan`, and `make buffer-chains`, which reports series chains
+`make check-floorplan`, `make buffer-chains`, which reports series chains
 of single-fanout buffers on a database (`CHAIN_DB`, by default the global
-route's).
+route's), and `make clock-tree-report`, which gives each clock's insertion
+delay, skew, tree buffers, clock gates, clock wire and clock power on a
+database after the tree (`CLOCK_TREE_DB`, by default the tree stage's).
+`make clock-tree-report-bad` runs it on the placed database, where it must
+fail.
 Build output goes to `build/aligner/`. Each stage reruns only when the content
 of its inputs changes. `THREADS` (default 8) pins the thread count, and runs
 repeat exactly at a fixed count.
