@@ -49,10 +49,10 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # port and a flop in run 9 (2.45 to 2.88 ns), and it left 16 loads on the root
 # net of the register file's count clock. Here no net carries more than
 # CTS_FANOUT loads, and every flop of a domain sits the same number of levels
-# below its root.
+# below its root. Every buffer starts at the smallest of CTS_BUFFER_SIZES and
+# is sized once the tree stands.
 set fanout_limit $::env(CTS_FANOUT)
-set inner_buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-set leaf_buffer [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set sizes [lmap name $::env(CTS_BUFFER_SIZES) {[ord::get_db] findMaster $name}]
 set tree_buffers 0
 
 proc pin_points {iterms} {
@@ -88,10 +88,10 @@ proc split_points {points count} {
     [split_points [lrange $sorted $cut end] [expr {$count - $first}]]
 }
 
-proc add_buffer {master input x y} {
-  global block tree_buffers
+proc add_buffer {input x y} {
+  global block tree_buffers sizes
   incr tree_buffers
-  set inst [odb::dbInst_create $block $master clkbuf_tree_$tree_buffers]
+  set inst [odb::dbInst_create $block [lindex $sizes 0] clkbuf_tree_$tree_buffers]
   set net [odb::dbNet_create $block clknet_tree_$tree_buffers]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -102,9 +102,39 @@ proc add_buffer {master input x y} {
   return $net
 }
 
+# Sinks that a buffer at the given level carries at most, the leaves being
+# level 1. A leaf drives a full CTS_FANOUT flops, and the buffer above the
+# leaves keeps one load free for a memory clock pin.
+proc carry {level} {
+  global fanout_limit
+  if {$level == 0} {
+    return 1
+  }
+  set sinks $fanout_limit
+  if {$level >= 2} {
+    set sinks [expr {$sinks * ($fanout_limit - 1)}]
+  }
+  for {set index 3} {$index <= $level} {incr index} {
+    set sinks [expr {$sinks * $fanout_limit}]
+  }
+  return $sinks
+}
+
+# Sinks that a net reaches through the given number of buffer levels
+proc reach {levels} {
+  global fanout_limit
+  expr {($levels == 1 ? $fanout_limit - 1 : $fanout_limit) * [carry $levels]}
+}
+
 # Exactly the given number of buffer levels between the net and every sink
+# The two lowest levels take as few buffers as their loads allow, so that
+# the leaves and the buffers above them are full. Higher up, the groups
+# split evenly as before, which keeps the long wires of the upper levels
+# short and alike: with full upper levels too, the ungated tree's eight
+# top nets crossed the die, and the port registers at the west edge came
+# 0.37 ns after the clock mean in the estimate of the port clock check.
 proc grow {net points levels} {
-  global fanout_limit inner_buffer leaf_buffer
+  global fanout_limit
   set count [llength $points]
   if {$levels == 0} {
     if {$count > $fanout_limit} {
@@ -115,20 +145,23 @@ proc grow {net points levels} {
     }
     return
   }
-  set least [expr {int(ceil($count / pow($fanout_limit, $levels)))}]
-  set even [expr {int(ceil(pow($count, 1.0 / ($levels + 1)) - 1e-9))}]
-  set groups [expr {min(max($least, $even), $fanout_limit, $count)}]
-  set master [expr {$levels == 1 ? $leaf_buffer : $inner_buffer}]
-  foreach group [split_points $points $groups] {
+  if {$count > [reach $levels]} {
+    fail "[$net getName] cannot reach $count clock sinks through $levels levels"
+  }
+  set groups [expr {int(ceil($count / double([carry $levels])))}]
+  if {$levels > 2} {
+    set even [expr {int(ceil(pow($count, 1.0 / ($levels + 1)) - 1e-9))}]
+    set groups [expr {min(max($groups, $even), $fanout_limit)}]
+  }
+  foreach group [split_points $points [expr {min($groups, $count)}]] {
     lassign [centre $group] x y
-    grow [add_buffer $master $net $x $y] $group [expr {$levels - 1}]
+    grow [add_buffer $net $x $y] $group [expr {$levels - 1}]
   }
 }
 
 proc least_levels {count} {
-  global fanout_limit
   set levels 0
-  while {pow($fanout_limit, $levels + 1) < $count} {
+  while {[reach $levels] < $count} {
     incr levels
   }
   return $levels
@@ -163,11 +196,11 @@ foreach clock [all_clocks] {
   }
   set first $tree_buffers
 
-  set root_net [add_buffer $inner_buffer $port_net $port_x $root_y]
+  set root_net [add_buffer $port_net $port_x $root_y]
   set points [pin_points $flops]
   lassign [centre $points] x y
   set levels [expr {[llength $gates] > 0 ? $::env(CTS_DIRECT_LEVELS) : [least_levels [llength $flops]]}]
-  grow [add_buffer $inner_buffer $root_net $x $y] $points $levels
+  grow [add_buffer $root_net $x $y] $points $levels
 
   if {[llength $gates] > 0} {
     set large {}
@@ -184,7 +217,7 @@ foreach clock [all_clocks] {
       fail "[llength $large] large clock gate domains on one root"
     }
     if {[llength $large] > 0} {
-      set large_net [add_buffer $inner_buffer $port_net [expr {$port_x - [ord::microns_to_dbu 10]}] $root_y]
+      set large_net [add_buffer $port_net [expr {$port_x - [ord::microns_to_dbu 10]}] $root_y]
       foreach iterm $large {
         $iterm connect $large_net
       }
@@ -192,7 +225,7 @@ foreach clock [all_clocks] {
     set taps [expr {int(ceil([llength $tapped] / double($fanout_limit)))}]
     foreach group [split_points [pin_points $tapped] $taps] {
       lassign [centre $group] x y
-      set tap [add_buffer $inner_buffer $root_net $x $y]
+      set tap [add_buffer $root_net $x $y]
       foreach point $group {
         [lindex $point 0] connect $tap
       }
@@ -204,12 +237,12 @@ foreach clock [all_clocks] {
         $sink disconnect
       }
       lassign [$iterm getAvgXY] found x y
-      set groups [expr {int(ceil([llength $sinks] / pow($fanout_limit, $::env(CTS_GATED_LEVELS) + 1)))}]
+      set groups [expr {int(ceil([llength $sinks] / double([carry [expr {$::env(CTS_GATED_LEVELS) + 1}]])))}]
       if {$groups > $fanout_limit} {
         fail "[$gated_net getName] has too many flops for CTS_GATED_LEVELS"
       }
       foreach group [split_points [pin_points $sinks] $groups] {
-        grow [add_buffer $inner_buffer $gated_net $x $y] $group $::env(CTS_GATED_LEVELS)
+        grow [add_buffer $gated_net $x $y] $group $::env(CTS_GATED_LEVELS)
       }
     }
   }
@@ -218,12 +251,15 @@ foreach clock [all_clocks] {
 }
 
 # Memories on the register tree
-# Each memory clock pin joins the nearest net of its own clock that feeds leaf
-# buffers and has a load to spare. The memory then sees its clock about when
-# the flops around it do. On a leaf net itself its clock came up to 0.4 ns
-# late, through the long wire from the leaf buffer, and the read path, which
-# binds, lost that time. A net behind a clock gate would stop the memory's
-# clock, so only plain buffer paths to the port count.
+# Each memory clock pin gets a buffer of its own beside it, fed from the
+# nearest net of its own clock that feeds leaf buffers and has a load to
+# spare. The memory then sees its clock about when the flops around it do.
+# On a leaf net itself its clock came up to 0.4 ns late, through the long
+# wire from the leaf buffer, and the read path, which binds, lost that time.
+# Hung on the feeding net directly, as before, a memory 440 um from its
+# driver saw 194 ps of clock slew at the typical corner once the feeding
+# buffers drive full leaves. A net behind a clock gate would stop the
+# memory's clock, so only plain buffer paths to the port count.
 proc clock_port {net} {
   global port_of_net
   if {[info exists port_of_net($net)]} {
@@ -287,10 +323,75 @@ foreach entry $memory_pins {
   if {$best eq ""} {
     fail "no net of the $clock tree has a load to spare for $inst_name"
   }
-  $iterm connect $best
+  $iterm connect [add_buffer $best $x $y]
   summary cts [format "%s/%s on %s, %.1f um from its nearest pin" $inst_name $pin_name \
     [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# Tree buffer sizes
+# Each tree buffer takes the next of CTS_BUFFER_SIZES while the clock slew at
+# any of its loads is over CTS_SLEW at the typical corner (sign-off allows
+# 150 ps at register clock pins) or the delay from its input to its latest
+# load is over CTS_STAGE_DELAY at the slow corner. A leaf over eight close
+# flops stays small, a buffer with a long wire grows. Without the delay
+# bound the sparse branches lagged the dense ones at every level, and the
+# skew grew from 0.34 ns to 0.50 to 0.60 ns in trials.
+proc load_slew {inst scene} {
+  set net [[$inst findITerm X] getNet]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq [$net getFirstOutput]} {
+      continue
+    }
+    set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] vertices] 0]
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [string trim [$vertex slew_scenes_string $edge [list $scene] max 0 4]])}]
+    }
+  }
+  return $worst
+}
+
+proc stage_delay {inst} {
+  set net [[$inst findITerm X] getNet]
+  set start [get_property [sta::find_pin "[$inst getName]/A"] arrival_max_rise]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq [$net getFirstOutput]} {
+      continue
+    }
+    set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    set worst [expr {max($worst, $arrival - $start)}]
+  }
+  return $worst
+}
+
+set tree_insts {}
+for {set index 1} {$index <= $tree_buffers} {incr index} {
+  lappend tree_insts [$block findInst clkbuf_tree_$index]
+}
+set_propagated_clock [all_clocks]
+set typical [sta::find_scene typ]
+for {set pass 1} {$pass <= 16} {incr pass} {
+  estimate_parasitics -placement
+  set grown 0
+  foreach inst $tree_insts {
+    set index [lsearch -exact $sizes [$inst getMaster]]
+    if {$index < [llength $sizes] - 1 && ([load_slew $inst $typical] > $::env(CTS_SLEW)
+        || [stage_delay $inst] > $::env(CTS_STAGE_DELAY))} {
+      $inst swapMaster [lindex $sizes [expr {$index + 1}]]
+      incr grown
+    }
+  }
+  set passes $pass
+  if {$grown == 0} {
+    break
+  }
+}
+set counts {}
+foreach inst $tree_insts {
+  dict incr counts [[$inst getMaster] getName]
+}
+summary cts "Tree buffers after $passes sizing passes: [join [lmap master [lsort [dict keys $counts]] {format "%d %s" [dict get $counts $master] $master}] {, }]"
 
 # Legalization of the tree
 estimate_parasitics -placement

@@ -69,9 +69,10 @@ export CORE_CHAINS := 7
 export SYNC_FIRST_STAGE := *stage1*
 
 # Clock tree
-export CTS_ROOT_BUFFER := sg13g2_buf_16
-export CTS_LEAF_BUFFER := sg13g2_buf_8
 export CTS_FANOUT := 8
+export CTS_BUFFER_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_SLEW := 0.12
+export CTS_STAGE_DELAY := 0.22
 # Buffer levels below the centre buffer of the ungated flops and below the
 # buffers beside each clock gate. They differ by two, for the gate and the
 # buffer beside it, so that gated and ungated flops see about the same delay.
