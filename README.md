@@ -149,11 +149,16 @@ Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make views` (the hand-off views, see the integration notes),
 `make check-floorplan`, `make buffer-chains`, which reports series chains
 of single-fanout buffers on a database (`CHAIN_DB`, by default the global
-route's), and `make register-activity`, which counts for every register of
+route's), `make register-activity`, which counts for every register of
 the RTL the cycles of the bench's workload run in which it takes a new value,
 with its load enable and clock gate, and the edges that each clock gate lets
 through (`activity/registers.tsv` and `activity/gates.tsv` in the build
-folder).
+folder),
+and `make clock-tree-report`, which gives each clock's insertion
+delay, skew, tree buffers, clock gates, clock wire and clock power on a
+database after the tree (`CLOCK_TREE_DB`, by default the tree stage's).
+`make clock-tree-report-bad` runs it on the placed database, where it must
+fail.
 `make power-estimate` estimates the power on the bench's workload from the
 placed database (`POWER_DB` for another), `make power-pulse` then splits it
 into power between pulses and energy per pulse, and `make power-breakdown`
