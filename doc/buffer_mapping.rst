@@ -80,7 +80,7 @@ within 3 LSB, and counts the edges between that sample and the output. Every
 run also compares each east output with the reference model's output for the
 slot sampled 18 edges earlier, so any other latency fails the run.
 
-.. list-table:: Channel latency measured by the testbench in run 11's sign-off bench
+.. list-table:: Channel latency measured by the testbench in run 14's sign-off bench
    :header-rows: 1
 
    * - D
@@ -109,8 +109,7 @@ slot sampled 18 edges earlier, so any other latency fails the run.
      - 18
      - 4,098
 
-The latency was measured at these three values of D only. Run 11's
-sign-off bench ran the RTL and testbench of commit 77db514, which are those
-of f5d1c49, and both of its sign-off invocations measured the figures above.
-The sign-off bench of run 13 (release 1.0, commit 333c74d, same RTL and
-testbench) measured the same four latencies.
+The latency was measured at these three values of D only. Run 14's
+sign-off bench (release 1.0.1, commit f904e21) ran the RTL and testbench of
+f5d1c49, and the sign-off benches of runs 11 and 13 measured the same four
+latencies.

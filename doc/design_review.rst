@@ -7,17 +7,13 @@ to S6. Each row gives the failing case, its severity, the fix (or the reason
 for none) and the bench run or flow run that checks it, with its result.
 Bench runs are named by their plusargs (``test=NAME``).
 
-The results are those of run 11, ``make signoff RECORD=1 THREADS=7`` in a
-clean clone of commit 77db514, whose RTL, reference model and testbench are
-those of f5d1c49. Sign-off ran twice on run 11's databases, the second
-time after a stale row of its pending list had been removed, and gave the
-same results both times. "Passes" means that the run passed in the bench of
-run 11's sign-off. All nine bench runs passed there, and each also passed as
-a gate-level simulation of the synthesized and the final netlist, from three
-random starts and from all ones. Flow figures are from run 11 as well.
-Run 13, the release run at 333c74d with the same RTL, model and testbench,
-passed the same bench (13 of 13 items) and gate-level simulation (18 of 18
-items) in its own sign-off, but the rows below were not read again from it.
+The results are those of run 14, ``make signoff RECORD=1 THREADS=8`` in a
+clean clone of commit f904e21 (release 1.0.1), whose RTL, reference model
+and testbench are those of f5d1c49. "Passes" means that the run passed in
+the bench of run 14's sign-off. All nine bench runs passed there, and each
+also passed as a gate-level simulation of the synthesized and the final
+netlist, from three random starts and from all ones. Flow figures are from
+run 14 as well.
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +47,9 @@ items) in its own sign-off, but the rows below were not read again from it.
      - high
      - Read data is loaded into a ``clk_reg`` register on the edge that
        raises ``n_reg_ack``.
-     - ``test=registers`` passes. Run 11's sign-off timed every
-       ``n_reg_*`` port: setup +12.539 ns in and +14.842 ns out (slow
-       corner), hold +0.146 ns in and +0.043 ns out (fast corner)
+     - ``test=registers`` passes. Run 14's sign-off timed every
+       ``n_reg_*`` port: setup +12.359 ns in and +14.720 ns out (slow
+       corner), hold +0.155 ns in and +0.019 ns out (fast corner)
    * - R4
      - A core reset just after done rises still lets ``n_reg_ack`` rise, and a
        register reset clears the held address under a waiting code write.
@@ -81,7 +77,7 @@ items) in its own sign-off, but the rows below were not read again from it.
      - medium
      - The code memory moved into the band and the notch shrank to about
        120 um, so each row needs about 1,807 um.
-     - run 11: rows of 1,806.56 um in a core of 2,209.92 um (the frozen
+     - run 14: rows of 1,806.56 um in a core of 2,209.92 um (the frozen
        floorplan). Sign-off ``placement`` passes, and ``make check-floorplan``
        passes on the final database inside the run
    * - R8
@@ -96,14 +92,14 @@ items) in its own sign-off, but the rows below were not read again from it.
        netlist differs from the RTL in gate simulation.
      - medium
      - A channel's output is invalid until D + 3 of its samples are written.
-     - ``test=resets`` passes. Run 11's sign-off ``gatesim`` passes every
+     - ``test=resets`` passes. Run 14's sign-off ``gatesim`` passes every
        run on both netlists from three random starts and all ones
    * - R10
      - ``cells = 66000`` with the check's ratio of 1.5 admits 99,000 cells.
      - medium
      - No change. The figure bounds a runaway netlist. The size is set by
        the lag count from the first synthesis.
-     - run 11, sign-off ``size``: 54,534 logic cells at 12 lags
+     - run 14, sign-off ``size``: 54,534 logic cells at 12 lags
    * - R11
      - A code load during an open window corrupts that pulse.
      - low
@@ -113,8 +109,8 @@ items) in its own sign-off, but the rows below were not read again from it.
      - Delay range and hold repair were understated.
      - low
      - D is 2 to 510. About 1,000 hold cells are budgeted.
-     - ``test=delay_limits`` passes. Run 11 met hold at every corner
-       (+0.028 ns at the fast corner) with 1,388 hold buffers and 154 memory
+     - ``test=delay_limits`` passes. Run 14 met hold at every corner
+       (+0.015 ns at the fast corner) with 1,316 hold buffers and 139 memory
        delay cells in the final netlist, about one and a half times the
        budget
    * - S1

@@ -3,12 +3,14 @@ Integration notes
 
 The aligner is delivered as a hard block of 2259.92 x 1410.80 um with pins on
 its west, north and east edges and its own supply grid, whose pins are
-TopMetal1 straps. TopMetal2 is left free for the chip. The figures on this
-page come from run 11, ``make signoff RECORD=1 THREADS=7`` in a clean clone
-of commit 77db514 (flow of 77db514, the frozen RTL of f5d1c49), and each
-table names where its figures were read. Run 11 ran sign-off twice on the
-same databases (see Sign-off state), and both invocations read the same
-figures.
+TopMetal1 straps. TopMetal2 is left free for the chip. Every figure on this
+page describes release 1.0.1 and comes from run 14, ``make signoff RECORD=1
+THREADS=8`` in a clean clone of commit f904e21 with an empty build folder.
+The figures were read from that run's final database, its extracted
+parasitics and its sign-off report by ``make handoff-figures``, which writes
+them all to ``build/aligner/reports/handoff_figures.txt``. The layout of
+release 1.0.1 is the layout of release 1.0, since the two commits differ only
+in how the timing models are written.
 
 Pins
 ----
@@ -17,10 +19,9 @@ The down-converters abut the west edge and the subarray beamformer the east
 edge. The register port, the pulse strobe, both clocks and both resets enter
 through the notch in the middle of the north edge. Each signal pin is
 0.2 um wide along the edge and reaches 0.72 um into the die, and the
-positions below are pin centres from the die's lower left corner. The pins
-were placed by the frozen floorplan and sit where they were in run 9.
+positions below are pin centres from the die's lower left corner.
 
-.. list-table:: Signal pins of run 11's final database (DEF)
+.. list-table:: Signal pins
    :header-rows: 1
 
    * - edge
@@ -49,22 +50,31 @@ were placed by the frozen floorplan and sit where they were in run 9.
      - Metal3
      - y = 656.68 to 754.12
 
-Every east output and every north output leaves a flop with no logic after
-it, through an output buffer. Routed signal wires inside the block use Metal2
-to Metal5 (3,331,425 um in run 11, sign-off ``routing``), and Metal1 carries
-only the cells and the row rails.
+Every ``e_*`` output leaves a flop through one ``sg13g2_buf_1``. The
+``n_reg_*`` outputs leave their flops through three or four hold delay cells
+(``sg13g2_dlygate4sd3_1``) and an output buffer, and nine of them have one
+more delay cell at the pin, because their hold at the fast corner needs it.
+Seven ``scan_out`` pins have a flop and a buffer, and ``scan_out[7]`` has two
+delay cells and two buffers. Routed signal wires inside the block use Metal2
+to Metal5 (3,334,901 um, sign-off ``routing``), and Metal1 carries only the
+cells and the row rails.
 
 Supplies
 --------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. The memories' array
-supply is tied to ``VDD`` inside the block. A ring on Metal5 and TopMetal1
-(5 um wide, 2 um apart, 4 um outside the core) surrounds the core. TopMetal1
-straps, 4 um wide every 50 um for each net and 25 um apart between nets, run
-north-south over the whole core and are the supply pins, together with the
-ring's two north-south sides. The chip's grid joins them from TopMetal2.
+supply is tied to ``VDD`` inside the block. TopMetal1 straps, 4 um wide every
+50 um for each net and 25 um apart between nets, run north-south over the
+whole die height and are the supply pins. Two more TopMetal1 straps of each
+net, 5 um wide, stand beside the core's west and east edges (``VSS`` 4 um and
+``VDD`` 11 um outside the core). These are the north-south sides of the
+ring that the power grid script asks for. The script asks for a ring on
+Metal5 and TopMetal1, but the database holds no east-west sides and no
+Metal5 ring, so the block has no closed ring. The straps do not need one,
+because each of them spans the die. The chip's grid joins the straps from
+TopMetal2.
 
-.. list-table:: Supply figures of run 11
+.. list-table:: Supply figures
    :header-rows: 1
 
    * - item
@@ -72,23 +82,26 @@ ring's two north-south sides. The chip's grid joins them from TopMetal2.
      - source
    * - supply pins
      - 46 TopMetal1 shapes each for ``VDD`` and ``VSS``
-     - final DEF
+     - final database
    * - power on the bench workload (typical corner, 8.5 ns)
-     - 77.76 mW (18.73 mW clock, 13.39 mW memories, 0.016 mW leakage)
+     - 77.79 mW (18.74 mW clock, 13.39 mW memories, 0.016 mW leakage)
      - sign-off ``power``
    * - static IR drop, ``VDD``
-     - 0.056% (0.67 mV), worst at the ``clk_core`` root buffer
+     - 0.082% (0.98 mV), worst at the ``clk_core`` root buffer
        ``clkbuf_tree_1`` in the north notch
      - sign-off ``ir``
    * - static IR drop, ``VSS``
-     - 0.038% (0.45 mV), worst at the clock buffer ``clkbuf_tree_2`` near
+     - 0.037% (0.45 mV), worst at the clock buffer ``clkbuf_tree_2`` near
        the middle of the core
      - sign-off ``ir``
 
 The drop is computed with ideal supplies at the TopMetal1 pins. The
 specification's 3% limit applies to the block alone, so the chip must budget
-its own drop down to TopMetal1 on top of it. The power leaves out glitch power,
-because the activity comes from a simulation without cell delays.
+its own drop down to TopMetal1 on top of it. The power leaves out glitch
+power, because the activity comes from a simulation without cell delays.
+Sign-off weighs the memories' enables as if they were independent, which
+reads the memories' power low: counted by their accesses on the workload,
+the eight delay buffers draw 21.9 mW and not 13.34 mW.
 
 Clocks
 ------
@@ -97,14 +110,22 @@ Clocks
 independent. No phase relation is assumed, and the chip must not add one by
 constraint. Each clock has its own tree inside the block, built by the
 flow's clock tree stage from ``sg13g2_buf_16`` roots just below the clock
-pins in the north notch (two for ``clk_core``, one for ``clk_reg``). Every
-flop sits the same number of levels below its root, no clock net drives more
-than 8 loads, and the inner clock nets are globally routed on Metal4 and
-Metal5. The chip therefore sees the insertion delay below between the clock
-pin and the block's registers. To balance the chip's clock to the block, the
-mean arrival is the figure to use, because the port budgets count from it.
+pins in the north notch (two for ``clk_core``, one for ``clk_reg``). No clock
+net drives more than eight loads, and the inner clock nets are routed on
+Metal4 and Metal5 (96% of their 118,143 um). The ``clk_core`` tree holds
+404 ``sg13g2_buf_16``, 1,672 ``sg13g2_buf_8`` and 30 clock gates. The 1,588
+flops behind the gates of the second root sit five cells below the clock pin
+and the other 6,048 flops six cells below it. The ``clk_reg`` tree has 28
+buffers, four cells deep.
 
-.. list-table:: Clock arrival at the flops on run 11's final database, from sign-off's timing (ns)
+The chip sees the insertion delays below between the clock pin and the
+block's registers. To balance the chip's clock to the block, use the mean
+arrival at the flops, because the port budgets count from it. The arrivals
+come from the final database timed with one corner's parasitics at a time,
+the functional constraints and propagated clocks, and equal sign-off's at
+every corner.
+
+.. list-table:: Clock arrival at the flops (ns)
    :header-rows: 1
 
    * - clock
@@ -116,51 +137,95 @@ mean arrival is the figure to use, because the port budgets count from it.
    * - ``clk_core``
      - 7,636
      - slow
-     - 1.300 to 1.667
-     - 1.407
-     - 0.367
+     - 1.279 to 1.707
+     - 1.423
+     - 0.429
    * - ``clk_core``
      - 7,636
      - typical
-     - 0.854 to 1.093
-     - 0.944
-     - 0.239
+     - 0.847 to 1.130
+     - 0.956
+     - 0.283
    * - ``clk_core``
      - 7,636
      - fast
-     - 0.586 to 0.787
-     - 0.667
-     - 0.201
+     - 0.576 to 0.800
+     - 0.680
+     - 0.224
    * - ``clk_reg``
      - 81
      - slow
-     - 0.555 to 0.572
-     - 0.559
-     - 0.017
+     - 0.551 to 0.565
+     - 0.557
+     - 0.013
    * - ``clk_reg``
      - 81
      - typical
-     - 0.355 to 0.367
-     - 0.359
+     - 0.352 to 0.364
+     - 0.357
      - 0.012
    * - ``clk_reg``
      - 81
      - fast
-     - 0.245 to 0.254
-     - 0.248
-     - 0.009
+     - 0.241 to 0.252
+     - 0.246
+     - 0.010
+
+Each memory's clock pin hangs on the register tree near the memory, and it is
+clocked up to 0.15 ns before the mean of the flops at the slow corner.
+
+.. list-table:: Clock arrival at the memories' clock pins (ns)
+   :header-rows: 1
+
+   * - memory
+     - slow
+     - typical
+     - fast
+   * - ``u_buffer.g_channel[0].u_ram.u_macro``
+     - 1.374
+     - 0.928
+     - 0.669
+   * - ``u_buffer.g_channel[1].u_ram.u_macro``
+     - 1.327
+     - 0.889
+     - 0.637
+   * - ``u_buffer.g_channel[2].u_ram.u_macro``
+     - 1.305
+     - 0.872
+     - 0.624
+   * - ``u_buffer.g_channel[3].u_ram.u_macro``
+     - 1.326
+     - 0.895
+     - 0.646
+   * - ``u_buffer.g_channel[4].u_ram.u_macro``
+     - 1.395
+     - 0.945
+     - 0.683
+   * - ``u_buffer.g_channel[5].u_ram.u_macro``
+     - 1.287
+     - 0.863
+     - 0.620
+   * - ``u_buffer.g_channel[6].u_ram.u_macro``
+     - 1.270
+     - 0.850
+     - 0.610
+   * - ``u_buffer.g_channel[7].u_ram.u_macro``
+     - 1.336
+     - 0.902
+     - 0.652
+   * - ``u_correlator.u_code_ram.u_macro``
+     - 1.331
+     - 0.893
+     - 0.640
 
 Sign-off reports the slow-corner ``clk_core`` figures as ``clock_latency_ns``
-(1.407) and ``clock_skew_ns`` (0.367). The port registers lie within 0.067 ns
-of the mean for ``clk_core`` and 0.012 ns for ``clk_reg`` at the slow corner
-(sign-off ``clocks``), and the clock slew at the flops is at most 105 ps at
-the typical corner. The clock tree stage's own report of run 11, estimated
-from the placement before routing, read an insertion delay of 1.286 to
-1.602 ns late and 0.508 to 0.695 ns early for ``clk_core`` (skew 0.316 and
-0.187 ns), and 0.575 to 0.595 ns late and 0.218 to 0.225 ns early for
-``clk_reg`` (skew 0.020 and 0.007 ns). The extracted figures of the final
-database are the ones to balance to. Against run 9's tree, the mean
-``clk_core`` arrival at the slow corner dropped from 2.389 to 1.407 ns.
+(1.423) and ``clock_skew_ns`` (0.429). The 212 ``clk_core`` port registers
+lie within 0.130 ns of the mean and the 77 ``clk_reg`` port registers within
+0.007 ns at the slow corner, against the specification's 0.5 and 1.2 ns. The
+clock slew at the flops is at most 171 ps at the slow corner, 110 ps at the
+typical and 72 ps at the fast corner. The clock tree stage's own estimate
+from the placement read 1.285 to 1.622 ns for ``clk_core`` at the slow corner
+(skew 0.337 ns), but the extracted figures above are the ones to balance to.
 
 Resets
 ------
@@ -198,56 +263,184 @@ Port timing
 The chip must meet the specification's budgets below, counted from the mean
 clock arrival at the block's port registers (see Clocks). The minimum input
 and output delays are 0 ns, so an input may change at the earliest at that
-arrival, and an output changes no earlier than it. The slack columns are what
-the block leaves inside those budgets, read from sign-off's timing of run 11
-at every corner of both modes (the worst setup was at the slow corner and the
-worst hold at the fast corner for every row).
+arrival, and an output changes no earlier than it. The drivers assumed at the
+inputs are ``sg13g2_buf_2``, and the loads 10 fF on the streams and 20 fF on
+the register port and scan outputs. In functional mode the scan ports take
+the stream budgets. Paths between the two clocks inside the block are
+designed crossings, each bounded by 8.5 ns.
 
-.. list-table:: Port budgets and run 11's worst slack at the ports (ns)
+.. list-table:: Port budgets outside the block (ns)
    :header-rows: 1
 
    * - ports
      - clock
-     - budget outside the block
-     - setup slack (slow)
-     - hold slack (fast)
+     - functional mode
+     - shift mode
    * - ``w_*``
      - ``clk_core``
      - input delay 3.0
-     - +0.770
-     - +0.200
+     - input delay 3.0
    * - ``n_pulse_start``
      - ``clk_core``
      - input delay 4.3
-     - +2.855
-     - +0.084
+     - input delay 4.3
    * - ``e_*``
      - ``clk_core``
      - output delay 3.4
-     - +3.943
-     - +0.149
-   * - ``n_reg_*`` inputs
+     - output delay 3.4
+   * - ``n_reg_*`` inputs and outputs
      - ``clk_reg``
-     - input delay 20.0
-     - +12.539
-     - +0.146
-   * - ``n_reg_*`` outputs
-     - ``clk_reg``
-     - output delay 20.0
-     - +14.842
-     - +0.043
-   * - ``scan_*``, shift at 25 MHz
-     - the chain's clock
-     - input and output delay 10.0
-     - +25.259 in, +25.706 out
-     - +0.069 in, +0.125 out
+     - input and output delay 20.0
+     - input and output delay 20.0
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core`` (chains 0 to 6), ``clk_reg`` (chain 7)
+     - input delay 3.0, output delay 3.4
+     - input and output delay 10.0 (shift at 40 ns)
 
-The tightest port path is ``w_ch_valid`` into ``sample_frame[8]_reg``, which
-runs from the west edge to the input stage through the port's input buffer.
-The drivers assumed at the inputs are ``sg13g2_buf_2``, and the loads 10 fF on
-the streams and 20 fF on the register port and scan outputs. In functional
-mode the scan ports take the stream budgets. Paths between the two clocks
-inside the block are designed crossings, each bounded by 8.5 ns.
+The slacks below are what the block leaves inside those budgets, the worst
+of sign-off's endpoint lines whose path starts or ends at a group's ports.
+Timing every path of each group again in functional mode gave the same
+figures at all three corners.
+
+.. list-table:: Worst port slack, functional mode (ns)
+   :header-rows: 1
+
+   * - ports
+     - setup, slow
+     - setup, typical
+     - setup, fast
+     - hold, slow
+     - hold, typical
+     - hold, fast
+   * - ``w_*``
+     - +0.379
+     - +2.342
+     - +3.423
+     - +0.646
+     - +0.352
+     - +0.197
+   * - ``n_pulse_start``
+     - +2.906
+     - +3.320
+     - +3.549
+     - +0.403
+     - +0.184
+     - +0.067
+   * - ``e_*``
+     - +3.653
+     - +4.154
+     - +4.435
+     - +0.397
+     - +0.225
+     - +0.122
+   * - ``n_reg_*`` inputs
+     - +12.359
+     - +14.936
+     - +16.359
+     - +1.790
+     - +0.727
+     - +0.155
+   * - ``n_reg_*`` outputs
+     - +14.720
+     - +16.366
+     - +17.255
+     - +1.482
+     - +0.536
+     - +0.019
+   * - ``scan_in``
+     - +3.766
+     - +4.335
+     - +4.655
+     - +0.448
+     - +0.190
+     - +0.064
+   * - ``scan_out``
+     - +3.592
+     - +4.089
+     - +4.353
+     - +0.628
+     - +0.377
+     - +0.113
+   * - ``rst_*`` (recovery)
+     - +7.531
+     - +7.946
+     - +8.172
+     - none
+     - none
+     - none
+
+.. list-table:: Worst port slack, shift mode (ns)
+   :header-rows: 1
+
+   * - ports
+     - setup, slow
+     - setup, typical
+     - setup, fast
+     - hold, slow
+     - hold, typical
+     - hold, fast
+   * - ``w_*``
+     - +31.879
+     - +33.842
+     - +34.923
+     - +0.646
+     - +0.352
+     - +0.197
+   * - ``n_pulse_start``
+     - +34.406
+     - +34.820
+     - +35.049
+     - +0.403
+     - +0.184
+     - +0.067
+   * - ``e_*``
+     - +35.153
+     - +35.654
+     - +35.935
+     - +0.397
+     - +0.225
+     - +0.122
+   * - ``n_reg_*`` inputs
+     - +12.359
+     - +14.936
+     - +16.359
+     - +1.790
+     - +0.727
+     - +0.155
+   * - ``n_reg_*`` outputs
+     - +14.720
+     - +16.366
+     - +17.255
+     - +1.482
+     - +0.536
+     - +0.019
+   * - ``scan_in``
+     - +25.558
+     - +26.913
+     - +27.637
+     - +0.448
+     - +0.190
+     - +0.064
+   * - ``scan_out``
+     - +25.737
+     - +27.022
+     - +27.741
+     - +0.628
+     - +0.377
+     - +0.113
+   * - ``rst_*`` (recovery)
+     - +3.207
+     - +5.282
+     - +6.490
+     - none
+     - none
+     - none
+
+The tightest port path is ``w_ch_valid`` into ``sample_frame[8]_reg`` at the
+slow corner, which runs from the west edge through the port's input buffer
+and the frame counter's logic. The smallest hold slack at a port is at
+``n_reg_rdata[24]`` at the fast corner. The reset pins have no hold or
+removal check, because the raw resets are released through synchronizers.
 
 Software start-up
 -----------------
@@ -267,7 +460,7 @@ opens every clock gate, and ``test_mode`` = 1 bypasses both reset
 synchronizers. Shift runs at 25 MHz (40 ns) on both clocks, and each chain
 must be shifted on its own clock.
 
-.. list-table:: Scan chains of run 11 (chain list written at placement)
+.. list-table:: Scan chains (``scan_chains.txt``, written at placement)
    :header-rows: 1
 
    * - chains
@@ -283,25 +476,26 @@ must be shifted on its own clock.
      - ``clk_reg``
      - 81
 
-No chain ends on a synchronizer's first stage (``make check-floorplan`` on
-run 11's final database). The flow writes the order of the flops on each
-chain to ``scan_chains.txt`` next to the netlist. A flush through all eight
-chains of run 11's final netlist passed with no wrong bit (``make
-check-scan``, inside the run). Patterns have not been generated.
+No chain ends on a synchronizer's first stage (``make check-floorplan``). The
+flow writes the order of the flops on each chain to ``scan_chains.txt`` next
+to the netlist. A flush through all eight chains of the final netlist passed
+with no wrong bit (``make check-scan``, inside the run). Patterns have not
+been generated.
 
 Fill and density
 ----------------
 
-The rows are closed with the kit's filler cells. The block has no metal fill
-and its metal density was not checked, so fill and the density rules are the
-chip's, run over the block's area together with the chip.
+The rows are closed with the kit's filler cells (117,413 of them). The block
+has no metal fill and its metal density was not checked, so fill and the
+density rules are the chip's, run over the block's area together with the
+chip.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the final database to
 ``build/aligner/views/``, and ``make signoff`` builds them before it calls
-the sign-off command. In run 11 it wrote all twelve from the final database:
+the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +508,11 @@ the sign-off command. In run 11 it wrote all twelve from the final database:
      - abstract with pins, obstructions on Metal1 to Metal5 and TopMetal1, and
        the supply pins on TopMetal1
    * - ``aligner_slow.lib``, ``aligner_typ.lib``, ``aligner_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
-       from its own corner's parasitics and the functional constraints
+     - timing models for max analysis at 1.08 V 125 C, 1.20 V 25 C and
+       1.32 V -40 C
+   * - ``aligner_slow_min.lib``, ``aligner_typ_min.lib``, ``aligner_fast_min.lib``
+     - the same models with the earliest clock-to-output times, for min
+       analysis
    * - ``aligner.v``, ``aligner_power.v``
      - gate netlist without and with supply pins
    * - ``aligner_slow.spef``, ``aligner_typ.spef``, ``aligner_fast.spef``
@@ -323,35 +520,37 @@ the sign-off command. In run 11 it wrote all twelve from the final database:
    * - ``aligner_func.sdc``, ``aligner_shift.sdc``
      - constraints per mode, with the port budgets written as numbers
 
-In run 11 the target read the abstract back beside the final database and
-found every pin and obstruction as written, and each mode's constraints gave
-the same 3,384 port arrivals and required times as the session that wrote
-them. ``make views-bad`` showed these checks failing on all four of their
-bad cases.
+Read both models of a corner, the first for max and the second for min
+(``read_liberty -max aligner_slow.lib`` and ``read_liberty -min
+aligner_slow_min.lib`` in OpenSTA), and time the block with propagated
+clocks. With ideal clocks OpenSTA takes the model's clock tree delay off every
+arc. Each model holds, per input, a setup and a hold value against its clock,
+per output a clock-to-output table over the load, and the clock pins'
+insertion delay. The models include the block's on-chip variation (5%) and
+its own clock tree's response to the specification's clock driver, and they
+leave the input drivers out, so the chip's drivers count once. Apply the
+chip's derates to its own cells only, since applied to the model as well they
+count the block's variation twice. The reset pins carry the recovery bound of
+the constraints and no hold.
 
-The timing models leave out input drivers, so the chip's own drivers count
-once. They were read back under an empty top at each corner and compared
-with the block's own port timing on run 9's views (the run record *Hand-off
-views of run 9 and their read-back*, section *What agrees and what does
-not*). That comparison has not been repeated on run 11's models, so the
-margins below are run 9's. Three things follow for the chip's timing:
-
-- Time the block with propagated clocks. With ideal clocks, OpenSTA takes the
-  model's clock-tree delay off every arc.
-- The models carry no on-chip variation and assume an ideal slew at the
-  clock ports, so they read up to 0.33 ns better than the block's own timing
-  at the slow corner. Keep that much margin on the block's port paths.
-- Hold at the ``e_*`` and ``n_reg_*`` outputs reads 0.08 to 0.22 ns better in
-  the models than in the block's own timing.
+Run 14's views were read back under an empty top at each corner (the run
+record *Hand-off views of run 14 and their read-back*). At every data port,
+each setup and hold requirement and each latest and earliest clock-to-output
+time of the models was within 0.1 ps of the block's own timing and of
+sign-off's. In the same run the abstract was read back beside the final
+database and every pin and obstruction was found as written, and each mode's
+constraints gave the same 3,384 port arrivals and required times as the
+session that wrote them. ``make views-bad`` showed these checks failing on all
+five of their bad cases.
 
 Sign-off state
 --------------
 
-Run 11 met setup and hold at every corner of both modes. Sign-off reads
+Run 14 met setup and hold at every corner of both modes. Sign-off reads
 recovery and removal with setup and hold, and reports the worse of setup and
 recovery in each row below.
 
-.. list-table:: Worst slack in run 11's sign-off (ns)
+.. list-table:: Worst slack in run 14's sign-off (ns)
    :header-rows: 1
 
    * - mode
@@ -360,54 +559,42 @@ recovery in each row below.
      - hold
    * - ``func``
      - slow
-     - +0.055
-     - +0.212
+     - +0.379
+     - +0.223
    * - ``func``
      - typical
-     - +2.571
-     - +0.091
+     - +2.342
+     - +0.113
    * - ``func``
      - fast
-     - +3.529
-     - +0.028
+     - +3.423
+     - +0.015
    * - ``shift``
      - slow
-     - +2.937
-     - +0.212
+     - +3.207
+     - +0.223
    * - ``shift``
      - typical
-     - +5.138
-     - +0.091
+     - +5.282
+     - +0.113
    * - ``shift``
      - fast
-     - +6.412
-     - +0.028
+     - +6.490
+     - +0.015
 
-The worst setup path runs from ``loop_delay_rate[1]_reg`` to
-``u_loop.held_low[15]_reg``, and the worst hold path is a scan hop into
-``u_buffer.channel_taps[186]_reg``.
-
-Sign-off was run twice on run 11's databases. The first invocation, at the
-end of ``make signoff`` at 77db514, gave SIGNOFF FAIL on the ``slack`` check
-alone. The list of pending failures still held the row that run 9 had left
-for setup, nothing failed under it any more, and the sign-off command fails
-such a row. All 28 other checks that apply passed, and so did the flow's own
-checks with their bad cases. The row was then removed in the same clone
-(commit 40e1616, which is 77db514 with only that row taken out and has since
-been joined to main's history), and ``make signoff RECORD=1`` was run again
-there. Of the flow it reran only the eco stage, which again had nothing to
-repair and left the databases as they were. Sign-off read the same input
-files as the first time and gave the same figures, the own checks passed
-again, and the second invocation ended with this line:
+The worst setup path in functional mode runs from ``w_ch_valid`` to
+``sample_frame[8]_reg``, and in shift mode it is the recovery of
+``rst_core_n`` at ``u_input.stage_mu[5]_reg``. The worst hold path is a scan
+hop from ``n_reg_rdata[24]_reg`` to ``n_reg_rdata[26]_reg`` at the fast
+corner. Sign-off ended with this line:
 
 .. code-block:: text
 
    SIGNOFF PASS aligner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Run 11's databases therefore pass the sign-off command. Sign-off leaves
-the items below open, in whole or in part.
+Sign-off leaves the items below open, in whole or in part.
 
-.. list-table:: Items that run 11's sign-off left open
+.. list-table:: Items that sign-off leaves open
    :header-rows: 1
 
    * - item
@@ -422,23 +609,11 @@ the items below open, in whole or in part.
    * - equivalence with the RTL
      - proved with ``scan_en`` = 0 and ``test_mode`` = 0 only, and without the
        ``scan_out`` ports. Two of 24,754 compare points
-       (``u_resampler.g_lane[1].b3[16]`` and ``b3[17]``) rest on 20,000 random
-       cycles, not on a proof.
+       (``u_resampler.g_lane[0].b3[16]`` and ``u_resampler.g_lane[1].b3[16]``)
+       rest on 20,000 random cycles, not on a proof.
    * - crossings
      - checked for structure only. Gray coding, pulse widths and data
        stability are left to the bench, and the ``rst_core_n`` crossing is
-       listed with a reason and not checked.
+       listed with a reason and not checked. Shift mode was not searched.
    * - scan patterns
      - not generated
-
-Release 1.0 is run 13, a clean checkout of commit 333c74d with the same
-RTL, which adds to the flow of 77db514 a soft placement keep-out over the
-north notch, a setup repair at global route that only sizes cells and swaps
-pins, and global routing with the clock trunk layers in the eco stage. Its
-pins are those of run 11 (the PINS sections of the two final DEF files are
-equal), and so are the macro places and the chain lengths, while the
-placement, the order of the flops in each chain and the routing differ. It passed sign-off in one invocation (setup
-+0.379 ns and hold +0.015 ns at the worst corners, clk_core skew 0.429 ns at
-the slow corner), and the README gives its figures. The tables on this page
-were not read again from run 13. The eco stage had nothing to repair in
-either run, so its routing with the trunk layers has not run yet.

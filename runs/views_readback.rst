@@ -1,13 +1,13 @@
-Hand-off views of run 9 and their read-back
-===========================================
+Hand-off views of run 14 and their read-back
+============================================
 
 The aligner goes to the chip as a hard block, and ``make views`` writes the
-views that the chip needs from the final database. The views below come from
-run 9's final database (``6_final.odb``, flow commit dd6e116, the database
-that run 9's sign-off judged). They are build output and are not committed.
-``make signoff`` now builds them before it calls the sign-off command, and
-run 11 wrote them from its own final database, but this read-back was not
-repeated on run 11's views.
+views that the chip needs from the final database. The views below are those
+of run 14 (release 1.0.1, commit f904e21), written inside its ``make
+signoff`` from its final database, and this record reads them back. They are
+build output and are not committed. ``make views-readback`` was run on run
+14's build folder after its sign-off, in fresh OpenROAD sessions, against that
+sign-off's functional timing (``signoff/full/timing/func``).
 
 .. list-table::
    :header-rows: 1
@@ -28,125 +28,180 @@ repeated on run 11's views.
      - parasitics, the sign-off rules and scaling
      - ``flow/extract.tcl``
    * - ``aligner_slow.lib``, ``aligner_typ.lib``, ``aligner_fast.lib``
-     - timing model, one session per corner
-     - ``flow/views_model.tcl``
+     - timing model for max analysis, one session per corner
+     - ``flow/views_model.tcl``, ``flow/views_target.tcl``,
+       ``flow/views_calibrate.tcl``
+   * - ``aligner_slow_min.lib``, ``aligner_typ_min.lib``, ``aligner_fast_min.lib``
+     - timing model for min analysis
+     - the same
    * - ``aligner_func.sdc``, ``aligner_shift.sdc``
      - constraints of each mode, budgets resolved
      - ``flow/views_sdc.tcl``
 
-The whole target took about 10 minutes at two threads: extraction 74 s, the
-abstract 28 s, each mode's constraints about 95 s and their read-back about
-80 s, and each timing model about 43 s. The earlier stages were taken as
-built (``make -o``), since the build folder held only run 9's final
-database and its memory list.
-
 Abstract
 --------
 
-``write_abstract_lef`` writes the pins correctly but not the obstructions. It
-writes the routed shapes merged per layer, which leaves gaps that the chip's
-router would use, and it lays these shapes over the block's own signal pins.
-On TopMetal1 it writes one rectangle over the grid's extent, over the supply
-pins as well. ``flow/views_lef.tcl`` keeps its pins and writes the
-obstructions anew. Metal1 to Metal5 are covered over the whole die, except a
-clearance of the layer's spacing around each signal pin, and TopMetal1 is
-covered over the grid's extent less the supply straps. TopMetal2 stays free.
-A fresh session (``scripts/readback_lef.tcl``) reads the abstract beside the
-final database and compares every pin and obstruction.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - ``write_abstract_lef``
-     - ``aligner.lef``
-   * - Metal1 covered
-     - 95.4% of the die
-     - 100%
-   * - Metal2 covered
-     - 83.3%
-     - 99.998% (84 rectangles)
-   * - Metal3 covered
-     - 82.8%
-     - 99.996% (207 rectangles)
-   * - Metal4 covered
-     - 78.0%
-     - 100%
-   * - Metal5 covered
-     - 62.1%
-     - 100%
-   * - pin shapes under an obstruction
-     - 378
-     - 0
-   * - TopMetal1
-     - grid extent, over the supply pins
-     - grid extent less the supply pins (95 rectangles)
-
-The abstract holds 288 pins: 87 on the west edge and 117 on the east edge on
-Metal3, 82 on the north edge on Metal2, and ``VDD`` and ``VSS`` as ``USE
-POWER`` and ``USE GROUND``, each with its 46 TopMetal1 straps, ring sides
-included. Pin names, directions, uses and shapes equal the database's.
+``write_abstract_lef`` writes the pins correctly but merges the routed
+shapes per layer into obstructions with gaps, lays them over the block's own
+signal pins, and covers the supply pins on TopMetal1. ``flow/views_lef.tcl``
+keeps its pins and writes the obstructions anew: Metal1 to Metal5 are
+covered over the whole die except a clearance around each signal pin, and
+TopMetal1 over the grid's extent less the supply straps. TopMetal2 stays
+free. ``scripts/readback_lef.tcl`` read the abstract beside run 14's final
+database and passed every item: outline and class, 288 pins with their
+directions, uses and shapes (87 on the west edge and 117 on the east edge on
+Metal3, 82 on the north edge on Metal2, and ``VDD`` and ``VSS`` with 46
+TopMetal1 shapes each), no obstruction over a pin, and full cover on Metal1
+to Metal5 (1, 84, 207, 1 and 1 rectangles) and on TopMetal1 (95 rectangles).
 
 Constraints
 -----------
 
 Each mode's constraints are read on the final database with the clock tree
-built, at all three corners, and written with ``write_sdc``. The budget
-procedure of the port constraints picks the register nearest the mean clock
-arrival at every corner, and the written file names it as the reference pin of
-each port delay: ``u_resampler.g_lane[1].x1[3]_reg/CLK`` for ``clk_core`` and
-``n_reg_rdata[22]_reg/CLK`` for ``clk_reg``. The files hold plain SDC commands
-only. A fresh session reads each file back without the budget procedure and
-compares every input port's arrival and every output port's required time, by
-corner, clock, edge and side. All 3,384 lines of each mode are equal.
-
-Sign-off chooses its reference registers one corner at a time. For
-``clk_core`` the latest arrival at ours differs from the latest at sign-off's
-by 1 ps at the slow corner, 10 ps at the typical and 2 ps at the fast corner,
-and for ``clk_reg`` by under 1 ps.
+built, at all three corners, and written with ``write_sdc``. The written
+file names the register nearest the mean clock arrival as the reference pin
+of each port delay, so it needs no procedure to read. A fresh session read
+each file back and compared every input port's arrival and every output
+port's required time, by corner, clock, edge and side: all 3,384 lines of
+each mode were equal.
 
 Timing models
 -------------
 
-Each corner's model comes from an OpenROAD session with only that corner's
-cell and memory libraries and that corner's SPEF, and from the functional
-constraints without ``set_driving_cell``. The chip's own drivers then count
-once, in the chip's timing of the model. A model holds, per input, one setup
-and one hold value against its clock, per output a clock-to-output table
-over the load, the pin capacitances, and the clock ports' insertion delay as
-``min_clock_tree_path`` and ``max_clock_tree_path``.
+``write_timing_model`` times the block without the constraints' derates
+(0.95 early, 1.05 late) and with an ideal slew at the clock pins, since the
+input drivers are left out of its constraints so that the chip's drivers
+count once. Under an empty top with the specification's drivers, such a
+model reads every port easier than the block itself. Each corner is now
+written in five steps, each in a session of its own:
 
-Read-back
----------
+1. ``flow/views_model.tcl`` writes the raw model from the functional
+   constraints without ``set_driving_cell``.
+2. ``flow/views_target.tcl`` times the block with the full functional
+   constraints, derates and drivers included and the uncertainty set to
+   zero, and writes each port's setup and hold requirement and latest and
+   earliest clock-to-output time, counted from the clock edge at the block's
+   clock port.
+3. ``scripts/readback.tcl`` reads the raw model under an empty top whose
+   ports carry every pin, with the specification's driver on every input,
+   propagated clocks and zero port delays, and writes the same figures.
+4. ``flow/views_calibrate.tcl`` moves every setup and hold constraint and
+   every clock-to-output table of a pin by the difference at that pin. One
+   table can't hold both the latest and the earliest output time, which
+   differ by the derates, so the latest goes into ``aligner_CORNER.lib`` and
+   the earliest into ``aligner_CORNER_min.lib``. The reset pins' recovery
+   arcs stay as written, since they come from the constraints' bound on the
+   path to each reset synchronizer and not from a clock relation.
+5. ``scripts/readback.tcl`` reads the two libraries back (``read_liberty
+   -max`` and ``-min``), and ``scripts/check_views_model.tcl`` fails if any
+   port reads more than 20 ps easier than in step 2.
 
-``make views-readback`` reads the technology and cell LEF, the block's
-abstract and one corner's model in a fresh session, instantiates the block
-under an empty top whose ports carry every pin, and creates ``clk_core`` (8.5
-ns) and ``clk_reg`` (40 ns) on the top's ports. With zero port delays, the
-setup slack at an input is the period less the block's setup requirement, the
-hold slack is its hold requirement negated, and an output's arrival is its
-clock-to-output time. The clocks are propagated. With ideal clocks, OpenSTA
-takes the model's clock tree delay off every arc (``macro clock tree delay``),
-as if the chip's tree were balanced to the block's registers, and the figures
-would no longer be the model's own.
+The top reads 122 inputs with setup and hold and 158 outputs. ``make
+views-bad`` runs the last check on the raw model, which fails it (the first
+line is ``FAIL w_ch_valid setup: the model is 0.249 ns optimistic``).
 
-The sign-off figures come from run 9's sign-off at each corner
-(``signoff/full/timing/func/*/sta.tsv``). Sign-off gives a slack per endpoint,
-with budgets that count from its reference register, so we time the final
-database again at the corner with the same constraints to find that
-register's early and late clock arrival, and turn each slack into the same
-requirement. Sign-off names only the worst start of each endpoint, so an
-input whose endpoints also see worse paths from elsewhere is missing or
-understated there (the counts in parentheses). The column "timed again" gives
-every port's figure from our own timing with sign-off's constraints, drivers
-and derates. It agrees with sign-off on every output group within 14 ps at
-the slow and fast corners.
+.. list-table:: Largest optimism of the raw and the delivered models at any port, run 14 (ns)
+   :header-rows: 1
 
-"View, driven" is the read-back with the specification's input driver
-(``sg13g2_buf_2``) on every top port, clocks included, which is how sign-off
-times the block. The difference is "view, driven" less "timed again". A
-negative setup, hold or latest clock-to-output difference, or a positive
-earliest clock-to-output difference, means the view is optimistic.
+   * - figure
+     - slow, raw
+     - slow
+     - typical, raw
+     - typical
+     - fast, raw
+     - fast
+   * - setup requirement
+     - 0.311 (``n_reg_req``)
+     - 0.0001
+     - 0.193
+     - 0.0001
+     - 0.128
+     - 0.0001
+   * - hold requirement
+     - 0.223 (``n_reg_wdata[23]``)
+     - 0.0001
+     - 0.138
+     - 0.0001
+     - 0.091
+     - 0.0001
+   * - latest clock to output
+     - 0.166 (``n_reg_rdata[17]``)
+     - 0.0001
+     - 0.099
+     - 0.0001
+     - 0.061
+     - 0.0001
+   * - earliest clock to output
+     - 0.327 (``n_reg_rdata[17]``)
+     - 0.0001
+     - 0.212
+     - 0.0001
+     - 0.148
+     - 0.0001
+
+Every port of the raw models was optimistic, by at least 0.07 ns for setup
+at the slow corner. The delivered models give every port's figure within
+0.1 ps of the block's, which is the rounding of the written tables, and are
+neither optimistic nor pessimistic beyond that.
+
+Read-back against sign-off
+--------------------------
+
+``make views-readback`` reads both models of each corner under the empty
+top once more, and compares them with the block's port figures of two
+sources. "Timed again" is our own timing of every port with the functional
+constraints, as in step 2. "Sign-off" turns sign-off's slack at each port
+into the same requirement, with sign-off's budgets counted from the clock
+arrival at its reference register. Sign-off names only the worst start of
+each endpoint, so an input whose endpoints also see worse paths from
+elsewhere is missing there (the counts in parentheses). Against sign-off the
+models are within 0.1 ps at every port where sign-off gives a figure, except
+the hold requirement of ``n_reg_req``, where they are 40, 24 and 15 ps
+pessimistic at the slow, typical and fast corners. Our own timing of that
+port agrees with the models. The difference was not traced further, and it
+errs on the safe side.
+
+.. list-table:: Models against the block, per port, run 14
+   :header-rows: 1
+
+   * - corner
+     - source
+     - ports compared (setup, hold, latest, earliest)
+     - optimism at worst
+     - pessimism at most
+   * - slow
+     - timed again
+     - 122, 122, 158, 158
+     - 0.0001 ns
+     - 0.0001 ns
+   * - slow
+     - sign-off
+     - 77, 121, 158, 158
+     - 0.0001 ns
+     - 0.040 ns (hold)
+   * - typical
+     - timed again
+     - 122, 122, 158, 158
+     - 0.0001 ns
+     - 0.0001 ns
+   * - typical
+     - sign-off
+     - 77, 122, 158, 158
+     - 0.0001 ns
+     - 0.024 ns (hold)
+   * - fast
+     - timed again
+     - 122, 122, 158, 158
+     - 0.0001 ns
+     - 0.0001 ns
+   * - fast
+     - sign-off
+     - 77, 122, 158, 158
+     - 0.0001 ns
+     - 0.015 ns (hold)
+
+The worst figure of each port group, with the undriven read-back beside the
+driven one:
 
 .. list-table:: slow corner (ns)
    :header-rows: 1
@@ -160,75 +215,74 @@ earliest clock-to-output difference, means the view is optimistic.
      - difference
    * - ``w_*``
      - setup
-     - 2.132
-     - 1.829
-     - 1.138 (67 of 69)
-     - 2.020
-     - -0.191
+     - 3.420
+     - 3.351
+     - 3.351 (67 of 69)
+     - 3.351
+     - +0.000
    * - ``w_*``
      - hold
-     - 1.211
-     - 1.515
-     - 1.733
-     - 1.780
-     - -0.265
+     - 0.556
+     - 0.631
+     - 0.631 (68 of 69)
+     - 0.631
+     - +0.000
    * - ``n_pulse_start``
      - setup
-     - -0.755
-     - -1.057
-     - -1.048
-     - -0.998
-     - -0.059
+     - -0.411
+     - -0.477
+     - -0.477
+     - -0.477
+     - +0.000
    * - ``n_pulse_start``
      - hold
-     - 0.975
-     - 1.278
-     - 1.516
-     - 1.566
-     - -0.288
+     - 0.806
+     - 0.874
+     - 0.874
+     - 0.874
+     - +0.000
    * - ``n_reg_* in``
      - setup
-     - 5.500
-     - 5.112
-     - 5.295 (2 of 44)
-     - 5.376
-     - -0.264
+     - 6.079
+     - 6.045
+     - 6.045 (1 of 44)
+     - 6.045
+     - +0.000
    * - ``n_reg_* in``
      - hold
-     - -2.420
-     - -2.035
-     - -1.774 (16 of 44)
-     - -1.742
-     - -0.293
+     - -2.304
+     - -2.271
+     - -2.271
+     - -2.271
+     - +0.000
    * - ``e_*``
      - clock-to-output, latest
-     - 4.454
-     - 4.771
-     - 5.083
-     - 5.096
-     - -0.325
+     - 2.627
+     - 2.717
+     - 2.717
+     - 2.717
+     - +0.000
    * - ``e_*``
      - clock-to-output, earliest
-     - 2.544
-     - 2.861
-     - 2.767
-     - 2.764
-     - +0.097
+     - 1.684
+     - 1.774
+     - 1.774
+     - 1.774
+     - +0.000
    * - ``n_reg_* out``
      - clock-to-output, latest
-     - 5.152
-     - 5.553
-     - 5.842
-     - 5.851
-     - -0.298
+     - 4.825
+     - 4.877
+     - 4.877
+     - 4.877
+     - +0.000
    * - ``n_reg_* out``
      - clock-to-output, earliest
-     - 3.694
-     - 4.095
-     - 3.881
-     - 3.874
-     - +0.221
-
+     - 2.950
+     - 3.001
+     - 3.001
+     - 3.001
+     - +0.000
 
 .. list-table:: typ corner (ns)
    :header-rows: 1
@@ -242,75 +296,74 @@ earliest clock-to-output difference, means the view is optimistic.
      - difference
    * - ``w_*``
      - setup
-     - 1.148
-     - 0.979
-     - 1.072 (67 of 69)
-     - 1.110
-     - -0.131
+     - 1.927
+     - 1.878
+     - 1.878 (67 of 69)
+     - 1.878
+     - +0.000
    * - ``w_*``
      - hold
-     - 0.823
-     - 0.992
-     - 1.068
-     - 1.131
-     - -0.139
+     - 0.429
+     - 0.481
+     - 0.481
+     - 0.481
+     - +0.000
    * - ``n_pulse_start``
      - setup
-     - -0.534
-     - -0.702
-     - -0.652
-     - -0.650
-     - -0.052
+     - -0.353
+     - -0.400
+     - -0.400
+     - -0.400
+     - +0.000
    * - ``n_pulse_start``
      - hold
-     - 0.668
-     - 0.837
-     - 0.918
-     - 0.988
-     - -0.151
+     - 0.601
+     - 0.649
+     - 0.649
+     - 0.649
+     - +0.000
    * - ``n_reg_* in``
      - setup
-     - 3.100
-     - 2.894
-     - 3.184 (3 of 44)
-     - 3.075
-     - -0.181
+     - 3.705
+     - 3.681
+     - 3.681 (1 of 44)
+     - 3.681
+     - +0.000
    * - ``n_reg_* in``
      - hold
-     - -1.413
-     - -1.209
-     - -1.131 (17 of 44)
-     - -1.065
-     - -0.144
+     - -1.419
+     - -1.395
+     - -1.395
+     - -1.395
+     - +0.000
    * - ``e_*``
      - clock-to-output, latest
-     - 2.619
-     - 2.796
-     - 3.064
-     - 2.964
-     - -0.168
+     - 1.665
+     - 1.726
+     - 1.726
+     - 1.726
+     - +0.000
    * - ``e_*``
      - clock-to-output, earliest
-     - 1.571
-     - 1.748
-     - 1.660
-     - 1.660
-     - +0.088
+     - 1.097
+     - 1.158
+     - 1.158
+     - 1.158
+     - +0.000
    * - ``n_reg_* out``
      - clock-to-output, latest
-     - 3.113
-     - 3.326
-     - 3.546
-     - 3.465
-     - -0.139
+     - 2.982
+     - 3.017
+     - 3.017
+     - 3.017
+     - +0.000
    * - ``n_reg_* out``
      - clock-to-output, earliest
-     - 2.293
-     - 2.507
-     - 2.369
-     - 2.330
-     - +0.177
-
+     - 1.833
+     - 1.868
+     - 1.868
+     - 1.868
+     - +0.000
 
 .. list-table:: fast corner (ns)
    :header-rows: 1
@@ -324,209 +377,88 @@ earliest clock-to-output difference, means the view is optimistic.
      - difference
    * - ``w_*``
      - setup
-     - 0.715
-     - 0.605
-     - 0.603 (67 of 69)
-     - 0.707
-     - -0.102
+     - 1.127
+     - 1.092
+     - 1.092 (67 of 69)
+     - 1.092
+     - +0.000
    * - ``w_*``
      - hold
-     - 0.602
-     - 0.713
-     - 0.759
-     - 0.792
-     - -0.079
+     - 0.341
+     - 0.378
+     - 0.378
+     - 0.378
+     - +0.000
    * - ``n_pulse_start``
      - setup
-     - -0.396
-     - -0.505
-     - -0.490
-     - -0.455
-     - -0.050
+     - -0.301
+     - -0.334
+     - -0.334
+     - -0.334
+     - +0.000
    * - ``n_pulse_start``
      - hold
-     - 0.485
-     - 0.595
-     - 0.648
-     - 0.684
-     - -0.089
+     - 0.474
+     - 0.508
+     - 0.508
+     - 0.508
+     - +0.000
    * - ``n_reg_* in``
      - setup
-     - 1.995
-     - 1.863
-     - 1.953 (5 of 44)
-     - 2.002
-     - -0.139
+     - 2.394
+     - 2.377
+     - 2.377 (1 of 44)
+     - 2.377
+     - +0.000
    * - ``n_reg_* in``
      - hold
-     - -0.919
-     - -0.788
-     - -0.732 (29 of 44)
-     - -0.711
-     - -0.077
+     - -0.945
+     - -0.928
+     - -0.928
+     - -0.928
+     - +0.000
    * - ``e_*``
      - clock-to-output, latest
-     - 1.771
-     - 1.886
-     - 1.979
-     - 1.983
-     - -0.097
+     - 1.108
+     - 1.150
+     - 1.151
+     - 1.151
+     - -0.001
    * - ``e_*``
      - clock-to-output, earliest
-     - 1.086
-     - 1.201
-     - 1.119
-     - 1.122
-     - +0.079
+     - 0.755
+     - 0.797
+     - 0.797
+     - 0.797
+     - +0.000
    * - ``n_reg_* out``
      - clock-to-output, latest
-     - 2.126
-     - 2.263
-     - 2.332
-     - 2.337
-     - -0.074
+     - 1.986
+     - 2.009
+     - 2.009
+     - 2.009
+     - +0.000
    * - ``n_reg_* out``
      - clock-to-output, earliest
-     - 1.591
-     - 1.728
-     - 1.588
-     - 1.583
-     - +0.145
+     - 1.223
+     - 1.246
+     - 1.246
+     - 1.246
+     - +0.000
 
-What agrees and what does not
------------------------------
+"View" is the read-back without drivers, "view, driven" the one with the
+specification's driver on every input, clocks included, which is how
+sign-off times the block. The difference is "view, driven" less "timed
+again". The driver's slew at the clock pins delays the block's tree, so the
+driven figures differ from the undriven ones by up to 0.09 ns.
 
-The view has every input and output of the groups at every corner. Its
-figures differ from the block's own by up to 0.33 ns, always on the
-optimistic side, and most of that is on-chip variation. To split the
-difference, we timed the block once more at the slow corner as in the "timed
-again" column but with ``unset_timing_derate`` after the constraints.
-
-.. list-table:: slow corner, split of the difference (ns)
-   :header-rows: 1
-
-   * - ports
-     - figure
-     - view, driven
-     - timed again, no derates
-     - timed again
-   * - ``w_*``
-     - setup
-     - 1.829
-     - 1.718
-     - 2.020
-   * - ``w_*``
-     - hold
-     - 1.515
-     - 1.638
-     - 1.780
-   * - ``n_pulse_start``
-     - setup
-     - -1.057
-     - -1.165
-     - -0.998
-   * - ``n_pulse_start``
-     - hold
-     - 1.278
-     - 1.401
-     - 1.566
-   * - ``n_reg_* in``
-     - setup
-     - 5.112
-     - 5.025
-     - 5.376
-   * - ``n_reg_* in``
-     - hold
-     - -2.035
-     - -1.945
-     - -1.742
-   * - ``e_*``
-     - clock-to-output, latest
-     - 4.771
-     - 4.854
-     - 5.096
-   * - ``e_*``
-     - clock-to-output, earliest
-     - 2.861
-     - 2.909
-     - 2.764
-   * - ``n_reg_* out``
-     - clock-to-output, latest
-     - 5.553
-     - 5.572
-     - 5.851
-   * - ``n_reg_* out``
-     - clock-to-output, earliest
-     - 4.095
-     - 4.078
-     - 3.874
-
-The model has no on-chip variation. ``write_timing_model`` puts the
-constraints' timing derates (0.95 early, 1.05 late) aside while it times the
-block. At the slow corner the derates alone add 0.17 to 0.35 ns to the setup
-requirements, 0.14 to 0.20 ns to the hold requirements and 0.24 to 0.28 ns to
-the latest clock-to-output, and take 0.14 to 0.20 ns off the earliest. At the
-top, the chip's own cell derate reaches the model's clock-to-output arcs but
-not its setup and hold values.
-
-The model was timed with an ideal slew at its clock pins, since the input
-drivers were removed. With the specification's driver, 0.45 ns of slew
-reaches ``clk_core`` at the slow corner and delays the block's clock tree by
-about 0.1 ns. Against the block without derates, the view therefore asks 0.09
-to 0.11 ns more setup than needed and 0.09 to 0.12 ns less hold, and gives its
-latest ``e_*`` output 0.08 ns early.
-
-The model holds only the latest clock-to-output, and the earliest at the top
-comes from the same table. Every east and north output leaves a flop with no
-logic after it, so an output's earliest and latest times differ little, and
-against the block without derates the view's earliest outputs are within 0.05
-ns. The optimism of the earliest clock-to-output rows, 0.08 to 0.22 ns over
-the corners, comes from the early derate. A fast view that carried the slow
-clock-to-output would hide far more, which is why each corner has a session
-of its own.
-
-At the typical corner the timed-again column differs from sign-off by up to
-0.10 ns (``e_*`` latest clock-to-output), where the other corners agree within
-14 ps. ``flow/extract.tcl`` writes the typical SPEF with its capacitance
-scaled by 1/1.12 instead of 1.0. The figures fit ``adjust_rc`` scaling a new
-extraction by the ratio of its factor to the one before, which turns the
-typical corner's 1.0, after the slow corner's 1.12, into 0.893. On net
-``_000009_`` the total capacitance reads 1.0462 fF in sign-off's unscaled
-extraction and 1.1717, 0.9341 and 0.9207 fF in our slow, typical and fast
-SPEF. The slow and fast files carry the intended 1.12 and 0.88.
-``aligner_typ.spef`` and ``aligner_typ.lib`` carry the error until the
-extraction script is fixed.
-
-Sign-off reads another installed copy of the cell libraries (revision
-0.1.3), where the flow reads the kit's own (revision 0.1.4). Their timing
-differs little, as the slow and fast agreement shows.
-
-Checks of the checks
+What was not checked
 --------------------
 
-``make views-bad`` shows the abstract and constraint checks failing on four
-bad inputs:
-
-.. code-block:: text
-
-   FAIL Metal2 covered over 83.2959% of the die
-   FAIL supply pin VDD use SIGNAL on {TopMetal1}
-   FAIL build/aligner/views/bad/moved_budget.sdc: 6 port timing lines differ from the writing session's
-   FAIL build/aligner/views/bad/sourced_script.sdc is not plain SDC: command source
-   views-bad: the abstract and constraint checks fail on all four bad cases
-
-The cases are ``write_abstract_lef``'s own abstract, a copy of ours with
-``VDD`` as a signal, a copy of the functional constraints with one output
-budget moved by 0.1 ns, and one that sources the budget procedure.
-
-Not checked
------------
-
-- The abstract carries no antenna areas on its pins, so the chip's antenna
-  check cannot count the block's gates and drivers at its pins.
-- The GDS and netlists are copies of the finish stage's output. The views
-  target checks only that they exist and are not empty.
-- The shift mode's constraints were read back, but no timing model was
-  written for shift, and the read-back covered the functional mode only.
-- ``make views`` has run on run 9's database with the earlier stages taken as
-  built, not yet inside a full ``make signoff``.
+The models were read in OpenSTA only. They hold no on-chip variation tables,
+so a chip that derates the model's arcs as well counts the block's variation
+twice, which errs on the safe side. The reset pins' recovery arcs are the
+raw model's. The scan ports in shift mode were not read back, since the
+models come from the functional constraints. Run 9's models, read back in an
+earlier version of this record, were up to 0.33 ns optimistic at the slow
+corner for the reasons given above.

@@ -11,46 +11,47 @@ channel path at the next pulse. The core clock is 117.6 MHz (8.5 ns), the
 register port runs at 25 MHz, and the block holds nine SRAM macros (eight
 512x32 delay buffers and a 256x16 code memory).
 
-![Routed layout, run 13](runs/route.png)
+![Routed layout, run 14](runs/route.png)
 
-The design is **signed off**. Release 1.0 is commit 333c74d: `make signoff
-RECORD=1 THREADS=8` from a clean checkout, in one invocation (run 13), built
-the block from RTL to GDS and its hand-off views, and the sign-off command
-gave SIGNOFF PASS at the slow, typical and fast corners of both modes. Every
-own check passed on the final database inside the same run, and `signoff run
-signoff/aligner.toml --release` on that build gave SIGNOFF PASS. The
-sections "Release" and "Open items" below give the details and what stays
-open.
+The design is **signed off**. Release 1.0.1 is commit f904e21: `make
+signoff RECORD=1 THREADS=8` from a clean checkout, in one invocation (run
+14), built the block from RTL to GDS and its hand-off views, and the sign-off
+command gave SIGNOFF PASS at the slow, typical and fast corners of both
+modes. Every own check passed on the final database inside the same run, and
+`signoff run signoff/aligner.toml --release` on that build gave SIGNOFF
+PASS. Release 1.0.1 has the layout of release 1.0 and timing models that
+carry the block's own port timing. The sections "Release" and "Open items"
+below give the details and what stays open.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
-"Sign-off" figures come from run 13, `make signoff RECORD=1 THREADS=8` in a
-clean checkout at commit 333c74d (RTL f5d1c49), at every corner of both
-modes.
+"Sign-off" figures come from run 14, `make signoff RECORD=1 THREADS=8` in a
+clean checkout at commit f904e21 (RTL f5d1c49), at every corner of both
+modes. Run 14 gave the same layout and figures as run 13 (release 1.0).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | +0.379 ns (func), +3.207 ns (shift) | run 13, sign-off |
-| setup at typical and fast corners | WNS >= 0 | +2.342 ns and +3.423 ns (func) | run 13, sign-off |
-| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.223 (slow), +0.113 (typ), +0.015 ns (fast), both modes | run 13, sign-off |
-| clock tree | built, fanout at most 8 | clk_core insertion 1.285 to 1.622 ns and skew 0.337 ns at the slow corner (tree stage), 0.429 ns (sign-off); sign-off `clocks` and fanout pass | run 13, tree stage and sign-off |
-| port register clock spread | 2% of the period or 300 ps | 203 clk_core port registers within -0.129 to +0.075 ns of the clock mean at the slow corner, 77 clk_reg port registers within 0.006 ns; passes | run 13, `make check-port-clocks` |
-| channel path latency less 8 D | exactly 18 cycles | 18 | run 13, sign-off `bench` |
-| channel throughput | 100 samples per 100 cycles | 100 | run 13, sign-off `bench` |
-| estimate latency after window close | at most 256 cycles | 70 | run 13, sign-off `bench` |
-| size | planned about 33,000 logic cells; corrected after the first synthesis to about 55,000 at 12 lags (ten full multipliers in the channel path) | 54,534 logic cells at 12 lags (7,717 flops), 113,672 with synthesis buffers | run 1 for the correction; run 13, sign-off `size` |
-| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 13, sign-off `placement` |
-| utilization | 53% at the floorplan | 53.06% at the floorplan; 1,068,596 um2 of cells routed (57.68%) | run 13 |
-| signal layers | Metal1 to Metal5 | 3,334,901 um of wire on Metal2 to Metal5, 0 router violations | run 13, sign-off `routing` |
-| supply layers | Metal5 and TopMetal1 | straps and ring on Metal5 and TopMetal1 | run 13 |
-| power | | 77.79 mW at 8.5 ns on the bench workload | run 13, sign-off `power` |
-| static IR drop | at most 3% per rail | 0.082% (VDD), 0.037% (VSS) | run 13, sign-off `ir` |
-| DRC | clean | clean (density not checked) | run 13, sign-off `drc` |
-| LVS | clean | clean (memories as black boxes) | run 13, sign-off `lvs` |
-| scan | full scan, chains by clock domain | 7 chains of 1,090 to 1,091 core flops, 1 chain of 81 register-port flops; flush passes | run 13, `make check-scan` and `make check-floorplan` on its final database |
-| coverage | 90% of lines and branches | 100% of lines (1,260 of 1,260), 99.8% of branches (443 of 444) | run 13, sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 in control; the survivor is answered by `make check-capture-gate` | run 13, sign-off `mutants` |
+| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | +0.379 ns (func), +3.207 ns (shift) | run 14, sign-off |
+| setup at typical and fast corners | WNS >= 0 | +2.342 ns and +3.423 ns (func) | run 14, sign-off |
+| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.223 (slow), +0.113 (typ), +0.015 ns (fast), both modes | run 14, sign-off |
+| clock tree | built, fanout at most 8 | clk_core insertion 1.285 to 1.622 ns and skew 0.337 ns at the slow corner (tree stage), 0.429 ns (sign-off); sign-off `clocks` and fanout pass | run 14, tree stage and sign-off |
+| port register clock spread | 2% of the period or 300 ps | 203 clk_core port registers within -0.129 to +0.075 ns of the clock mean at the slow corner, 77 clk_reg port registers within 0.006 ns; passes | run 14, `make check-port-clocks` |
+| channel path latency less 8 D | exactly 18 cycles | 18 | run 14, sign-off `bench` |
+| channel throughput | 100 samples per 100 cycles | 100 | run 14, sign-off `bench` |
+| estimate latency after window close | at most 256 cycles | 70 | run 14, sign-off `bench` |
+| size | planned about 33,000 logic cells; corrected after the first synthesis to about 55,000 at 12 lags (ten full multipliers in the channel path) | 54,534 logic cells at 12 lags (7,717 flops), 113,672 with synthesis buffers | run 1 for the correction; run 14, sign-off `size` |
+| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 14, sign-off `placement` |
+| utilization | 53% at the floorplan | 53.06% at the floorplan; 1,068,596 um2 of cells routed (57.68%) | run 14 |
+| signal layers | Metal1 to Metal5 | 3,334,901 um of wire on Metal2 to Metal5, 0 router violations | run 14, sign-off `routing` |
+| supply layers | Metal5 and TopMetal1 | straps on Metal5 and TopMetal1, the ring only as two TopMetal1 straps beside the west and east core edges | run 14, `make handoff-figures` |
+| power | | 77.79 mW at 8.5 ns on the bench workload | run 14, sign-off `power` |
+| static IR drop | at most 3% per rail | 0.082% (VDD), 0.037% (VSS) | run 14, sign-off `ir` |
+| DRC | clean | clean (density not checked) | run 14, sign-off `drc` |
+| LVS | clean | clean (memories as black boxes) | run 14, sign-off `lvs` |
+| scan | full scan, chains by clock domain | 7 chains of 1,090 to 1,091 core flops, 1 chain of 81 register-port flops; flush passes | run 14, `make check-scan` and `make check-floorplan` on its final database |
+| coverage | 90% of lines and branches | 100% of lines (1,260 of 1,260), 99.8% of branches (443 of 444) | run 14, sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 in control; the survivor is answered by `make check-capture-gate` | run 14, sign-off `mutants` |
 
 The first plan estimated about 33,000 cells. The first synthesis (run 1)
 showed that one sample a cycle through the bit-exact Farrow interpolator and
@@ -116,6 +117,10 @@ final database, each with its bad case. It fails if any of them fails, and
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make groute`, `make route`, `make eco`, `make finish`,
 `make views` (the hand-off views, see the integration notes),
+`make views-readback` (the timing models read back under an empty top and
+compared with the block's port timing and sign-off's, on a build that has
+been signed off), `make handoff-figures` (every figure of the integration
+notes from a build folder, into `reports/handoff_figures.txt`),
 `make check-floorplan`, and `make buffer-chains`, which reports series chains
 of single-fanout buffers on a database (`CHAIN_DB`, by default the global
 route's).
@@ -175,47 +180,74 @@ copy with four delay cells in front of one port register's clock
 
 ## Release
 
-| item | value |
-|---|---|
-| release | 1.0 |
-| commit | 333c74d |
-| run | run 13, `make signoff RECORD=1 THREADS=8` in a fresh clone with an empty build folder, one invocation, 16:58 to 19:07 on 2026-12-21 |
-| verdict | SIGNOFF PASS, 29 checks passed; frozen, rebuilt, levels, faults and record not applicable (no frozen list, no rebuilt view, no hardened block, no fault listed; record written, not compared) |
-| own checks | all 12 passed (views-bad, check-floorplan, check-scan and check-scan-bad, check-utilization and its bad case, check-port-clocks and its bad case, check-reset-x and its bad case, check-capture-gate and its bad case) |
-| `signoff run signoff/aligner.toml --release` | SIGNOFF PASS (30 passed, the record check comparing 19 figures with `runs/signoff.csv`) |
-| views | GDS, LEF abstract, Liberty models for three corners, netlists with and without supply pins, SPEF for three corners, SDC for both modes (`make views`) |
+| item | 1.0 | 1.0.1 |
+|---|---|---|
+| commit | 333c74d | f904e21 |
+| run | run 13, 16:58 to 19:07 on 2026-12-21 | run 14, 22:02 on 2026-12-21 to 00:33 on 2026-12-22 |
+| how | `make signoff RECORD=1 THREADS=8` in a fresh clone with an empty build folder, one invocation | the same |
+| verdict | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed |
+| own checks | all 12 passed | all 12 passed |
+| `signoff run signoff/aligner.toml --release` | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) |
 
-`runs/signoff.csv` holds run 13's figures, and `runs/route.png` is its
-routed layout. Run 11, at 77db514 with the same RTL, had passed every check
-as well (its first invocation failed only a stale pending row, its second,
-at 40e1616, gave SIGNOFF PASS). Commit 40e1616 is part of main's history
-for that reason. The integration notes and the design review carry run 11's
-detailed figures. Run 13 has the same RTL, pins, power grid, macro places
-and chain lengths, and differs in placement, chain order and routing (the
-notch keep-out and the later flow changes).
+In both runs frozen, rebuilt, levels, faults and record were not applicable
+(no frozen list, no rebuilt view, no hardened block, no fault listed; the
+record written, not compared). The own checks are views-bad,
+check-floorplan, check-scan, check-utilization, check-port-clocks,
+check-reset-x and check-capture-gate, each with its bad case.
+
+Release 1.0.1 changes only how the timing models of the views are written.
+`write_timing_model` leaves the block's on-chip variation out and times the
+clock pins with an ideal slew, so release 1.0's models read the ports up to
+0.33 ns easier than the block itself (run 9's read-back). Each corner now
+has a model for max analysis (`aligner_CORNER.lib`) and one for min analysis
+(`aligner_CORNER_min.lib`) whose setup, hold and clock-to-output arcs are
+moved onto the block's own port timing, and `make views` fails when any port
+of a model reads more than 20 ps easier than the block (the views-bad check
+shows it failing on the raw model). Its layout is release 1.0's: run 14's
+routed database is byte for byte run 13's, and its final DEF, netlist and
+scan chains are equal. `make handoff-figures` writes every figure of the
+integration notes from a build folder. `runs/signoff.csv` holds run 14's
+figures and `runs/route.png` is its routed layout.
+
+Views: GDS, LEF abstract, a max and a min Liberty model for each of three
+corners, netlists with and without supply pins, SPEF for three corners, and
+SDC for both modes (`make views`).
+
+Run 11, at 77db514 with the same RTL, had passed every check as well (its
+first invocation failed only a stale pending row, its second, at 40e1616,
+gave SIGNOFF PASS). Commit 40e1616 is part of main's history for that
+reason, and its merge commit's message calls it the release commit, which it
+did not stay.
 
 ## Open items
 
+- The eco stage's repair path does not keep the clock tree's routing. On a
+  copy of release 1.0's routed database with twelve cells weakened on the
+  worst setup paths and four hold buffers removed, the stage repaired setup
+  and hold (+0.032 and +0.015 ns), but its incremental detailed route
+  routed 377 of the 397 clock trunk nets again and left 109 clock nets open
+  with 276 minimum-area violations, which the stage itself did not see, so
+  sign-off's routing and drc checks failed (`runs/eco_qualification/`).
+  In runs 13 and 14 the stage had nothing to repair, so the released
+  layouts are not affected, but the stage must not be relied on until it is
+  fixed and qualified again.
 - The aim of +0.2 ns of setup after the clock tree and 0 ns after repair at
-  global route was not reached (+0.050 and -0.366 ns in run 13). The routed
-  block reads 0.7 ns better than the global-route estimate (+0.337 ns
-  extracted), so the design closes with the figures above, but the stage's
-  estimate is no guide for the final slack. The RTL changes that were to
-  give that margin failed sign-off's `rtl` check (run 12) and were
-  withdrawn.
-- The eco stage's repair path has not run on the frozen RTL: in runs 11 and
-  13 it had nothing to repair. In run 12 it re-routed the clock trunks on
-  the wrong layers, which opened 120 clock nets and broke hold. The fix
-  (9a6001e, in the release) is untested in a full run. The fix to the eco
-  stage's copied database time (4534c91) came after the release commit, so
-  in run 13 every own check ran the eco stage once more (same result).
+  global route was not reached (+0.050 and -0.366 ns in runs 13 and 14).
+  The routed block reads 0.7 ns better than the global-route estimate
+  (+0.337 ns extracted), so the design closes with the figures above, but
+  the stage's estimate is no guide for the final slack.
 - Hold at the fast corner has +0.015 ns of margin.
+- The power grid script asks for a ring on Metal5 and TopMetal1, but the
+  database holds only its two north-south TopMetal1 sides for each net. The
+  straps span the die, so the grid does not need the ring, and the drop is
+  0.082%. The layout was kept for release 1.0.1.
 - Metal density was not checked by the sign-off run, and the kit's stricter
   antenna deck has not been run. The memories' LEF views carry antenna gate
   areas, so the router's antenna check counts their pins.
+- Sign-off's power check weighs the memories' enables as if they were
+  independent, which reads their power low: 13.39 mW, where counting the
+  accesses of the bench workload gives 21.9 mW.
 - One mutant survives the sign-off bench (channel 7's capture clock-gate
   enable stuck at 1). Its extra tap loads never reach a port, so the sign-off
   bench cannot see it. `make check-capture-gate` watches the gates and fails
   on it.
-- The timing models of the views were read back on run 9's database
-  (`runs/views_readback.rst`), not on the release's.
