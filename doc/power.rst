@@ -380,3 +380,76 @@ after placement (0.65 mW), and the combinational cells read about 0.2 mW high
 on every database. The memories differ by 9.2 mW for the reason given under
 By group. The estimate was compared with this one sign-off run, not on a
 changed design, and like sign-off it leaves glitches out.
+
+Release 1.1 in work
+-------------------
+
+Three changes take the power down on the same workload, outline, pins,
+clocks and port budgets, with the function bit-exact and every latency and
+throughput of the specification unchanged:
+
+1. The delay buffer reads one tap a frame while a channel's D holds and
+   keeps the other three in its capture registers (the specification's
+   buffer slot schedule). The eight macros read 8.12 times a frame on the
+   workload instead of 32, and the capture registers shift once a frame
+   instead of four times.
+2. Eleven new clock gates put 814 more flops of the input stage, NCO,
+   correlator and register file behind gates, each on its registers' load
+   condition or on the cycles where their value is used (``make
+   register-activity`` found them).
+3. The clock tree stage fills each leaf with eight flops and sizes every tree
+   buffer by slew and stage delay, from ``sg13g2_buf_2`` up, where release
+   1.0 used ``sg13g2_buf_8`` leaves and ``sg13g2_buf_16`` above them. The
+   ``clk_core`` tree has 1,256 buffers instead of 2,076 (run 15).
+
+The table gives the estimate with the memories' accesses counted on release
+1.0's clock tree database (run 13) and on the global-route database of the
+work branch with all three changes (commit 4e6a65c, built at 4 threads),
+before the layout is finished.
+
+.. list-table:: Estimate on the workload, release 1.0 and the changes (mW)
+   :header-rows: 1
+
+   * - group
+     - release 1.0, after the tree
+     - changes 1 and 2, global route
+     - changes 1 to 3, global route
+   * - clock tree buffers
+     - 19.10
+     - 14.76
+     - 6.69
+   * - clock gates
+     - 0.09
+     - 0.10
+     - 0.09
+   * - flops
+     - 29.59
+     - 21.74
+     - 21.60
+   * - memories, counted accesses
+     - 22.61
+     - 10.00
+     - 10.00
+   * - hold and repair buffers
+     - 4.43
+     - 4.35
+     - 4.22
+   * - combinational
+     - 11.61
+     - 10.11
+     - 10.10
+   * - total
+     - 87.44
+     - 61.07
+     - 52.71
+
+The memories fall by 12.6 mW with the reads, the flops by 7.9 mW with the
+capture registers' shifts and the new gates, and the clock tree by 4.3 mW
+with the gates and 8.1 mW more with the smaller tree. The total is 40% below
+release 1.0's on the same estimate. The block has not yet been routed and
+signed off with these changes, so sign-off's figure is not known. Since
+sign-off weighs the memories' enables as independent, its memory figure falls
+much further than the accesses do (0.7 mW for the nine memories on the work
+branch's global-route database, from OpenSTA with the same activity), so
+``make check-power`` holds the estimate with counted accesses to the same
+goal of 66.0 mW on the final database, beside sign-off's own figure.
