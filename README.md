@@ -23,6 +23,33 @@ PASS. Release 1.0.1 has the layout of release 1.0 and timing models that
 carry the block's own port timing. The sections "Release" and "Open items"
 below give the details and what stays open.
 
+## Release 1.1 in work
+
+Main holds the work towards release 1.1, whose goal is the block's power on
+the bench workload at 66.0 mW or less (release 1.0: 77.79 mW), with the same
+outline, pins, clocks, port budgets, function, latencies and throughput. It
+has not yet been built to GDS and signed off, so the figures in this README
+remain release 1.0.1's. Three changes are in:
+
+| change | commits | checked so far |
+|---|---|---|
+| the delay buffer reads one tap a frame while D holds and keeps three in its capture registers (8.12 macro reads a frame instead of 32) | 7892ccc | sign-off bench, coverage, mutants; `make check-buffer-reads` compares the buffer with release 1.0's four-read buffer in every cycle of all nine bench runs; design review rows B1 to B5 |
+| eleven new clock gates over 814 held or idle flops of the input stage, NCO, correlator and register file | 3c01a92, 2bf09af, 01df874, 93a4096 | sign-off bench, coverage, mutants, gate-level simulation of the synthesized netlist; design review rows G1 to G7 |
+| clock tree leaves of eight flops and tree buffers sized by slew and stage delay (1,256 buffers instead of 2,076) | 403791e | tree stage and global route (run 15) |
+
+On the combined branch the sign-off bench, coverage (100% of lines, 457 of
+464 branches) and mutants (29 of 30, 20 of 20 in control) pass. The one
+survivor is channel 7's newest-tap read held at 1, which reads the macro in
+every cycle without changing a port, and `make check-buffer-reads` fails on
+it. Synthesis gives 7,727 flops and 53.16% utilization at the floorplan.
+Built to global route at 4 threads (commit 4e6a65c), setup reads -0.316 ns
+after repair (release 1.0: -0.366 ns, which routed to +0.379 ns), hold
++0.068 ns, and the power estimate with the memories' accesses counted is
+52.71 mW against 87.44 mW for release 1.0 on the same estimate (the power
+page). `signoff/aligner.toml` carries the power goal, and `make check-power`,
+run by `make signoff`, holds the same estimate on the final database to it,
+because sign-off reads the memories' power low.
+
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
@@ -61,8 +88,8 @@ with nothing added or cut. The specification's size section gives both.
 
 ## RTL freeze
 
-The RTL was frozen at commit f5d1c49 for release 1.0, and `rtl/` equals it
-again at 333c74d. After the freeze an RTL change needs a reason from a report, a
+The RTL was frozen at commit f5d1c49 for release 1.0, and releases 1.0 and
+1.0.1 have that RTL. After the freeze an RTL change needs a reason from a report, a
 review finding or a failing test, and names it in its commit.
 
 Run 9's reports named the NCO and the delay buffer's address logic, so both
@@ -76,35 +103,9 @@ global route. Run 11 had met setup on the frozen RTL with the flow's own
 changes, so the RTL changes were withdrawn. They remain in the history
 (merge commit acd8f58) for a later attempt.
 
-Commit 7892ccc, after release 1.0, changes the delay buffer's read schedule
-to recover power: while a channel's D holds, it reads only the newest tap and
-keeps the other three in its capture registers (the specification's buffer
-slot schedule, and rows B1 to B5 of the design review). On the bench's
-workload the eight macros read 8.12 times a frame instead of 32 (the buffer
-mapping's macro reads). On that commit the sign-off bench, coverage (100% of
-lines, 447 of 448 branches) and mutants (29 of 30, 20 of 20 in control) pass,
-and `make synth` gives 54,844 logic cells with 7,727 flops against 54,534 and
-7,717 for the frozen RTL. The mutant draw there catches channel 7's capture
-gate held open, since kept taps now depend on the gate, and its one survivor
-is channel 7's newest-tap read held at 1, which reads the macro in every cycle
-but leaves the ports as they are. `make check-buffer-reads` fails on it. The
-change has not been built beyond synthesis.
-
-For the next release, the register activity of the workload run (`make
-register-activity`) put 814 more flops of the input stage, NCO, correlator
-and register file behind eleven new clock gates (3c01a92, 2bf09af, 01df874
-and 93a4096), each on the load condition of its registers or on the cycles
-where their value is used. Compared in Verilator dumps of all nine bench
-runs, every signal of the block takes the same values in every cycle as in
-release 1.0, except the chip and reference chain, the NCO's candidate start
-states and the logic they feed, in the cycles where nothing reads them.
-Synthesis gives 54,671 logic cells against 54,534 and 53.09% utilization at
-the floorplan against 53.06%. Both RTLs placed with `THREADS=3` give 62,870
-standard cells (54.85%) against 62,712 (54.82%) and setup WNS +0.087 ns
-against +0.025 ns at the slow corner, and the floorplan, scan flush and
-utilization checks and `make early-check` pass on the gated one. The flow past
-placement and the sign-off checks on a final database have not run on this
-RTL.
+Release 1.1, in work on main, changes the RTL of the delay buffer, input
+stage, NCO, correlator and register file to recover power (see "Release 1.1
+in work" below).
 
 The outline was frozen with the RTL (run 8 and run 9, sign-off's placement
 figures), and utilization at the floorplan is measured against it:
