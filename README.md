@@ -205,12 +205,16 @@ was seen to fail on the bad input named beside it.
 | `make check-reset-x` | no unknown control or data output after both resets, in Icarus | east valid register without reset (`check-reset-x-bad`) |
 | `make check-utilization` | 53% at the floorplan, placed value reported | shrunk core, raised target (`check-utilization-bad`) |
 | `make check-capture-gate` | each delay-buffer channel's capture gate opens only in the cycle after a macro read, and the taps hold otherwise, in Icarus | every capture gate held open (`check-capture-gate-bad`) |
-| `make check-buffer-reads` | over the nine sign-off bench runs in Verilator, the delay buffer's outputs in every cycle and each channel's taps in every frame equal those of release 1.0's four-read buffer (`rtl/delay_buffer.sv` of f5d1c49, so the check needs the history), and the macro reads of each run | taps kept without the written-sample count, channel 7's newest-tap read held at 1 (`check-buffer-reads-bad`) |
+| `make check-buffer-reads` | over the nine sign-off bench runs in Verilator, the delay buffer's outputs in every cycle and each channel's taps in every frame equal those of release 1.0's four-read buffer (`rtl/delay_buffer.sv` of f5d1c49, kept as `tests/reads/delay_buffer_four_reads.sv`), and the macro reads of each run | taps kept without the written-sample count, channel 7's newest-tap read held at 1 (`check-buffer-reads-bad`) |
+| `make check-power` | the power estimate of the final database on the bench workload, with the memories' accesses counted, within the power goal of `signoff/aligner.toml` | the same estimate 20 mW higher (`check-power-bad`) |
 
 `make own-checks` runs the scan flush, reset, capture-gate and utilization
-checks. The capture-gate check answers the one mutant that the sign-off
-bench lets survive (channel 7's capture gate enable stuck at 1): its extra
-tap loads never reach a port, and the sign-off bench may only watch ports.
+checks, and `make signoff` runs every check above on the final database
+except the memory list check, each with its bad case. The capture-gate check
+answers the mutant that release 1.0's sign-off bench let survive (channel 7's
+capture gate enable stuck at 1), and the buffer read check the one that
+survives on main's RTL (channel 7's newest-tap read held at 1): neither
+reaches a port, and the sign-off bench may only watch ports.
 `make check-port-clocks` holds the port registers of each clock to within
 300 ps of the clock's mean arrival on the clock-tree database, and fails on a
 copy with four delay cells in front of one port register's clock
