@@ -209,8 +209,9 @@ was seen to fail on the bad input named beside it.
 | `make check-power` | the power estimate of the final database on the bench workload, with the memories' accesses counted, within the power goal of `signoff/aligner.toml` | the same estimate 20 mW higher (`check-power-bad`) |
 
 `make own-checks` runs the scan flush, reset, capture-gate and utilization
-checks, and `make signoff` runs every check above on the final database
-except the memory list check, each with its bad case. The capture-gate check
+checks. `make signoff` runs on the final database the views' bad cases and
+every check above with its bad case, except the floorplan check's bad cases
+and the memory list check, which `make ci` runs. The capture-gate check
 answers the mutant that release 1.0's sign-off bench let survive (channel 7's
 capture gate enable stuck at 1), and the buffer read check the one that
 survives on main's RTL (channel 7's newest-tap read held at 1): neither
