@@ -107,7 +107,7 @@ $(BUILD)/4_place.odb $(BUILD)/scan_chains.txt $(BUILD)/place.png &: $(STAMPS)/pl
 .PHONY: cts route finish
 cts: $(BUILD)/5_cts.odb
 
-$(STAMPS)/cts: $(FLOW_LIBS) flow/cts.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/4_place.odb FORCE
+$(STAMPS)/cts: $(FLOW_LIBS) flow/cts.tcl flow/trees.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/4_place.odb FORCE
 	$(update_stamp)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts

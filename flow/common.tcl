@@ -300,3 +300,12 @@ proc memory_output_buffers {length cell prefix} {
   }
   return $inserted
 }
+
+# Buffers by master, as "12 sg13g2_buf_2, 3 sg13g2_buf_4"
+proc buffer_counts {insts} {
+  set counts {}
+  foreach inst $insts {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  join [lmap master [lsort -dictionary [dict keys $counts]] {format "%d %s" [dict get $counts $master] $master}] {, }
+}

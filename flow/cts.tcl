@@ -51,121 +51,9 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # CTS_FANOUT loads, and every flop of a domain sits the same number of levels
 # below its root. Every buffer starts at the smallest of CTS_BUFFER_SIZES and
 # is sized once the tree stands.
-set fanout_limit $::env(CTS_FANOUT)
-set sizes [lmap name $::env(CTS_BUFFER_SIZES) {[ord::get_db] findMaster $name}]
-set tree_buffers 0
-
-proc pin_points {iterms} {
-  lmap iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    list $iterm $x $y
-  }
-}
-
-proc centre {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    incr x [lindex $point 1]
-    incr y [lindex $point 2]
-  }
-  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-}
-
-# Groups of equal size, cut across the longer side of the spread each time
-proc split_points {points count} {
-  if {$count <= 1} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  set first [expr {$count / 2}]
-  set cut [expr {int(round([llength $sorted] * double($first) / $count))}]
-  concat [split_points [lrange $sorted 0 $cut-1] $first] \
-    [split_points [lrange $sorted $cut end] [expr {$count - $first}]]
-}
-
-proc add_buffer {input x y} {
-  global block tree_buffers sizes
-  incr tree_buffers
-  set inst [odb::dbInst_create $block [lindex $sizes 0] clkbuf_tree_$tree_buffers]
-  set net [odb::dbNet_create $block clknet_tree_$tree_buffers]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  $inst setSourceType TIMING
-  return $net
-}
-
-# Sinks that a buffer at the given level carries at most, the leaves being
-# level 1. A leaf drives a full CTS_FANOUT flops, and the buffer above the
-# leaves keeps one load free for a memory clock pin.
-proc carry {level} {
-  global fanout_limit
-  if {$level == 0} {
-    return 1
-  }
-  set sinks $fanout_limit
-  if {$level >= 2} {
-    set sinks [expr {$sinks * ($fanout_limit - 1)}]
-  }
-  for {set index 3} {$index <= $level} {incr index} {
-    set sinks [expr {$sinks * $fanout_limit}]
-  }
-  return $sinks
-}
-
-# Sinks that a net reaches through the given number of buffer levels
-proc reach {levels} {
-  global fanout_limit
-  expr {($levels == 1 ? $fanout_limit - 1 : $fanout_limit) * [carry $levels]}
-}
-
-# Exactly the given number of buffer levels between the net and every sink
-# The two lowest levels take as few buffers as their loads allow, so that
-# the leaves and the buffers above them are full. Higher up, the groups
-# split evenly as before, which keeps the long wires of the upper levels
-# short and alike: with full upper levels too, the ungated tree's eight
-# top nets crossed the die, and the port registers at the west edge came
-# 0.37 ns after the clock mean in the estimate of the port clock check.
-proc grow {net points levels} {
-  global fanout_limit
-  set count [llength $points]
-  if {$levels == 0} {
-    if {$count > $fanout_limit} {
-      fail "[$net getName] would drive $count clock sinks"
-    }
-    foreach point $points {
-      [lindex $point 0] connect $net
-    }
-    return
-  }
-  if {$count > [reach $levels]} {
-    fail "[$net getName] cannot reach $count clock sinks through $levels levels"
-  }
-  set groups [expr {int(ceil($count / double([carry $levels])))}]
-  if {$levels > 2} {
-    set even [expr {int(ceil(pow($count, 1.0 / ($levels + 1)) - 1e-9))}]
-    set groups [expr {min(max($groups, $even), $fanout_limit)}]
-  }
-  foreach group [split_points $points [expr {min($groups, $count)}]] {
-    lassign [centre $group] x y
-    grow [add_buffer $net $x $y] $group [expr {$levels - 1}]
-  }
-}
-
-proc least_levels {count} {
-  set levels 0
-  while {[reach $levels] < $count} {
-    incr levels
-  }
-  return $levels
-}
+source $::env(FLOW_DIR)/trees.tcl
+array set tree [list fanout $::env(CTS_FANOUT) spare 1 buffer clkbuf_tree net clknet_tree type CLOCK count 0 \
+  sizes [lmap name $::env(CTS_BUFFER_SIZES) {[ord::get_db] findMaster $name}]]
 
 # Roots and trunks
 # The root buffers sit beside the clock ports in the north notch, so that the
@@ -194,7 +82,7 @@ foreach clock [all_clocks] {
       lappend flops $iterm
     }
   }
-  set first $tree_buffers
+  set first $tree(count)
 
   set root_net [add_buffer $port_net $port_x $root_y]
   set points [pin_points $flops]
@@ -213,7 +101,7 @@ foreach clock [all_clocks] {
         lappend tapped $iterm
       }
     }
-    if {[llength $large] > $fanout_limit} {
+    if {[llength $large] > $tree(fanout)} {
       fail "[llength $large] large clock gate domains on one root"
     }
     if {[llength $large] > 0} {
@@ -222,7 +110,7 @@ foreach clock [all_clocks] {
         $iterm connect $large_net
       }
     }
-    set taps [expr {int(ceil([llength $tapped] / double($fanout_limit)))}]
+    set taps [expr {int(ceil([llength $tapped] / double($tree(fanout))))}]
     foreach group [split_points [pin_points $tapped] $taps] {
       lassign [centre $group] x y
       set tap [add_buffer $root_net $x $y]
@@ -238,7 +126,7 @@ foreach clock [all_clocks] {
       }
       lassign [$iterm getAvgXY] found x y
       set groups [expr {int(ceil([llength $sinks] / double([carry [expr {$::env(CTS_GATED_LEVELS) + 1}]])))}]
-      if {$groups > $fanout_limit} {
+      if {$groups > $tree(fanout)} {
         fail "[$gated_net getName] has too many flops for CTS_GATED_LEVELS"
       }
       foreach group [split_points [pin_points $sinks] $groups] {
@@ -247,7 +135,7 @@ foreach clock [all_clocks] {
     }
   }
   summary cts [format "%s tree: %d buffers, %d flops and %d clock gates" [get_name $clock] \
-    [expr {$tree_buffers - $first}] [llength $flops] [llength $gates]]
+    [expr {$tree(count) - $first}] [llength $flops] [llength $gates]]
 }
 
 # Memories on the register tree
@@ -336,62 +224,13 @@ foreach entry $memory_pins {
 # flops stays small, a buffer with a long wire grows. Without the delay
 # bound the sparse branches lagged the dense ones at every level, and the
 # skew grew from 0.34 ns to 0.50 to 0.60 ns in trials.
-proc load_slew {inst scene} {
-  set net [[$inst findITerm X] getNet]
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {$iterm eq [$net getFirstOutput]} {
-      continue
-    }
-    set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] vertices] 0]
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [string trim [$vertex slew_scenes_string $edge [list $scene] max 0 4]])}]
-    }
-  }
-  return $worst
-}
-
-proc stage_delay {inst} {
-  set net [[$inst findITerm X] getNet]
-  set start [get_property [sta::find_pin "[$inst getName]/A"] arrival_max_rise]
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {$iterm eq [$net getFirstOutput]} {
-      continue
-    }
-    set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-    set worst [expr {max($worst, $arrival - $start)}]
-  }
-  return $worst
-}
-
 set tree_insts {}
-for {set index 1} {$index <= $tree_buffers} {incr index} {
+for {set index 1} {$index <= $tree(count)} {incr index} {
   lappend tree_insts [$block findInst clkbuf_tree_$index]
 }
 set_propagated_clock [all_clocks]
-set typical [sta::find_scene typ]
-for {set pass 1} {$pass <= 16} {incr pass} {
-  estimate_parasitics -placement
-  set grown 0
-  foreach inst $tree_insts {
-    set index [lsearch -exact $sizes [$inst getMaster]]
-    if {$index < [llength $sizes] - 1 && ([load_slew $inst $typical] > $::env(CTS_SLEW)
-        || [stage_delay $inst] > $::env(CTS_STAGE_DELAY))} {
-      $inst swapMaster [lindex $sizes [expr {$index + 1}]]
-      incr grown
-    }
-  }
-  set passes $pass
-  if {$grown == 0} {
-    break
-  }
-}
-set counts {}
-foreach inst $tree_insts {
-  dict incr counts [[$inst getMaster] getName]
-}
-summary cts "Tree buffers after $passes sizing passes: [join [lmap master [lsort [dict keys $counts]] {format "%d %s" [dict get $counts $master] $master}] {, }]"
+set passes [size_tree $tree_insts [sta::find_scene typ] $::env(CTS_SLEW) $::env(CTS_STAGE_DELAY)]
+summary cts "Tree buffers after $passes sizing passes: [buffer_counts $tree_insts]"
 
 # Legalization of the tree
 estimate_parasitics -placement
