@@ -94,7 +94,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 	$(call run_stage,$(OPENROAD) flow/pdn.tcl,3_pdn)
 
 # Placement
-$(STAMPS)/place: $(FLOW_LIBS) flow/place.tcl flow/scan.tcl flow/check_shift.tcl flow/common.tcl flow/image.py \
+$(STAMPS)/place: $(FLOW_LIBS) flow/place.tcl flow/trees.tcl flow/scan.tcl flow/check_shift.tcl flow/common.tcl flow/image.py \
     $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/3_pdn.odb FORCE
 	$(update_stamp)
 

@@ -309,3 +309,152 @@ proc buffer_counts {insts} {
   }
   join [lmap master [lsort -dictionary [dict keys $counts]] {format "%d %s" [dict get $counts $master] $master}] {, }
 }
+
+# Core reset
+# Every flop's reset pin leads back through buffers to the net of its first
+# other driver. The core reset's net is the one with the most reset pins
+# behind it, the output of the mux that bypasses the reset synchronizer in
+# test mode.
+proc buffer_source {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return $net
+}
+
+proc core_reset_net {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      dict incr pins [buffer_source [$pin getNet]]
+    }
+  }
+  set best ""
+  dict for {net count} $pins {
+    if {$best eq "" || $count > [dict get $pins $best]} {
+      set best $net
+    }
+  }
+  if {$best eq "" || [$best getFirstOutput] eq "NULL"} {
+    fail "found no cell that drives the core reset"
+  }
+  return $best
+}
+
+# The buffers below a net, and every other pin they reach with the number of
+# buffers in between. Antenna diodes are left out.
+proc buffer_cone {net} {
+  set buffers {}
+  set sinks {}
+  set level($net) 0
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {[llength [$net getBTerms]] > 0} {
+      fail "the buffers below [$net getName] reach the port [[lindex [$net getBTerms] 0] getName]"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$iterm eq [$net getFirstOutput] || [string match sg13g2_antenna* $master]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* $master]} {
+        lappend buffers $inst
+        set output [[$inst findITerm X] getNet]
+        set level($output) [expr {$level($net) + 1}]
+        lappend nets $output
+      } else {
+        lappend sinks [list $iterm $level($net)]
+      }
+    }
+  }
+  dict create buffers $buffers sinks $sinks nets $nets
+}
+
+# Figures of the core reset's distribution: buffer levels between the mux
+# and the sinks, buffers by master, worst slew at the reset pins and on the
+# whole net, recovery at the slow corner and removal at the fast corner.
+# They rest on the parasitics and clocks of the caller.
+proc reset_tree_lines {} {
+  set net [core_reset_net]
+  set mux [[$net getFirstOutput] getInst]
+  set cone [buffer_cone $net]
+  set buffers [dict get $cone buffers]
+  set levels [lsort -integer -unique [lmap sink [dict get $cone sinks] {lindex $sink 1}]]
+  set reset_pins {}
+  set other 0
+  foreach sink [dict get $cone sinks] {
+    set iterm [lindex $sink 0]
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend reset_pins [sta::find_pin "[[$iterm getInst] getName]/RESET_B"]
+    } else {
+      incr other
+    }
+  }
+  set area 0.0
+  foreach inst $buffers {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+
+  set slow [sta::find_scene slow]
+  set pin_slew 0.0
+  set net_slew 0.0
+  foreach tree_net [dict get $cone nets] {
+    foreach iterm [$tree_net getITerms] {
+      if {$iterm eq [$tree_net getFirstOutput]} {
+        continue
+      }
+      set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] vertices] 0]
+      foreach edge {rise fall} {
+        set slew [string trim [$vertex slew_scenes_string $edge [list $slow] max 0 4]]
+        set net_slew [expr {max($net_slew, $slew)}]
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          set pin_slew [expr {max($pin_slew, $slew)}]
+        }
+      }
+    }
+  }
+  # A search frees the paths of the one before.
+  foreach {check side scene} {recovery max slow removal min fast} {
+    set path [lindex [find_timing_paths -to $reset_pins -path_delay $side -scenes $scene -group_path_count 1] 0]
+    if {$path eq ""} {
+      fail "no $check check on the core reset pins"
+    }
+    set $check [get_property $path slack]
+  }
+
+  list \
+    [format "Core reset: %s (%s) drives %d reset pins and %d other pins through %d buffers, %.0f um2" \
+      [$mux getName] [[$mux getMaster] getName] [llength $reset_pins] $other [llength $buffers] $area] \
+    [format "Core reset buffers: %s" [expr {[llength $buffers] ? [buffer_counts $buffers] : "none"}]] \
+    [format "Core reset levels: %s buffers between the mux and a sink" [join $levels {, }]] \
+    [format "Core reset at the slow corner: slew %.3f ns at the reset pins, %.3f ns on the whole net, recovery WNS %.3f ns" \
+      $pin_slew $net_slew $recovery] \
+    [format "Core reset at the fast corner: removal WNS %.3f ns" $removal]
+}
+
+# Core reset tree kept from the resizer
+# The placement stage builds the core reset's tree from rstbuf_tree_1, the
+# driver beside the reset mux, onwards. While kept, the tree's buffers and
+# nets, and the mux's output net, are don't-touch, so that the resizer neither
+# rebuffers nor resizes them. The database refuses a cell on a don't-touch
+# net, so the tree is let go before the antenna repair adds its diodes.
+proc keep_reset_tree {keep} {
+  set block [ord::get_db_block]
+  set root [$block findInst rstbuf_tree_1]
+  if {$root eq "NULL"} {
+    fail "found no core reset tree"
+  }
+  [[$root findITerm A] getNet] setDoNotTouch $keep
+  foreach inst [$block getInsts] {
+    if {[string match rstbuf_tree_* [$inst getName]]} {
+      $inst setDoNotTouch $keep
+      [[$inst findITerm X] getNet] setDoNotTouch $keep
+    }
+  }
+}

@@ -321,6 +321,9 @@ proc register_skew {} {
 summary cts [area_line]
 summary cts "Hold buffers: $hold_buffers functional, $shift_hold_buffers more for shift"
 summary cts [slack_line "After repair, functional"]
+foreach line [reset_tree_lines] {
+  summary cts $line
+}
 register_skew
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} > $build/reports/cts_setup.rpt

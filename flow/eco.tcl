@@ -229,6 +229,7 @@ proc split_clock_nets {limit} {
 }
 
 # Repair
+keep_reset_tree 1
 remove_fillers
 set strips [trim_rows_at_macros $::env(WELL_CLEARANCE) 1]
 set displaced {}
@@ -350,6 +351,7 @@ proc destroy_wires {nets} {
     }
   }
 }
+keep_reset_tree 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -133,6 +133,7 @@ for {set round 1} {1} {incr round} {
 }
 
 # Antennas
+keep_reset_tree 0
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
   -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
@@ -144,6 +145,9 @@ check_placement -verbose
 # again restores them.
 estimate_parasitics -global_routing
 summary groute [slack_line "Global route after repair, functional"]
+foreach line [reset_tree_lines] {
+  summary groute $line
+}
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} > $build/reports/groute_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \

@@ -23,6 +23,44 @@ write_db $build/4_1_gpl.odb
 # Scan chains
 source $::env(FLOW_DIR)/scan.tcl
 
+# Core reset tree
+# The core reset reaches some 7,700 flops. Left to the resizer, it ran from
+# the reset mux through up to eight buffers in series, most of them
+# sg13g2_buf_1 (release 1.0). We take out the buffers that the timing-driven
+# placement put on it and build a tree as for the clocks: a strong driver
+# beside the mux, then the same number of buffer levels down to every sink,
+# at most RESET_FANOUT loads a net, each buffer sized until the slew at its
+# loads is under RESET_SLEW at the slow corner.
+source $::env(FLOW_DIR)/trees.tcl
+array set tree [list fanout $::env(RESET_FANOUT) spare 0 buffer rstbuf_tree net rstnet_tree type SIGNAL count 0 \
+  sizes [lmap name $::env(RESET_BUFFER_SIZES) {[ord::get_db] findMaster $name}]]
+set reset_net [core_reset_net]
+set cone [buffer_cone $reset_net]
+set sinks [lmap sink [dict get $cone sinks] {lindex $sink 0}]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+foreach inst [dict get $cone buffers] {
+  set net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+summary place "Core reset: [llength [dict get $cone buffers]] placement buffers taken out, [llength $sinks] sinks"
+
+lassign [[$reset_net getFirstOutput] getAvgXY] found x y
+set root_net [add_buffer $reset_net $x $y]
+set root [$block findInst rstbuf_tree_1]
+$root swapMaster [[ord::get_db] findMaster $::env(RESET_ROOT_BUFFER)]
+grow $root_net [pin_points $sinks] [least_levels [llength $sinks]]
+
+set reset_insts {}
+for {set index 1} {$index <= $tree(count)} {incr index} {
+  lappend reset_insts [$block findInst rstbuf_tree_$index]
+}
+set passes [size_tree $reset_insts [sta::find_scene slow] $::env(RESET_SLEW)]
+summary place "Core reset tree after $passes sizing passes: [buffer_counts $reset_insts]"
+keep_reset_tree 1
+
 # Electrical repair
 # The resizer leaves nets under case analysis alone, so the scan enable and the
 # test mode are set free while the ports are buffered and the nets repaired,
@@ -72,6 +110,9 @@ summary place [format "Setup at the slow corner: WNS %.3f ns, TNS %.3f ns" \
 summary place [format "Hold at the fast corner: WNS %.3f ns, TNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+foreach line [reset_tree_lines] {
+  summary place $line
+}
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} > $build/reports/place_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
