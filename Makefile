@@ -352,6 +352,13 @@ clock-tree-report-bad: $(BUILD)/4_place.odb
 	  { echo "no_tree: the report failed for another reason, see $(BAD)/clock_tree_report.check"; exit 1; }
 	@echo "clock-tree-report-bad: the report fails on the placed database"
 
+# Core reset figures of a database (RESET_TREE_DB, by default the global
+# route's), on the placement estimate (a report, not a check)
+RESET_TREE_DB ?= $(BUILD)/6_1_groute.odb
+.PHONY: reset-tree-report
+reset-tree-report: $(RESET_TREE_DB)
+	RESET_TREE_DB=$(RESET_TREE_DB) $(OWN_OPENROAD) scripts/reset_tree_report.tcl
+
 # Register activity of the RTL on the bench's workload run (a report, not a check)
 .PHONY: register-activity
 register-activity:
