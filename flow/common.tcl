@@ -440,10 +440,12 @@ proc reset_tree_lines {} {
 
 # Core reset tree kept from the resizer
 # The placement stage builds the core reset's tree from rstbuf_tree_1, the
-# driver beside the reset mux, onwards. While kept, the tree's buffers and
-# nets, and the mux's output net, are don't-touch, so that the resizer neither
-# rebuffers nor resizes them. The database refuses a cell on a don't-touch
-# net, so the tree is let go before the antenna repair adds its diodes.
+# driver beside the reset mux, onwards. While kept, the tree's nets and the
+# mux's output net are don't-touch, so that the resizer does not rebuffer
+# them. The buffers themselves stay free: global_connect skips a don't-touch
+# cell (ODB-0383), and a first build left the supply pins of all 1,195 tree
+# buffers open that way. The database refuses a cell on a don't-touch net,
+# so the tree is let go before the antenna repair adds its diodes.
 proc keep_reset_tree {keep} {
   set block [ord::get_db_block]
   set root [$block findInst rstbuf_tree_1]
@@ -453,7 +455,6 @@ proc keep_reset_tree {keep} {
   [[$root findITerm A] getNet] setDoNotTouch $keep
   foreach inst [$block getInsts] {
     if {[string match rstbuf_tree_* [$inst getName]]} {
-      $inst setDoNotTouch $keep
       [[$inst findITerm X] getNet] setDoNotTouch $keep
     }
   }

@@ -74,7 +74,11 @@ set_case_analysis 0 $test_ports
 global_connect
 
 # Legalization
+# The reset tree's buffers were sized where the tree builder put them, and
+# legalization moves them, so they are sized once more.
 detailed_placement
+set passes [size_tree $reset_insts [sta::find_scene slow] $::env(RESET_SLEW)]
+summary place "Core reset tree sized again on the legal places ($passes passes): [buffer_counts $reset_insts]"
 
 # Setup repair
 # The fanout trees that repair_design builds start from the smallest buffer,
