@@ -145,8 +145,17 @@ standard cells without macros (665,886 um2 of macros in every run).
      - 0
      - not routed
      - 1,028,973 um2, 56.36%
+   * - 16
+     - 3a5b132, flow 41844a5 (core reset tree), against 4e6a65c
+     - global route, 4 threads
+     - -0.329 (global route, -0.316 without the change)
+     - -1.389
+     - +0.072
+     - 0
+     - not routed
+     - 1,034,148 um2, 56.53%
 Records: :doc:`r01_first_synthesis`, :doc:`r02_place_without_timing_repair`,
-:doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`, :doc:`r09_clean_checkout`, :doc:`r10_closure_trials`, :doc:`r11_clean_checkout_77db514`, :doc:`r12_clean_checkout_fcba6a6`, :doc:`r13_clean_checkout_333c74d`, :doc:`r15_clock_tree_power`. The routed picture
+:doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`, :doc:`r09_clean_checkout`, :doc:`r10_closure_trials`, :doc:`r11_clean_checkout_77db514`, :doc:`r12_clean_checkout_fcba6a6`, :doc:`r13_clean_checkout_333c74d`, :doc:`r15_clock_tree_power`, :doc:`r16_reset_tree`. The routed picture
 ``route.png`` is run 13's ``final.png``, written by ``flow/image_final.py``.
 ``signoff.csv`` is written by ``make signoff RECORD=1`` (the sign-off
 command's ``--record``), from run 13. Run 11's sign-off was run twice on the
