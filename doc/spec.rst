@@ -429,6 +429,17 @@ through a two-flop synchronizer, and ``reg_port`` loads the read data into a
 (and returns to idle) only after it sees the request fall, and only then
 accepts another rising edge.
 
+The core reset reaches about 7,600 reset pins, and the flow distributes it
+as a planned tree rather than leaving it to the resizer. After global
+placement the buffers that the placer put behind the synchronizer's
+test-mode mux are taken out, an ``sg13g2_buf_16`` goes in beside the mux,
+and a balanced tree is built below it as for the clocks. Every reset pin
+lies the same number of buffer levels below the mux (five for the present
+7,612 pins), no net carries more than eight loads, and each buffer is sized
+for at most 0.3 ns of slew at its loads at the slow corner on the placement
+estimate. The tree's nets are kept from the resizer's repairs. The register
+reset, with 81 flops, is buffered by the resizer.
+
 Scan and clock gating
 ---------------------
 

@@ -159,6 +159,9 @@ delay, skew, tree buffers, clock gates, clock wire and clock power on a
 database after the tree (`CLOCK_TREE_DB`, by default the tree stage's).
 `make clock-tree-report-bad` runs it on the placed database, where it must
 fail.
+`make reset-tree-report` gives the core reset's buffer levels, buffers,
+slew, recovery and removal on a database (`RESET_TREE_DB`, by default the
+global route's).
 `make power-estimate` estimates the power on the bench's workload from the
 placed database (`POWER_DB` for another), `make power-pulse` then splits it
 into power between pulses and energy per pulse, and `make power-breakdown`
