@@ -145,9 +145,9 @@ is the global route stage's own report on the global routes.
      - 0 and 0
 
 Setup after repair at global route lost 13 ps of WNS and gained 64 ps of
-TNS. The worst path is the same NCO path in both builds
-(``stage_freq[1]_reg`` to ``u_nco.candidate_phase[63]_reg``), away from the
-reset, so we read the difference as placement noise. The worst shift-mode
+TNS. This build's worst path runs in the NCO (``stage_freq[1]_reg`` to
+``u_nco.candidate_phase[63]_reg``), away from the reset, so we read the
+difference as placement noise. The other build's paths were not compared. The worst shift-mode
 path is the raw reset from ``rst_core_n`` through the bypass mux and the
 tree, under its 8.5 ns bound. On the placement estimate it ends at a reset
 pin with +3.25 ns in run 13's global-route database and at a clock gate
