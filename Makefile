@@ -94,7 +94,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 	$(call run_stage,$(OPENROAD) flow/pdn.tcl,3_pdn)
 
 # Placement
-$(STAMPS)/place: $(FLOW_LIBS) flow/place.tcl flow/scan.tcl flow/check_shift.tcl flow/common.tcl flow/image.py \
+$(STAMPS)/place: $(FLOW_LIBS) flow/place.tcl flow/trees.tcl flow/scan.tcl flow/check_shift.tcl flow/common.tcl flow/image.py \
     $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/3_pdn.odb FORCE
 	$(update_stamp)
 
@@ -107,7 +107,7 @@ $(BUILD)/4_place.odb $(BUILD)/scan_chains.txt $(BUILD)/place.png &: $(STAMPS)/pl
 .PHONY: cts route finish
 cts: $(BUILD)/5_cts.odb
 
-$(STAMPS)/cts: $(FLOW_LIBS) flow/cts.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/4_place.odb FORCE
+$(STAMPS)/cts: $(FLOW_LIBS) flow/cts.tcl flow/trees.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/4_place.odb FORCE
 	$(update_stamp)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts
@@ -351,6 +351,13 @@ clock-tree-report-bad: $(BUILD)/4_place.odb
 	@grep '^FAIL clk_core: no clock tree' $(BAD)/clock_tree_report.check || \
 	  { echo "no_tree: the report failed for another reason, see $(BAD)/clock_tree_report.check"; exit 1; }
 	@echo "clock-tree-report-bad: the report fails on the placed database"
+
+# Core reset figures of a database (RESET_TREE_DB, by default the global
+# route's), on the placement estimate (a report, not a check)
+RESET_TREE_DB ?= $(BUILD)/6_1_groute.odb
+.PHONY: reset-tree-report
+reset-tree-report: $(RESET_TREE_DB)
+	RESET_TREE_DB=$(RESET_TREE_DB) $(OWN_OPENROAD) scripts/reset_tree_report.tcl
 
 # Register activity of the RTL on the bench's workload run (a report, not a check)
 .PHONY: register-activity

@@ -158,6 +158,7 @@ Other targets:
 | `make buffer-chains` | series chains of single-fanout buffers on a database (`CHAIN_DB`, by default the global route's) |
 | `make register-activity` | for every register of the RTL, the cycles of the bench's workload run in which it takes a new value, with its load enable and clock gate, and the edges that each clock gate lets through (`activity/registers.tsv`, `activity/gates.tsv`) |
 | `make clock-tree-report` | each clock's insertion delay, skew, tree buffers, clock gates, clock wire and clock power on a database after the tree (`CLOCK_TREE_DB`, by default the tree stage's); `clock-tree-report-bad` fails on the placed database |
+| `make reset-tree-report` | the core reset's buffer levels, buffers, slew, recovery and removal on a database (`RESET_TREE_DB`, by default the global route's) |
 | `make power-estimate` | power on the bench's workload from the placed database (`POWER_DB` for another), with the memories' accesses counted; `make power-pulse` splits it into power between pulses and energy per pulse |
 | `make power-breakdown` | a sign-off run's power by unit and group (see the power page) |
 
