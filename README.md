@@ -29,13 +29,14 @@ Main holds the work towards release 1.1, whose goal is the block's power on
 the bench workload at 66.0 mW or less (release 1.0: 77.79 mW), with the same
 outline, pins, clocks, port budgets, function, latencies and throughput. It
 has not yet been built to GDS and signed off, so the figures in this README
-remain release 1.0.1's. Three changes are in:
+remain release 1.0.1's. Three power changes and a planned reset tree are in:
 
 | change | commits | checked so far |
 |---|---|---|
 | the delay buffer reads one tap a frame while D holds and keeps three in its capture registers (8.12 macro reads a frame instead of 32) | 7892ccc | sign-off bench, coverage, mutants; `make check-buffer-reads` compares the buffer with release 1.0's four-read buffer in every cycle of all nine bench runs; design review rows B1 to B5 |
 | eleven new clock gates over 814 held or idle flops of the input stage, NCO, correlator and register file | 3c01a92, 2bf09af, 01df874, 93a4096 | sign-off bench, coverage, mutants, gate-level simulation of the synthesized netlist; design review rows G1 to G7 |
 | clock tree leaves of eight flops and tree buffers sized by slew and stage delay (1,256 buffers instead of 2,076) | 403791e | tree stage and global route (run 15) |
+| the core reset distributed by a planned tree of five buffer levels from a `sg13g2_buf_16` beside the test-mode mux, in place of up to nine levels of repair buffers (slew at the reset pins 0.35 ns instead of 0.64 ns, recovery +4.9 ns) | c5a73e7, cbbef41, 41844a5 | tree stage and global route (run 16) |
 
 On the combined branch the sign-off bench, coverage (100% of lines, 457 of
 464 branches) and mutants (29 of 30, 20 of 20 in control) pass. The one
