@@ -81,30 +81,28 @@ $(WORK)/%/qualification/eco_timing.txt: $(WORK)/%/qualification/eco_exit.txt $(H
 	$(call timed,env BUILD=$(WORK)/$* REPORT_DB=$$db REPORT_DIR=$(@D) REPORT_LABEL=eco \
 	  $(OPENROAD) $(HERE)/report.tcl > $(@D)/eco_report.log 2>&1,$* eco report)
 
-$(WORK)/%/qualification/results.rst: $(WORK)/%/qualification/eco_timing.txt $(HERE)/tables.tcl
-	tclsh $(HERE)/tables.tcl $* $(WORK)/source $(WORK)/$* > $@.log 2>&1; status=$$?; \
-	cat $@.log; exit $$status
-
 # The repair case must pass every table check, and the case beyond repair
 # must stop the stage with the guard's message.
-repair: $(WORK)/repair/qualification/results.rst
+repair: $(WORK)/repair/qualification/eco_timing.txt $(HERE)/tables.tcl
+	tclsh $(HERE)/tables.tcl repair $(WORK)/source $(WORK)/repair > $(WORK)/repair/qualification/tables.log 2>&1; \
+	  status=$$?; grep -v '^PASS' $(WORK)/repair/qualification/tables.log; exit $$status
 
 beyond: $(WORK)/beyond/qualification/eco_timing.txt $(HERE)/tables.tcl
-	-tclsh $(HERE)/tables.tcl beyond $(WORK)/source $(WORK)/beyond > $(WORK)/beyond/qualification/results.rst.log 2>&1
-	@cat $(WORK)/beyond/qualification/results.rst.log
+	-tclsh $(HERE)/tables.tcl beyond $(WORK)/source $(WORK)/beyond > $(WORK)/beyond/qualification/tables.log 2>&1
+	@cat $(WORK)/beyond/qualification/tables.log
 	@[ "$$(cat $(WORK)/beyond/qualification/eco_exit.txt)" != 0 ] || \
 	  { echo "beyond: the eco stage passed a change it could not repair"; exit 1; }
 	@grep '^FLOW ERROR' $(WORK)/beyond/logs/6_eco.log
 
 # Final views and sign-off's slack, routing and drc checks on the repair case
-repair-signoff: $(WORK)/repair/qualification/results.rst
+repair-signoff: $(WORK)/repair/qualification/eco_timing.txt
 	$(call timed,$(call FLOW_MAKE,repair) finish > $(WORK)/repair/qualification/finish.log 2>&1,repair finish)
 	$(call timed,signoff run signoff/aligner.toml -j $(THREADS) -D build=$(WORK)/repair --only $(CHECKS) \
 	  --out $(WORK)/repair/signoff/eco_checks > $(WORK)/repair/qualification/signoff.log 2>&1,repair signoff)
 	tail -n 20 $(WORK)/repair/qualification/signoff.log
 
 # The clock comparison must fail on a clock net that lost a micron.
-clock-check-bad: $(WORK)/repair/qualification/results.rst
+clock-check-bad: $(WORK)/repair/qualification/eco_timing.txt
 	@mkdir -p $(WORK)/clock_bad/qualification
 	cp $(WORK)/repair/qualification/*_timing.txt $(WORK)/repair/qualification/*_route.txt \
 	  $(WORK)/repair/qualification/eco_exit.txt $(WORK)/clock_bad/qualification/

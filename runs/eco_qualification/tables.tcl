@@ -5,8 +5,8 @@ lassign $argv case source_folder case_folder
 set folder $case_folder/qualification
 set failures 0
 
-proc check {ok message} {
-  if {$ok} {
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
     puts "PASS $message"
   } else {
     puts "FAIL $message"
@@ -38,6 +38,10 @@ foreach label {source planted} {
 }
 set have_eco [dict exists $timing eco]
 check $have_eco "timing of the database that the eco stage left was read"
+
+proc value {table key default} {
+  expr {[dict exists $table $key] ? [dict get $table $key] : $default}
+}
 
 # Clock nets: name rule total (layer length)...
 proc clock_table {file} {
@@ -73,6 +77,13 @@ proc same_wires {first second} {
   return 1
 }
 
+set planted_differing [lmap name [dict keys $source_clocks] {
+  expr {[dict exists $planted_clocks $name] && [same_wires [dict get $source_clocks $name] [dict get $planted_clocks $name]]
+    ? [continue] : $name}
+}]
+check {[dict size $planted_clocks] == [dict size $source_clocks] && [llength $planted_differing] == 0} \
+  "the planting left the [dict size $source_clocks] clock nets as they were"
+
 set differing {}
 set missing {}
 foreach name [dict keys $source_clocks] {
@@ -98,6 +109,26 @@ if {$have_eco} {
     "[dict size $source_clocks] clock nets keep their layers and lengths"
 }
 
+# Changed clock nets, one a line
+set fh [open $folder/clock_changes.txt w]
+puts $fh "# Made by tables.tcl: clock nets whose wires differ after the eco stage"
+puts $fh "# net rule length_before length_after metal4_5_before metal4_5_after vias_before vias_after"
+foreach name [concat $differing $added] {
+  set before [expr {[dict exists $source_clocks $name] ? [dict get $source_clocks $name] : {- - - - -}}]
+  set after [dict get $eco_clocks $name]
+  set lengths {}
+  foreach entry [list $before $after] {
+    if {[string is double -strict [lindex $entry 1]]} {
+      lappend lengths [lindex $entry 1] [format %.2f [layer_length $entry {Metal4 Metal5}]] [lindex $entry 3]
+    } else {
+      lappend lengths - - -
+    }
+  }
+  lassign $lengths length_before trunk_before vias_before length_after trunk_after vias_after
+  puts $fh "$name [lindex $after 0] $length_before $length_after $trunk_before $trunk_after $vias_before $vias_after"
+}
+close $fh
+
 # Clock wiring by rule
 set trunk_layers {Metal4 Metal5}
 set classes [dict create]
@@ -109,8 +140,8 @@ foreach {label table} [list source $source_clocks eco $eco_clocks] {
       continue
     }
     dict incr classes "$label $rule nets"
-    dict set classes "$label $rule length" [expr {[dict getdef $classes "$label $rule length" 0.0] + [lindex $entry 1]}]
-    dict set classes "$label $rule trunk" [expr {[dict getdef $classes "$label $rule trunk" 0.0] + [layer_length $entry $trunk_layers]}]
+    dict set classes "$label $rule length" [expr {[value $classes "$label $rule length" 0.0] + [lindex $entry 1]}]
+    dict set classes "$label $rule trunk" [expr {[value $classes "$label $rule trunk" 0.0] + [layer_length $entry $trunk_layers]}]
   }
 }
 
@@ -209,9 +240,9 @@ foreach rule {clock_wide clock_trunk default} {
   foreach label {source eco} {
     puts $out "   * - $rule"
     puts $out "     - [expr {$label eq "source" ? "routed" : "after eco"}]"
-    puts $out "     - [dict getdef $classes "$label $rule nets" 0]"
-    puts $out "     - [format %.2f [dict getdef $classes "$label $rule length" 0.0]]"
-    puts $out "     - [format %.2f [dict getdef $classes "$label $rule trunk" 0.0]]"
+    puts $out "     - [value $classes "$label $rule nets" 0]"
+    puts $out "     - [format %.2f [value $classes "$label $rule length" 0.0]]"
+    puts $out "     - [format %.2f [value $classes "$label $rule trunk" 0.0]]"
   }
 }
 puts $out ""
