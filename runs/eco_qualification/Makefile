@@ -101,21 +101,25 @@ repair-signoff: $(WORK)/repair/qualification/eco_timing.txt
 	  --out $(WORK)/repair/signoff/eco_checks > $(WORK)/repair/qualification/signoff.log 2>&1,repair signoff)
 	tail -n 20 $(WORK)/repair/qualification/signoff.log
 
-# The clock comparison must fail on a clock net that lost a micron.
+# The clock comparison must fail on the routed run's clock nets with one of
+# them a micron shorter, in a copy of the repair case's other figures.
 clock-check-bad: $(WORK)/repair/qualification/eco_timing.txt
-	@mkdir -p $(WORK)/clock_bad/qualification
+	@rm -rf $(WORK)/clock_bad
+	@mkdir -p $(WORK)/clock_bad/qualification $(WORK)/clock_bad/reports $(WORK)/clock_bad/logs
 	cp $(WORK)/repair/qualification/*_timing.txt $(WORK)/repair/qualification/*_route.txt \
 	  $(WORK)/repair/qualification/eco_exit.txt $(WORK)/clock_bad/qualification/
-	cp $(WORK)/repair/qualification/planted_clocks.txt $(WORK)/clock_bad/qualification/
-	mkdir -p $(WORK)/clock_bad/reports $(WORK)/clock_bad/logs
+	cp $(WORK)/source/source_clocks.txt $(WORK)/clock_bad/qualification/planted_clocks.txt
 	cp $(WORK)/repair/reports/eco.txt $(WORK)/clock_bad/reports/
 	cp $(WORK)/repair/logs/times.txt $(WORK)/clock_bad/logs/
-	awk 'NR == 1 {$$3 = sprintf("%.2f", $$3 - 1)} {print}' $(WORK)/repair/qualification/eco_clocks.txt \
+	awk 'NR == 1 {$$3 = sprintf("%.2f", $$3 - 1)} {print}' $(WORK)/source/source_clocks.txt \
 	  > $(WORK)/clock_bad/qualification/eco_clocks.txt
 	@if tclsh $(HERE)/tables.tcl clock_bad $(WORK)/source $(WORK)/clock_bad > $(WORK)/clock_bad/check.log 2>&1; then \
 	  echo "clock-check-bad: the tables passed a changed clock net"; exit 1; \
 	fi
+	@[ "$$(grep -c '^FAIL clock net' $(WORK)/clock_bad/check.log)" = 1 ] || \
+	  { echo "clock-check-bad: the tables failed for another reason, see $(WORK)/clock_bad/check.log"; exit 1; }
 	@grep '^FAIL clock net' $(WORK)/clock_bad/check.log
+	@echo "clock-check-bad: the comparison fails on one clock net a micron shorter"
 
 clean:
 	rm -rf $(WORK)
