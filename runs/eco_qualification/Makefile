@@ -71,6 +71,7 @@ $(WORK)/%/qualification/planted_timing.txt: $(WORK)/%/6_route.odb $(HERE)/report
 # Its exit status is kept, since the case beyond repair is meant to stop it.
 $(WORK)/%/qualification/eco_exit.txt: $(WORK)/%/qualification/planted_timing.txt
 	rm -f $(WORK)/$*/6_eco.odb $(WORK)/$*/6_eco_rejected.odb $(WORK)/$*/6_eco_unclean.odb
+	sha256sum $(WORK)/$*/6_route.odb > $(@D)/route_before_eco.sha256
 	status=0; $(call FLOW_MAKE,$*) eco > $(@D)/eco_make.log 2>&1 || status=$$?; echo $$status > $@
 
 # Report on whichever database the stage left
@@ -81,8 +82,9 @@ $(WORK)/%/qualification/eco_timing.txt: $(WORK)/%/qualification/eco_exit.txt $(H
 	$(call timed,env BUILD=$(WORK)/$* REPORT_DB=$$db REPORT_DIR=$(@D) REPORT_LABEL=eco \
 	  $(OPENROAD) $(HERE)/report.tcl > $(@D)/eco_report.log 2>&1,$* eco report)
 
-# The repair case must pass every table check, and the case beyond repair
-# must stop the stage with the guard's message.
+# The repair case must pass every table check. On the case beyond repair
+# the stage must stop with its message, write no 6_eco.odb and leave the
+# routed database as it was.
 repair: $(WORK)/repair/qualification/eco_timing.txt $(HERE)/tables.tcl
 	tclsh $(HERE)/tables.tcl repair $(WORK)/source $(WORK)/repair > $(WORK)/repair/qualification/tables.log 2>&1; \
 	  status=$$?; grep -v '^PASS' $(WORK)/repair/qualification/tables.log; exit $$status
@@ -93,6 +95,10 @@ beyond: $(WORK)/beyond/qualification/eco_timing.txt $(HERE)/tables.tcl
 	@[ "$$(cat $(WORK)/beyond/qualification/eco_exit.txt)" != 0 ] || \
 	  { echo "beyond: the eco stage passed a change it could not repair"; exit 1; }
 	@grep '^FLOW ERROR' $(WORK)/beyond/logs/6_eco.log
+	@[ ! -e $(WORK)/beyond/6_eco.odb ] || { echo "beyond: the eco stage wrote 6_eco.odb"; exit 1; }
+	@sha256sum --quiet -c $(WORK)/beyond/qualification/route_before_eco.sha256 || \
+	  { echo "beyond: the routed database changed under the eco stage"; exit 1; }
+	@echo "beyond: the eco stage stopped, wrote no 6_eco.odb and left the routed database as it was"
 
 # Final views and sign-off's slack, routing and drc checks on the repair case
 repair-signoff: $(WORK)/repair/qualification/eco_timing.txt
