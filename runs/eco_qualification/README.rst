@@ -11,8 +11,10 @@ and hold. We planted late changes in copies of run 13's routed database
 (release 1.0, commit 333c74d, ``6_route.odb`` with SHA-256 prefix
 c201e52b4719bb70) and let the flow's own rule run the stage on them, with
 the flow at 3e6b952 (the eco stage of the release plus the time stamp fix
-4534c91). The runs took place from 21:46 on 2026-12-21 to 02:00 on
-2026-12-22, at 4 threads, on a machine shared with a full layout run.
+4534c91). Run 14's routed database (release 1.0.1, commit f904e21) is the
+same file byte for byte (``cmp``), so the results hold for it too. The
+runs took place from 21:46 on 2026-12-21 to 02:00 on 2026-12-22, at 4
+threads, on a machine shared with a full layout run.
 
 The stage repaired the planted setup and hold misses, and sign-off's slack
 check passed on its result. Its route did not keep the clock tree, though:

@@ -266,16 +266,20 @@ did not stay.
 
 ## Open items
 
-- The eco stage's repair path does not keep the clock tree's routing. On a
-  copy of release 1.0's routed database with twelve cells weakened on the
-  worst setup paths and four hold buffers removed, the stage repaired setup
-  and hold (+0.032 and +0.015 ns), but its incremental detailed route
-  routed 377 of the 397 clock trunk nets again and left 109 clock nets open
-  with 276 minimum-area violations, which the stage itself did not see, so
-  sign-off's routing and drc checks failed (`runs/eco_qualification/`).
-  In runs 13 and 14 the stage had nothing to repair, so the released
-  layouts are not affected, but the stage must not be relied on until it is
-  fixed and qualified again.
+- The eco stage's repair path does not keep the clock tree's routing
+  (`runs/eco_qualification/`). On a copy of the released routed database
+  with twelve cells weakened on the worst setup paths and four hold buffers
+  removed, the stage repaired setup and hold (+0.032 and +0.015 ns), but its
+  incremental detailed route routed 377 of the 397 clock trunk nets again
+  and left 109 clock nets open with 276 minimum-area violations, which the
+  stage did not see, so sign-off's routing and drc checks failed. On a
+  change it could not repair (-2.6 ns), it stopped and kept the routed
+  database, but on an antenna violation before its setup guard. It also
+  splits clock nets whose fanout only antenna diodes raise, and its setup
+  guard compares two readings of the port budgets (0.04 ns apart). In runs
+  13 and 14 the stage had nothing to repair, so the released layouts are not
+  affected, but the stage must not be relied on until it is fixed and
+  qualified again.
 - The aim of +0.2 ns of setup after the clock tree and 0 ns after repair at
   global route was not reached (+0.050 and -0.366 ns in runs 13 and 14).
   The routed block reads 0.7 ns better than the global-route estimate
