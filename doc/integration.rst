@@ -257,10 +257,11 @@ each reset pin to its synchronizer by 8.5 ns.
 The code memory is not cleared by either reset. In test mode (``test_mode`` =
 1) the synchronizers are bypassed and the reset pins drive the flops directly.
 
-Inside the block the core reset runs from its synchronizer through a
-balanced tree of five buffer levels, at most eight loads a net, to every
-core flop. At global route in run 16 its release met recovery with 4.908 ns
-and removal with 0.690 ns in hand (not yet extracted).
+Inside release 1.0.1 the core reset runs from its synchronizer through the
+test-mode mux and the placement's repair buffers, one to nine levels deep,
+to the core flops, and its release meets recovery with about 2.6 ns in hand
+at the slow corner (``make reset-tree-report``). The work towards release 1.1
+replaces them by a planned tree of five buffer levels (run 16).
 
 Port timing
 -----------
