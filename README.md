@@ -49,7 +49,11 @@ after repair (release 1.0: -0.366 ns, which routed to +0.379 ns), hold
 52.71 mW against 87.44 mW for release 1.0 on the same estimate (the power
 page). `signoff/aligner.toml` carries the power goal, and `make check-power`,
 run by `make signoff`, holds the same estimate on the final database to it,
-because sign-off reads the memories' power low.
+because sign-off reads the memories' power low. To watch in the full build:
+the tree stage reads `clk_core` skew 0.50 ns (0.34 ns in release 1.0), since
+the new gated branches and the smaller tree are not balanced as tightly, and
+`clk_reg` skew 0.135 ns, and sign-off's `rtl` check has not yet judged the
+new netlist.
 
 ## Targets and results
 
