@@ -181,6 +181,9 @@ foreach inst [$block getInsts] {
 # can exceed the fanout limit of 8 (16 on the register file's count clock in
 # run 8). We add copies of such a buffer beside it, each driving a share of
 # the sinks taken in order along the row, so the tree keeps its depth.
+# Antenna diodes are no sinks and stay on the net. Counted as loads, the route
+# stage's 5 diodes on clknet_tree_943 with its 7 gates had the net split,
+# although no change touched it.
 proc split_clock_nets {limit} {
   set block [ord::get_db_block]
   set added 0
@@ -194,7 +197,12 @@ proc split_clock_nets {limit} {
     }
     set inst [$driver getInst]
     set master [$inst getMaster]
-    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [[[$iterm getInst] getMaster] getName] ne $::env(ANTENNA_DIODE)} {
+        lappend loads $iterm
+      }
+    }
     if {[llength $loads] <= $limit || ![string match sg13g2_buf_* [$master getName]]} {
       continue
     }
@@ -243,7 +251,6 @@ foreach inst [$block getInsts] {
   }
 }
 summary eco "Cells on the removed sites: [llength $displaced]"
-summary eco "Clock buffers added for fanout: [split_clock_nets 8]"
 
 # Global routing as in the global-route stage
 # With the default layers the incremental route guided the clock trunks onto
@@ -256,6 +263,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+summary eco "Clock buffers added for fanout: [split_clock_nets 8]"
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 summary eco "Buffers at memory outputs: [memory_output_buffers $::env(MEMORY_OUTPUT_SPAN) $::env(MEMORY_OUTPUT_BUFFER) eco]"
