@@ -345,8 +345,9 @@ summary eco "Cells added $added, resized $resized, moved $moved"
 # the block in run 8, and a memory input that the repair had left with hold in
 # hand missed it by 0.18 ns afterwards. In a trial the router once stopped on a
 # wire of its own that it could not read back (DRT-1010, on a tie net); if the
-# incremental route stops, every signal wire is removed and the whole block is
-# routed again. ECO_ROUTE=full asks for that at once.
+# incremental route stops, every other signal wire is removed and the block is
+# routed again around the clock wires. ECO_ROUTE=full asks for a route of
+# everything at once.
 set touched [changed_nets $before]
 summary eco "Nets touched: [llength $touched]"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -verbose
@@ -358,6 +359,263 @@ proc destroy_wires {nets} {
     }
   }
 }
+
+# Wires as lists of codec steps
+proc wire_steps {net} {
+  if {![info exists ::wire_decoder]} {
+    set ::wire_decoder [odb::dbWireDecoder]
+  }
+  set decoder $::wire_decoder
+  set wire [$net getWire]
+  $decoder begin $wire
+  set steps {}
+  while {[set code [$decoder next]] != 12} {
+    switch $code {
+      0 { lappend steps [list path [$decoder getLayer] {}] }
+      1 { lappend steps [list junction [$decoder getJunctionValue] [$decoder getLayer] {}] }
+      2 { lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer] {}] }
+      3 { lappend steps [list vwire [$decoder getJunctionValue] [$decoder getLayer] {}] }
+      4 { lappend steps [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
+      5 { lappend steps [list point {*}[$decoder getPoint_ext] [$decoder getJunctionId]] }
+      6 { lappend steps [list via [$decoder getVia] [$decoder getJunctionId]] }
+      7 { lappend steps [list via [$decoder getTechVia] [$decoder getJunctionId]] }
+      8 {
+        # The decoder returns a patch's offsets by reference only, and they
+        # are the four data words from the patch's step on.
+        set id [$decoder getJunctionId]
+        lappend steps [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}]]
+      }
+      9 { lappend steps [list iterm [$decoder getITerm]] }
+      10 { lappend steps [list bterm [$decoder getBTerm]] }
+      11 { lset steps end end [$decoder getRule] }
+      default { fail "wire of [$net getName]: codec step $code not read" }
+    }
+  }
+  return $steps
+}
+
+proc write_wire {net steps type} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set ids [dict create]
+  foreach step $steps {
+    set values [lassign $step kind]
+    switch $kind {
+      path {
+        lassign $values layer rule
+        $encoder newPath $layer $type {*}$rule
+      }
+      junction {
+        lassign $values value layer rule
+        $encoder newPath [dict get $ids $value] $type {*}$rule
+      }
+      short {
+        lassign $values value layer rule
+        $encoder newPathShort [dict get $ids $value] $layer $type {*}$rule
+      }
+      vwire {
+        lassign $values value layer rule
+        $encoder newPathVirtualWire [dict get $ids $value] $layer $type {*}$rule
+      }
+      point {
+        dict set ids [lindex $values end] [$encoder addPoint {*}[lrange $values 0 end-1]]
+      }
+      via {
+        lassign $values via id
+        if {[string match *dbTechVia $via]} {
+          dict set ids $id [$encoder addTechVia $via]
+        } else {
+          dict set ids $id [$encoder addVia $via]
+        }
+      }
+      rect { $encoder addRect {*}$values }
+      iterm { $encoder addITerm {*}$values }
+      bterm { $encoder addBTerm {*}$values }
+    }
+  }
+  $encoder end
+}
+
+# Open nets
+# A net is open when its wires and pins do not form one piece. Points join
+# when they coincide on a layer or one lies on a wire of that layer, a via
+# joins its two layers, and a pin joins the wire points and wires that touch
+# its shapes. The router's count covers spacing rules only, and a net with a
+# broken wire still has a wire for unrouted_nets.
+proc joined {steps pins} {
+  upvar 0 ::joined_parent parent
+  array unset parent
+  set layer ""
+  set last ""
+  set where [dict create]
+  set nodes [dict create]
+  set wires [dict create]
+  set lines [dict create]
+  foreach step $steps {
+    set values [lassign $step kind]
+    switch $kind {
+      path {
+        set layer [lindex $values 0]
+        set last ""
+      }
+      junction - short - vwire {
+        lassign $values value layer
+        set last [dict get $where $value]
+      }
+      point {
+        lassign $values x y
+        set node "$layer $x $y"
+        if {![info exists parent($node)]} {
+          set parent($node) $node
+          dict lappend nodes $layer [list $x $y $node]
+        }
+        if {$last ne ""} {
+          lassign $last x0 y0
+          set previous "$layer $x0 $y0"
+          join_nodes $previous $node
+          set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x0, $x)}] [expr {max($y0, $y)}] $node]
+          dict lappend wires $layer $box
+          if {$y0 == $y && $x0 != $x} {
+            dict lappend lines "h $layer $y" $box
+          } elseif {$x0 == $x && $y0 != $y} {
+            dict lappend lines "v $layer $x" $box
+          }
+        }
+        set last [list $x $y]
+        dict set where [lindex $values end] $last
+      }
+      via {
+        lassign $values via id
+        if {$last eq ""} {
+          return 0
+        }
+        lassign $last x y
+        set bottom [$via getBottomLayer]
+        set top [$via getTopLayer]
+        foreach side [list $bottom $top] {
+          set node "$side $x $y"
+          if {![info exists parent($node)]} {
+            set parent($node) $node
+            dict lappend nodes $side [list $x $y $node]
+          }
+        }
+        join_nodes "$bottom $x $y" "$top $x $y"
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+        dict set where $id $last
+      }
+    }
+  }
+  dict for {side entries} $nodes {
+    foreach entry $entries {
+      lassign $entry x y node
+      if {[dict exists $lines "h $side $y"]} {
+        foreach box [dict get $lines "h $side $y"] {
+          if {[lindex $box 0] <= $x && $x <= [lindex $box 2]} {
+            join_nodes $node [lindex $box 4]
+          }
+        }
+      }
+      if {[dict exists $lines "v $side $x"]} {
+        foreach box [dict get $lines "v $side $x"] {
+          if {[lindex $box 1] <= $y && $y <= [lindex $box 3]} {
+            join_nodes $node [lindex $box 4]
+          }
+        }
+      }
+    }
+  }
+  set index 0
+  foreach shapes $pins {
+    set pin "pin $index"
+    set parent($pin) $pin
+    set touching 0
+    foreach shape $shapes {
+      lassign $shape side xl yl xh yh
+      if {[dict exists $nodes $side]} {
+        foreach entry [dict get $nodes $side] {
+          lassign $entry x y node
+          if {$xl <= $x && $x <= $xh && $yl <= $y && $y <= $yh} {
+            join_nodes $pin $node
+            set touching 1
+          }
+        }
+      }
+      if {[dict exists $wires $side]} {
+        foreach box [dict get $wires $side] {
+          lassign $box x0 y0 x1 y1 node
+          if {$x0 <= $xh && $xl <= $x1 && $y0 <= $yh && $yl <= $y1} {
+            join_nodes $pin $node
+            set touching 1
+          }
+        }
+      }
+    }
+    if {!$touching} {
+      return 0
+    }
+    incr index
+  }
+  set root [root_node "pin 0"]
+  for {set index 1} {$index < [llength $pins]} {incr index} {
+    if {[root_node "pin $index"] ne $root} {
+      return 0
+    }
+  }
+  return 1
+}
+proc root_node {node} {
+  upvar 0 ::joined_parent parent
+  while {$parent($node) ne $node} {
+    set parent($node) $parent($parent($node))
+    set node $parent($node)
+  }
+  return $node
+}
+proc join_nodes {a b} {
+  upvar 0 ::joined_parent parent
+  set a [root_node $a]
+  set b [root_node $b]
+  if {$a ne $b} {
+    set parent($a) $b
+  }
+}
+proc open_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set shapes {}
+      foreach shape [$iterm getGeometries] {
+        lassign $shape side rect
+        lappend shapes [list $side [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+      lappend pins $shapes
+    }
+    foreach bterm [$net getBTerms] {
+      set shapes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend pins $shapes
+    }
+    if {[llength $pins] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" || ![joined [wire_steps $net] $pins]} {
+      lappend open [$net getName]
+    }
+  }
+  return $open
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -366,21 +624,81 @@ if {$::env(ECO_ROUTE) eq "full"} {
 } else {
   destroy_wires $touched
 }
+
+# Clock wires kept
+# The router reads a wire of a non-default rule at the layer's default width
+# and writes back every wire but a FIXED one. In the eco qualification on
+# release 1.0's routed database it routed 377 of the 397 trunk nets again, left
+# 109 clock nets open and 276 minimum-area violations, and counted none of it.
+# A net with a FIXED wire is never ripped up and its wire is left as it was,
+# so the clock nets that kept their pins get FIXED wires for the route and
+# ROUTED ones after.
+set touched_names [dict create]
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
+set kept_clocks {}
+set kept_signals {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_names [$net getName]]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    set steps [wire_steps $net]
+    write_wire $net $steps FIXED
+    lappend kept_clocks [list $net $steps]
+  } elseif {[$net getSigType] ni {POWER GROUND}} {
+    lappend kept_signals [list $net [[$net getWire] length] [[$net getWire] getLength]]
+  }
+}
+summary eco "Clock nets with fixed wires for the route: [llength $kept_clocks]"
 write_db $build/eco/6_eco_placed.odb
 if {[catch {route_with_diodes $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt} message]} {
   if {$::env(ECO_ROUTE) eq "full"} {
     fail "detailed routing stopped: $message"
   }
-  summary eco "Incremental detailed route stopped ($message); the block is routed again in full"
-  destroy_wires [$block getNets]
+  summary eco "Incremental detailed route stopped ($message); the block is routed again around the clock wires"
+  set kept_names [dict create]
+  foreach entry $kept_clocks {
+    dict set kept_names [[lindex $entry 0] getName] 1
+  }
+  set others {}
+  foreach net [$block getNets] {
+    if {![dict exists $kept_names [$net getName]]} {
+      lappend others $net
+    }
+  }
+  destroy_wires $others
   route_with_diodes $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt
 }
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]
 set unrouted [unrouted_nets]
 
+set clocks_changed {}
+foreach entry $kept_clocks {
+  lassign $entry net steps
+  if {[$net getWire] eq "NULL" || [wire_steps $net] ne $steps} {
+    lappend clocks_changed [$net getName]
+  } else {
+    write_wire $net $steps ROUTED
+  }
+}
+set signals_changed 0
+foreach entry $kept_signals {
+  lassign $entry net length wire_length
+  if {[$net getWire] eq "NULL" || [[$net getWire] length] != $length || [[$net getWire] getLength] != $wire_length} {
+    incr signals_changed
+  }
+}
+summary eco "Clock nets changed by the route: [llength $clocks_changed] [lrange $clocks_changed 0 4]"
+summary eco "Untouched signal nets routed again: $signals_changed of [llength $kept_signals]"
+set open [open_nets]
+summary eco "Open nets: [llength $open] [lrange $open 0 4]"
+
 # Results
-set clean [expr {$violations == 0 && [llength $unrouted] == 0 && $antennas == 0}]
+set clean [expr {$violations == 0 && [llength $unrouted] == 0 && $antennas == 0
+  && [llength $open] == 0 && [llength $clocks_changed] == 0}]
 set eco_db $build/[expr {$clean ? "6_eco.odb" : "6_eco_unclean.odb"}]
 write_db $eco_db
 extract_corners $eco_db
@@ -394,7 +712,8 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
   > $build/reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.rpt
 if {!$clean} {
-  fail "the change left $violations routing violations, [llength $unrouted] unrouted nets and $antennas antenna violations"
+  fail "the change left $violations routing violations, [llength $unrouted] unrouted nets, [llength $open] open nets,\
+    $antennas antenna violations and [llength $clocks_changed] changed clock nets"
 }
 
 # A repair that leaves setup missed and worse than it found it is not kept.

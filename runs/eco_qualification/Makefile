@@ -28,11 +28,11 @@ CHECKS := slack$(comma)routing$(comma)drc
 # The planted database must not be remade from the earlier stages' stamps.
 FLOW_MAKE = $(MAKE) --no-print-directory -f Makefile BUILD=$(WORK)/$(1) THREADS=$(THREADS) -o $(WORK)/$(1)/6_route.odb
 
-.PHONY: all repair beyond repair-signoff clock-check-bad clean
+.PHONY: all repair beyond repair-signoff clock-check-bad open-check clean
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: repair beyond repair-signoff clock-check-bad
+all: repair beyond repair-signoff clock-check-bad open-check
 
 timed = start=$$(date +%s); $(1); status=$$?; echo "$(2): $$(( $$(date +%s) - start )) s" >> $(WORK)/times.txt; exit $$status
 
@@ -120,6 +120,16 @@ clock-check-bad: $(WORK)/repair/qualification/eco_timing.txt
 	  { echo "clock-check-bad: the tables failed for another reason, see $(WORK)/clock_bad/check.log"; exit 1; }
 	@grep '^FAIL clock net' $(WORK)/clock_bad/check.log
 	@echo "clock-check-bad: the comparison fails on one clock net a micron shorter"
+
+# The stage's open check must find no open net on the routed run, keep every
+# clock wire through a FIXED and ROUTED round trip, and find the one net whose
+# wire lost a segment.
+OPEN_CHECK_NET := clknet_tree_2041
+open-check: $(WORK)/source/6_route.odb $(HERE)/open_check.tcl flow/eco.tcl
+	@mkdir -p $(WORK)/open_check
+	$(call timed,env BUILD=$(WORK)/open_check CHECK_DB=$< CHECK_NET=$(OPEN_CHECK_NET) CHECK_OUT=$(WORK)/open_check/open_check.txt \
+	  $(OPENROAD) $(HERE)/open_check.tcl > $(WORK)/open_check/open_check.log 2>&1,open check)
+	@cat $(WORK)/open_check/open_check.txt
 
 clean:
 	rm -rf $(WORK)
