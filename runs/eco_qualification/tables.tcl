@@ -161,8 +161,10 @@ foreach line [read_lines $folder/eco_route.txt] {
 set drvs ""
 set antennas ""
 set unrouted ""
+set open_count ""
 foreach line $summary {
   regexp {^Detailed route violations: (\d+), unrouted nets: (\d+), antenna violations: (\d+)} $line -> drvs unrouted antennas
+  regexp {^Open nets: (\d+)} $line -> open_count
 }
 set changes [read_lines $folder/changes.txt]
 
@@ -170,6 +172,7 @@ if {$case ne "beyond"} {
   check {$exit_status eq "0"} "the eco stage exited with status $exit_status"
   check {$drvs eq "0"} "detailed route violations after the eco stage: $drvs"
   check {$unrouted eq "0"} "unrouted nets after the eco stage: $unrouted"
+  check {$open_count eq "0"} "open nets after the eco stage: $open_count"
   check {$antennas eq "0"} "antenna violations after the eco stage: $antennas"
   if {$have_eco} {
     check {[dict get $route antenna_violations] == 0} "antenna violations on a fresh check: [dict get $route antenna_violations]"
