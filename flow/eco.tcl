@@ -346,7 +346,7 @@ summary eco "Cells added $added, resized $resized, moved $moved"
 # hand missed it by 0.18 ns afterwards. In a trial the router once stopped on a
 # wire of its own that it could not read back (DRT-1010, on a tie net); if the
 # incremental route stops, every other signal wire is removed and the block is
-# routed again around the clock wires. ECO_ROUTE=full asks for a route of
+# routed again around the clock trunk wires. ECO_ROUTE=full asks for a route of
 # everything at once.
 set touched [changed_nets $before]
 summary eco "Nets touched: [llength $touched]"
@@ -625,14 +625,16 @@ if {$::env(ECO_ROUTE) eq "full"} {
   destroy_wires $touched
 }
 
-# Clock wires kept
+# Clock trunks kept
 # The router reads a wire of a non-default rule at the layer's default width
 # and writes back every wire but a FIXED one. In the eco qualification on
 # release 1.0's routed database it routed 377 of the 397 trunk nets again, left
 # 109 clock nets open and 276 minimum-area violations, and counted none of it.
 # A net with a FIXED wire is never ripped up and its wire is left as it was,
-# so the clock nets that kept their pins get FIXED wires for the route and
-# ROUTED ones after.
+# so the trunk nets that kept their pins get FIXED wires for the route and
+# ROUTED ones after. The leaf clock nets keep the default rule and stay free:
+# with them fixed too, the router was left with 22 shorts and a spacing
+# violation on Metal2 from its fourth iteration on.
 set touched_names [dict create]
 foreach net $touched {
   dict set touched_names [$net getName] 1
@@ -643,7 +645,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_names [$net getName]]} {
     continue
   }
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
     set steps [wire_steps $net]
     write_wire $net $steps FIXED
     lappend kept_clocks [list $net $steps]
@@ -651,7 +653,7 @@ foreach net [$block getNets] {
     lappend kept_signals [list $net [[$net getWire] length] [[$net getWire] getLength]]
   }
 }
-summary eco "Clock nets with fixed wires for the route: [llength $kept_clocks]"
+summary eco "Clock trunk nets with fixed wires for the route: [llength $kept_clocks]"
 write_db $build/eco/6_eco_placed.odb
 if {[catch {route_with_diodes $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt} message]} {
   if {$::env(ECO_ROUTE) eq "full"} {
@@ -691,7 +693,7 @@ foreach entry $kept_signals {
     incr signals_changed
   }
 }
-summary eco "Clock nets changed by the route: [llength $clocks_changed] [lrange $clocks_changed 0 4]"
+summary eco "Clock trunk nets changed by the route: [llength $clocks_changed] [lrange $clocks_changed 0 4]"
 summary eco "Untouched signal nets routed again: $signals_changed of [llength $kept_signals]"
 set open [open_nets]
 summary eco "Open nets: [llength $open] [lrange $open 0 4]"
