@@ -648,14 +648,49 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
     set steps [wire_steps $net]
     write_wire $net $steps FIXED
-    lappend kept_clocks [list $net $steps]
+    lappend kept_clocks [list $net $steps [lsort [lmap iterm [$net getITerms] {$iterm getName}]]]
   } elseif {[$net getSigType] ni {POWER GROUND}} {
-    lappend kept_signals [list $net [[$net getWire] length] [[$net getWire] getLength]]
+    lappend kept_signals [list $net [[$net getWire] getLength]]
   }
 }
 summary eco "Clock trunk nets with fixed wires for the route: [llength $kept_clocks]"
+
+# Antenna repair around the trunks
+# The global router's antenna repair reroutes more nets than those it gives
+# diodes, and it removed the wire of the trunk net clknet_tree_1837, whose
+# pins it did not change. The detailed router still took the net for fixed
+# and left it without a wire, and counted no violation. A trunk wire removed
+# so is put back before the router runs again.
+proc restore_trunks {kept} {
+  set restored 0
+  foreach entry $kept {
+    lassign $entry net steps pins
+    if {[$net getWire] eq "NULL" && [lsort [lmap iterm [$net getITerms] {$iterm getName}]] eq $pins} {
+      write_wire $net $steps FIXED
+      incr restored
+    }
+  }
+  return $restored
+}
+proc route_around_trunks {kept drc_report antenna_report} {
+  detailed_route -output_drc $drc_report -verbose 1
+  for {set pass 1} {$pass <= $::env(ANTENNA_ROUTE_PASSES)} {incr pass} {
+    check_antennas -report_file $antenna_report
+    if {[ant::antenna_violation_count] == 0} {
+      break
+    }
+    remove_fillers
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    summary eco "Trunk wires put back after antenna pass $pass: [restore_trunks $kept]"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  check_antennas -report_file $antenna_report
+}
 write_db $build/eco/6_eco_placed.odb
-if {[catch {route_with_diodes $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt} message]} {
+if {[catch {route_around_trunks $kept_clocks $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt} message]} {
   if {$::env(ECO_ROUTE) eq "full"} {
     fail "detailed routing stopped: $message"
   }
@@ -671,7 +706,7 @@ if {[catch {route_with_diodes $build/reports/eco_drc.rpt $build/reports/eco_ante
     }
   }
   destroy_wires $others
-  route_with_diodes $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt
+  route_around_trunks $kept_clocks $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt
 }
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]
@@ -679,7 +714,7 @@ set unrouted [unrouted_nets]
 
 set clocks_changed {}
 foreach entry $kept_clocks {
-  lassign $entry net steps
+  lassign $entry net steps pins
   if {[$net getWire] eq "NULL" || [wire_steps $net] ne $steps} {
     lappend clocks_changed [$net getName]
   } else {
@@ -688,8 +723,8 @@ foreach entry $kept_clocks {
 }
 set signals_changed 0
 foreach entry $kept_signals {
-  lassign $entry net length wire_length
-  if {[$net getWire] eq "NULL" || [[$net getWire] length] != $length || [[$net getWire] getLength] != $wire_length} {
+  lassign $entry net wire_length
+  if {[$net getWire] eq "NULL" || [[$net getWire] getLength] != $wire_length} {
     incr signals_changed
   }
 }
