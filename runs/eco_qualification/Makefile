@@ -101,8 +101,8 @@ repair-signoff: $(WORK)/repair/qualification/eco_timing.txt
 	  --out $(WORK)/repair/signoff/eco_checks > $(WORK)/repair/qualification/signoff.log 2>&1,repair signoff)
 	tail -n 20 $(WORK)/repair/qualification/signoff.log
 
-# The clock comparison must fail on the routed run's clock nets with one of
-# them a micron shorter, in a copy of the repair case's other figures.
+# The clock comparison must fail on the routed run's clock nets with one trunk
+# net a micron shorter, in a copy of the repair case's other figures.
 clock-check-bad: $(WORK)/repair/qualification/eco_timing.txt
 	@rm -rf $(WORK)/clock_bad
 	@mkdir -p $(WORK)/clock_bad/qualification $(WORK)/clock_bad/reports $(WORK)/clock_bad/logs
@@ -111,7 +111,7 @@ clock-check-bad: $(WORK)/repair/qualification/eco_timing.txt
 	cp $(WORK)/source/source_clocks.txt $(WORK)/clock_bad/qualification/planted_clocks.txt
 	cp $(WORK)/repair/reports/eco.txt $(WORK)/clock_bad/reports/
 	cp $(WORK)/repair/logs/times.txt $(WORK)/clock_bad/logs/
-	awk 'NR == 1 {$$3 = sprintf("%.2f", $$3 - 1)} {print}' $(WORK)/source/source_clocks.txt \
+	awk '$$2 != "default" && !done {$$3 = sprintf("%.2f", $$3 - 1); done = 1} {print}' $(WORK)/source/source_clocks.txt \
 	  > $(WORK)/clock_bad/qualification/eco_clocks.txt
 	@if tclsh $(HERE)/tables.tcl clock_bad $(WORK)/source $(WORK)/clock_bad > $(WORK)/clock_bad/check.log 2>&1; then \
 	  echo "clock-check-bad: the tables passed a changed clock net"; exit 1; \

@@ -96,8 +96,22 @@ foreach name [dict keys $source_clocks] {
 set added [lmap name [dict keys $eco_clocks] {expr {[dict exists $source_clocks $name] ? [continue] : $name}}]
 if {$have_eco} {
   check {[dict size $source_clocks] > 0} "clock nets of the source database were read"
+  # The stage keeps the trunk wires. Leaf clock nets may be routed again
+  # beside a change, and are listed without failing.
+  set trunk_count 0
+  dict for {name entry} $source_clocks {
+    if {[lindex $entry 0] ne "default"} {
+      incr trunk_count
+    }
+  }
+  set changed_trunks 0
   foreach name $differing {
-    check 0 "clock net $name: [dict get $source_clocks $name] before, [dict get $eco_clocks $name] after the eco stage"
+    if {[lindex [dict get $source_clocks $name] 0] eq "default"} {
+      puts "NOTE leaf clock net $name: [dict get $source_clocks $name] before, [dict get $eco_clocks $name] after the eco stage"
+    } else {
+      incr changed_trunks
+      check 0 "clock net $name: [dict get $source_clocks $name] before, [dict get $eco_clocks $name] after the eco stage"
+    }
   }
   foreach name $missing {
     check 0 "clock net $name is gone after the eco stage"
@@ -105,8 +119,8 @@ if {$have_eco} {
   foreach name $added {
     check 0 "clock net $name is new after the eco stage"
   }
-  check {[llength $differing] + [llength $missing] + [llength $added] == 0} \
-    "[dict size $source_clocks] clock nets keep their layers and lengths"
+  check {$changed_trunks + [llength $missing] + [llength $added] == 0} \
+    "$trunk_count clock trunk nets keep their layers and lengths"
 }
 
 # Changed clock nets, one a line
