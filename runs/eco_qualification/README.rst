@@ -25,8 +25,9 @@ hands, no longer splits an untouched clock net, and fails on any open net.
 On the planted database its first run repaired setup and hold at every
 corner of both modes, kept all but one trunk net as routed, and stopped
 with its own message on the one trunk net that the antenna repair's reroute
-had left without a wire. The second run, with that case handled, was still
-running when this record was written.
+had left without a wire. The second run, with that case handled, wrote
+``6_eco.odb`` with every trunk net as routed, no open net and no router or
+antenna violation, in 1,936 s at 6 threads.
 
 Method
 ------
@@ -391,18 +392,74 @@ Second run
 ~~~~~~~~~~
 
 The second run, with the trunk wire written back after the antenna pass
-(commit 5483593), started at 02:27. Its first route ended as the first
-run's did, and the antenna pass wrote back the one trunk wire that the
-reroute had removed:
+(commit 5483593), ran for 1,936 s at 6 threads from 02:27 and wrote
+``6_eco.odb``. Its repair and first route went as in the first run, the
+antenna pass wrote back the one trunk wire that the reroute had removed,
+and the second route ended without a violation:
 
 .. code-block:: text
 
+   Cells added 263, resized 8, moved 0
+   Nets touched: 550
    Clock trunk nets with fixed wires for the route: 397
    Trunk wires put back after antenna pass 1: 1
+   Clock trunk nets changed by the route: 0
+   Open nets: 0
+   After repair, functional: setup at slow WNS 0.018 ns, TNS 0.000 ns, hold at fast WNS 0.080 ns, TNS 0.000 ns
+   Detailed route violations: 0, unrouted nets: 0, antenna violations: 0
 
-The run had not finished when this record was written, and its figures,
-sign-off's checks on its result and the case beyond repair are still to
-be added.
+Its line on untouched signal nets counted all 66,163 of them as routed
+again, since the router writes every wire it holds anew and even an
+unchanged net's wire length comes out different, so the line says nothing
+and is dropped. The tables on the second run, sign-off's checks on its
+result and the case beyond repair are still to be added.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: The repair case on the stage's own figures and the tables
+   :header-rows: 1
+
+   * - figure
+     - before the fix
+     - first run
+     - second run
+   * - stage run time
+     - 4,757 s at 4 threads
+     - 2,253 s at 6 threads
+     - 1,936 s at 6 threads
+   * - cells added, nets touched
+     - 1,184, 2,385
+     - 263, 550
+     - 263, 550
+   * - clock buffers added for fanout
+     - 1
+     - 0
+     - 0
+   * - router violations, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - trunk nets changed, of 397
+     - 377
+     - 1 (no wire)
+     - 0
+   * - leaf clock nets changed, of 1,719
+     - 72
+     - 12
+     - see the tables
+   * - open nets on the stage's check
+     - no check (109 on a later run of it)
+     - 1
+     - 0
+   * - worst setup (slow), worst hold (fast)
+     - +0.032 ns, +0.015 ns
+     - +0.018 ns, +0.080 ns
+     - +0.018 ns, +0.080 ns
+   * - stage result
+     - ``6_eco.odb``, exit 0
+     - stopped, ``6_eco_unclean.odb``
+     - ``6_eco.odb``, exit 0
 
 Not checked
 -----------
