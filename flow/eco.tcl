@@ -640,7 +640,6 @@ foreach net $touched {
   dict set touched_names [$net getName] 1
 }
 set kept_clocks {}
-set kept_signals {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_names [$net getName]]} {
     continue
@@ -649,8 +648,6 @@ foreach net [$block getNets] {
     set steps [wire_steps $net]
     write_wire $net $steps FIXED
     lappend kept_clocks [list $net $steps [lsort [lmap iterm [$net getITerms] {$iterm getName}]]]
-  } elseif {[$net getSigType] ni {POWER GROUND}} {
-    lappend kept_signals [list $net [[$net getWire] getLength]]
   }
 }
 summary eco "Clock trunk nets with fixed wires for the route: [llength $kept_clocks]"
@@ -721,15 +718,7 @@ foreach entry $kept_clocks {
     write_wire $net $steps ROUTED
   }
 }
-set signals_changed 0
-foreach entry $kept_signals {
-  lassign $entry net wire_length
-  if {[$net getWire] eq "NULL" || [[$net getWire] getLength] != $wire_length} {
-    incr signals_changed
-  }
-}
 summary eco "Clock trunk nets changed by the route: [llength $clocks_changed] [lrange $clocks_changed 0 4]"
-summary eco "Untouched signal nets routed again: $signals_changed of [llength $kept_signals]"
 set open [open_nets]
 summary eco "Open nets: [llength $open] [lrange $open 0 4]"
 
