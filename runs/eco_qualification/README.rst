@@ -9,20 +9,29 @@ present flow: the global route with the clock trunk layers ahead of the
 incremental route, the incremental detailed route, and the guards on setup
 and hold. We planted late changes in copies of run 13's routed database
 (release 1.0, commit 333c74d, ``6_route.odb`` with SHA-256 prefix
-c201e52b4719bb70) and let the flow's own rule run the stage on them, with
-the flow at 3e6b952 (the eco stage of the release plus the time stamp fix
-4534c91). Run 14's routed database (release 1.0.1, commit f904e21) is the
-same file byte for byte (``cmp``), so the results hold for it too. The
-runs took place from 21:46 on 2026-12-21 to 02:00 on 2026-12-22, at 4
-threads, on a machine shared with a full layout run.
+c201e52b4719bb70) and let the flow's own rule run the stage on them. Run
+14's routed database (release 1.0.1, commit f904e21) is the same file byte
+for byte (``cmp``), so the results hold for it too. Sign-off's slack,
+routing and drc checks have not yet been run on the changed stage's result,
+nor has the case that the repair cannot win.
 
-The stage repaired the planted setup and hold misses, and sign-off's slack
-check passed on its result. Its route did not keep the clock tree, though:
-sign-off's routing and drc checks failed on 109 open nets and 276
-minimum-area violations, on clock nets wherever sign-off named them, and
-the stage itself saw none of them. On a change it
-could not repair, it stopped with a non-zero exit and left the routed
-database alone, though on an antenna violation rather than on its guard.
+The first qualification ran the stage of the release plus the time stamp
+fix 4534c91 (flow at 3e6b952), at 4 threads, from 21:38 on 2026-12-21. The
+stage repaired the planted setup and hold misses, and sign-off's slack check
+passed on its result, but its route did not keep the clock tree: sign-off's
+routing and drc checks failed on 109 open clock nets and 276 minimum-area
+violations that the stage itself did not see. The stage was then changed
+(below) and qualified again on the same database, at 6 threads on a machine
+shared with other layout runs, from 01:10 on 2026-12-22.
+
+The changed stage keeps the trunk clock nets' wires out of the router's
+hands, no longer splits an untouched clock net, and fails on any open net.
+On the planted database its first run repaired setup and hold at every
+corner of both modes, kept all but one trunk net as routed, and stopped
+with its own message on the one trunk net that the antenna repair's reroute
+had left without a wire. The second run, with that case handled, wrote
+``6_eco.odb`` with every trunk net as routed, no open net and no router or
+antenna violation, in 1,936 s at 6 threads.
 
 Method
 ------
@@ -32,23 +41,24 @@ The driver is ``Makefile`` in this folder, run from the repository's root:
 .. code-block:: text
 
    make -f runs/eco_qualification/Makefile SOURCE=<build folder of a routed run> \
-     repair repair-signoff beyond clock-check-bad
+     repair repair-signoff beyond clock-check-bad open-check
 
 It copies the routed database, the synthesized netlist, the Liberty copies
-and the memory list of ``SOURCE`` into ``build/eco_qualification/source``.
-For each case, ``plant.tcl`` writes a planted ``6_route.odb`` into a case
-folder, and the flow's ``make eco`` runs with that folder as ``BUILD`` and
-``THREADS=4`` (``-o`` keeps make from rebuilding the planted database from
-the earlier stages). ``report.tcl`` extracts a database as the stage does,
-with ``flow/extract.tcl`` in a session of its own, and writes the worst and
-total slack at every corner of both modes, each clock net's rule, length on
-each layer and via count, and the route state. ``tables.tcl`` compares the
-routed, planted and repaired databases and checks the result. The tables it
-wrote are kept here as ``results_repair.rst`` and ``results_beyond.rst``
-(generated files). ``repair-signoff`` runs the flow's ``make finish`` on the
-repaired case and then sign-off's slack, routing and drc checks. The clock
-comparison failed on the repaired case itself, and ``clock-check-bad`` has
-it fail on the routed run's clock nets with one of them a micron shorter.
+and the memory list of ``SOURCE`` into ``build/eco_qualification/source``
+(``WORK`` names another folder). For each case, ``plant.tcl`` writes a
+planted ``6_route.odb`` into a case folder, and the flow's ``make eco`` runs
+with that folder as ``BUILD`` and ``THREADS=4`` (``-o`` keeps make from
+rebuilding the planted database from the earlier stages). ``report.tcl``
+extracts a database as the stage does, with ``flow/extract.tcl`` in a
+session of its own, and writes the worst and total slack at every corner of
+both modes, each clock net's rule, length on each layer and via count, and
+the route state. ``tables.tcl`` compares the routed, planted and repaired
+databases and checks the result. A changed trunk clock net fails the
+comparison, and a changed leaf clock net is listed. ``repair-signoff`` runs
+the flow's ``make finish`` on the repaired case and then sign-off's slack,
+routing and drc checks. ``clock-check-bad`` has the clock comparison fail on
+a copy of the repaired figures with one trunk net a micron shorter, and
+``open-check`` runs the stage's open check on the routed database.
 
 The edits are made between ``global_route -start_incremental`` and
 ``-end_incremental``, with the stage's layer settings, so that the touched
@@ -96,8 +106,11 @@ input net's wire removed.
 The planted database has 36 nets without wires. The clock nets are as they
 were (2,136 nets, same layers, lengths and vias).
 
+Before the fix
+--------------
+
 Repair
-------
+~~~~~~
 
 The stage ran its full repair and routed without a violation of its own.
 It took 4,757 s at 4 threads, most of it in two detailed routes, since the
@@ -179,7 +192,7 @@ A fresh check of the repaired database found no antenna violation and no
 net without a wire, as the stage reported.
 
 Clock nets
-----------
+~~~~~~~~~~
 
 The clock nets did not keep their routes. Of 2,116 routed clock nets, 449
 changed their lengths or layers and one is new. The trunk nets (rules
@@ -228,7 +241,7 @@ the end of the route stage, and 600,294 against 610,559 um on Metal4.
 open between ``clkbuf_tree_2043/A`` and ``clkbuf_tree_2045/A``.
 
 Sign-off on the repaired database
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make finish`` ran on the result (33 s), and then ``signoff run
 signoff/aligner.toml -j 4 -D build=build/eco_qualification/repair --only
@@ -254,56 +267,19 @@ The slack check read the same worst setup and hold as the stage. Its pass
 says little here, since timing joins the pins of an open net as if it were
 whole.
 
-Case beyond repair
-------------------
-
-For the second case, 32 ``sg13g2_buf_1`` were put in series in front of
-``sample_frame[8]_reg/D``, the end of the worst setup path (+0.337 ns),
-and legalized with every other cell locked. The stage's repair sizes cells
-and swaps pins only, so it cannot take out a chain that costs about 2.9 ns.
-
-.. code-block:: text
-
-   Extracted, functional: setup at slow WNS -2.595 ns, TNS -2.595 ns, hold at fast WNS 0.015 ns, TNS 0.000 ns
-   Clock buffers added for fanout: 1
-   Delay cells at memory inputs: 24
-   Repaired, new nets estimated where the resizer put them: setup at slow WNS -2.488 ns, TNS -2.488 ns, hold at fast WNS 0.080 ns, TNS 0.000 ns
-   Legalized, new nets estimated on their legal places: setup at slow WNS -1.480 ns, TNS -1.480 ns, hold at fast WNS 0.077 ns, TNS 0.000 ns
-   Cells added 1179, resized 8, moved 0
-   Nets touched: 2371
-   After repair, functional: setup at slow WNS -2.831 ns, TNS -2.831 ns, hold at fast WNS 0.023 ns, TNS 0.000 ns
-   Detailed route violations: 0, unrouted nets: 0, antenna violations: 1
-   FLOW ERROR: the change left 0 routing violations, 0 unrouted nets and 1 antenna violations
-
-The stage stopped with exit status 2 from make after 5,446 s. It wrote
-``6_eco_unclean.odb`` and no ``6_eco.odb``, and the routed database kept
-its time from the planting (00:19:58, the stage started at 00:21:58). It
-stopped on its route check, ahead of the guards: one antenna violation
-was left on ``net21086`` (at ``place17758/A``) after both diode passes.
-The repair lost setup (-2.595 to -2.831 ns on the stage's figures), so the
-setup guard would have rejected the result as well, but its message was
-not reached. A fresh reading of the unclean database gives -2.912 ns
-(``results_beyond.rst``). The clock nets changed here as in the repair
-case (449 changed, one new), and the estimate after legalization read the
-chain 1.35 ns better than the routed extraction.
-
-Findings on the eco stage
--------------------------
+Findings
+~~~~~~~~
 
 The incremental detailed route breaks clock nets. The stage keeps the
-wires of the untouched nets and routes the block with
-``route_with_diodes``. In the stage's own database from just before that
-route (``eco/6_eco_placed.odb``), every clock net but the two of the split
-below was still as routed. After it, 377 of the 397 trunk nets had been
-routed again, sign-off found 109 nets open (each one it named is a clock
-net) and 276 minimum-area violations and one spacing violation on clock
-nets, and the router had counted no violation. The stage's own checks do
-not look for opens, since ``unrouted_nets`` only finds nets with no wire
-at all, so it wrote ``6_eco.odb`` and exited 0. The comment above the
-routing step ("the router keeps the rest") does not hold for the nets with
-a non-default rule. We have not changed ``flow/eco.tcl``. Keeping the
-router off the clock nets while the changed nets are routed, and checking
-the result for opens, would be the first thing to try.
+wires of untouched nets and routes the block with ``route_with_diodes``.
+On this database the router routed 377 of the 397 trunk nets again, left
+109 nets open and 276 minimum-area and one spacing violation on clock
+nets, and counted no violation. The stage's own checks cannot see an
+open, since ``unrouted_nets`` only finds nets with no wire at all, and the
+router's count covers spacing rules, not connectivity. The stage then
+wrote ``6_eco.odb`` and exited 0. The comment above the routing step
+("the router keeps the rest") did not hold for the non-default-rule
+nets.
 
 ``split_clock_nets`` counts antenna diodes as clock sinks. The planted
 database carries ``clknet_tree_943`` with 7 clock gate pins and 5 antenna
@@ -323,23 +299,186 @@ registers. On run 13's routed database a second functional read moved the
 reference from ``u_correlator.g_lag[0].carry_q_reg/CLK`` (1.56 ns) to
 ``u_resampler.g_lane[1].x1[1]_reg/CLK`` (1.52 ns) and the worst setup
 path, through ``w_ch_valid``, from +0.337 to +0.378 ns. Sign-off read
-+0.379 ns on the same layout in run 13. In the case beyond repair the
-stage read -2.831 ns on its result, where a fresh reading gives -2.912 ns.
-The setup guard therefore lets a loss of this size on port paths pass.
++0.379 ns on the same layout in run 13. The setup guard therefore lets up
+to about 0.04 ns of loss on port paths pass, and the stage's first figure
+reads those paths 0.04 ns worse than sign-off does.
 
-As written, the guards reject only a loss. A repair that improves a miss
-without closing it passes with exit 0 and leaves the miss to sign-off.
-This follows from the code and was not seen here, since the repair beyond
-its reach lost setup.
+
+The fix
+-------
+
+We did not trace how the router came to route the trunks again, but its
+source (OpenROAD's detailed router, the reader and writer of its database
+interface) shows why their wires cannot be trusted to it. The reader skips
+the rule step of a wire, so a segment of a ``clock_wide`` net is taken at
+the layer's default width. The writer then destroys and writes again every
+net's wire from the router's own copy, except a wire whose type is
+``FIXED``. A net read with a ``FIXED`` wire is marked fixed, and the router
+never rips it up. The stage now gives the trunk nets whose pins did not
+change a ``FIXED`` wire for the route. The wire is decoded and written
+again step by step with the new type, and after the route it is compared
+with the saved steps and written back as ``ROUTED``. A trunk wire that
+differs fails the stage.
+
+Our first try fixed the wires of all 2,136 untouched clock nets. The router
+then stalled at 23 violations on Metal2 (22 shorts and one spacing) from
+its fourth iteration through its seventeenth, and we stopped the run 36
+minutes after the first iteration began, before the router wrote its
+report, so the nets at the markers are not known. The leaf clock nets come
+down to every register's clock pin on Metal2, beside the new delay cells,
+and are the likely obstacles. They keep the default rule, which the reader
+takes correctly, so only the 397 trunk nets (``clock_wide`` and
+``clock_trunk``) are fixed now, and the leaf nets may be ripped up near a
+change like any signal net.
+
+``split_clock_nets`` now leaves antenna diodes out of a clock net's loads,
+and it runs after ``global_route -start_incremental``, so that the global
+router routes the nets of a split.
+
+The stage's new open check joins each signal net's wire points, segments
+and vias, layer by layer, and joins each pin to the points and segments
+that touch its shapes. A net whose pins do not end up in one piece is open,
+and any open net fails the stage, which then writes ``6_eco_unclean.odb``
+and leaves ``6_route.odb`` as it was. The check takes about 30 s on the
+block. The driver's ``open-check`` target runs it on a copy of the routed
+database (the procedures are taken from ``flow/eco.tcl``):
+
+.. code-block:: text
+
+   routed: open nets 0 , 35 s
+   round trip: 2136 clock wires, 0 changed
+   segment removed from clknet_tree_2041 (...): open nets 1 clknet_tree_2041
+
+On the first qualification's ``6_eco.odb`` the same check found 109 open
+nets, the number sign-off's routing check reported there.
+
+The first run of the changed stage showed one more way to lose a trunk.
+The global router's antenna repair reroutes more nets than those it gives
+diodes. It removed the wire of the trunk net ``clknet_tree_1837``, whose
+pins it had not changed, and the detailed router, which had read the net
+as fixed, left it without a wire and counted no violation. The stage now
+runs its own antenna passes and writes such a trunk wire back, ``FIXED``,
+before the router runs again.
+
+After the fix
+-------------
+
+First run
+~~~~~~~~~
+
+The stage with the trunk wires fixed, but without the antenna pass fix
+(commit 9f716a9), ran for 2,253 s at 6 threads. Without the fanout split
+of ``clknet_tree_943`` the repair added 263 cells instead of 1,184 and
+touched 550 nets instead of 2,385, and the router went from 911 violations
+in its first iteration to none in its fourth. The antenna check then found
+8 nets, the antenna repair added 10 diodes, and the second route also
+ended without a violation. The trunk check and the open check caught the
+lost trunk wire, and the stage stopped:
+
+.. code-block:: text
+
+   Clock trunk nets with fixed wires for the route: 397
+   Clock trunk nets changed by the route: 1 clknet_tree_1837
+   Open nets: 1 clknet_tree_1837
+   FLOW ERROR: the change left 0 routing violations, 1 unrouted nets, 1 open nets, 0 antenna violations and 1 changed clock nets
+
+It wrote ``6_eco_unclean.odb`` and left the planted ``6_route.odb`` as it
+was. On the unclean database all 139 ``clock_wide`` nets and 257 of the 258
+``clock_trunk`` nets had their routed lengths and layers, and 12 of the
+1,719 leaf clock nets had been routed again. Setup and hold were met at
+every corner of both modes on its extraction (worst setup +0.018 ns at the
+slow corner, worst hold +0.080 ns at the fast corner). Its line on
+untouched signal nets compared the length of each wire's encoding, which
+the router changes for every net it writes back, and it was replaced by
+the wire length.
+
+Second run
+~~~~~~~~~~
+
+The second run, with the trunk wire written back after the antenna pass
+(commit 5483593), ran for 1,936 s at 6 threads from 02:27 and wrote
+``6_eco.odb``. Its repair and first route went as in the first run, the
+antenna pass wrote back the one trunk wire that the reroute had removed,
+and the second route ended without a violation:
+
+.. code-block:: text
+
+   Cells added 263, resized 8, moved 0
+   Nets touched: 550
+   Clock trunk nets with fixed wires for the route: 397
+   Trunk wires put back after antenna pass 1: 1
+   Clock trunk nets changed by the route: 0
+   Open nets: 0
+   After repair, functional: setup at slow WNS 0.018 ns, TNS 0.000 ns, hold at fast WNS 0.080 ns, TNS 0.000 ns
+   Detailed route violations: 0, unrouted nets: 0, antenna violations: 0
+
+Its line on untouched signal nets counted all 66,163 of them as routed
+again, since the router writes every wire it holds anew and even an
+unchanged net's wire length comes out different, so the line says nothing
+and is dropped. The tables on the second run (``results_repair.rst``, generated by
+``tables.tcl``) passed every check. Setup and hold were met at every corner
+of both modes, all 139 ``clock_wide`` and 258 ``clock_trunk`` nets kept
+their lengths and layers (73,139 and 41,103 um), and 12 of the 1,719 leaf
+clock nets were routed again beside the changes, the same 12 as in the
+first run. Sign-off's checks on the result and the case beyond repair are
+still to be run.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: The repair case on the stage's own figures and the tables
+   :header-rows: 1
+
+   * - figure
+     - before the fix
+     - first run
+     - second run
+   * - stage run time
+     - 4,757 s at 4 threads
+     - 2,253 s at 6 threads
+     - 1,936 s at 6 threads
+   * - cells added, nets touched
+     - 1,184, 2,385
+     - 263, 550
+     - 263, 550
+   * - clock buffers added for fanout
+     - 1
+     - 0
+     - 0
+   * - router violations, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - trunk nets changed, of 397
+     - 377
+     - 1 (no wire)
+     - 0
+   * - leaf clock nets changed, of 1,719
+     - 72
+     - 12
+     - 12
+   * - open nets on the stage's check
+     - no check (109 on a later run of it)
+     - 1
+     - 0
+   * - worst setup (slow), worst hold (fast)
+     - +0.032 ns, +0.015 ns
+     - +0.018 ns, +0.080 ns
+     - +0.018 ns, +0.080 ns
+   * - stage result
+     - ``6_eco.odb``, exit 0
+     - stopped, ``6_eco_unclean.odb``
+     - ``6_eco.odb``, exit 0
 
 Not checked
 -----------
 
-The full sign-off, LVS, the own checks and the views were not run on the
-repaired database, and the repaired database was not looked at in a layout
-viewer. ``ECO_ROUTE=full``, the fallback after a stopped incremental route,
-the row trimming beside the memories (no row end was within 2.1 um) and the
-memory output buffers (none over 120 um) did not run. The hold guard did
-not fire in either case, and the setup guard's message was not reached.
-The cause of the router's loss of the trunk wires was not found beyond the
-first pass of the first detailed route.
+Sign-off's slack, routing and drc checks have not been run on a result of
+the changed stage, and the case beyond repair, ``ECO_ROUTE=full`` and the
+fallback after a stopped incremental route have not been run with it. The
+full sign-off, LVS, the own checks and the views were not run on any
+repaired database, and none was looked at in a layout viewer. We did not
+trace how the router came to route the trunks again in the first
+qualification, nor which nets stalled the route with all clock nets fixed.
+The guards' two readings of the functional constraints (see the findings)
+are unchanged.

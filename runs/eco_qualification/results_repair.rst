@@ -1,7 +1,7 @@
 Case repair
 ===========
 
-Made by tables.tcl from the case folder build/eco_qualification/repair.
+Made by tables.tcl from the case folder build/eco_fix/repair.
 
 Planted changes:
 
@@ -45,7 +45,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - -0.162
      - -0.306
-     - 0.032
+     - 0.018
      - 0.000
    * - func
      - slow
@@ -54,7 +54,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - 0.223
      - 0.000
-     - 0.237
+     - 0.287
      - 0.000
    * - func
      - typ
@@ -63,7 +63,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - 2.300
      - 0.000
-     - 2.297
+     - 2.300
      - 0.000
    * - func
      - typ
@@ -72,7 +72,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - 0.004
      - 0.000
-     - 0.093
+     - 0.148
      - 0.000
    * - func
      - fast
@@ -81,7 +81,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - 3.388
      - 0.000
-     - 3.236
+     - 3.242
      - 0.000
    * - func
      - fast
@@ -90,7 +90,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - -0.319
      - -2.389
-     - 0.015
+     - 0.080
      - 0.000
    * - shift
      - slow
@@ -99,7 +99,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - 3.251
      - 0.000
-     - 3.197
+     - 3.255
      - 0.000
    * - shift
      - slow
@@ -108,7 +108,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - 0.223
      - 0.000
-     - 0.237
+     - 0.287
      - 0.000
    * - shift
      - typ
@@ -117,7 +117,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - 5.307
      - 0.000
-     - 5.276
+     - 5.309
      - 0.000
    * - shift
      - typ
@@ -126,7 +126,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - 0.002
      - 0.000
-     - 0.093
+     - 0.148
      - 0.000
    * - shift
      - fast
@@ -135,7 +135,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - 6.504
      - 0.000
-     - 6.487
+     - 6.505
      - 0.000
    * - shift
      - fast
@@ -144,7 +144,7 @@ Timing, WNS and TNS in ns, on the flow's extraction:
      - 0.000
      - -0.321
      - -2.397
-     - 0.015
+     - 0.080
      - 0.000
 
 Clock nets by routing rule, lengths in um:
@@ -165,8 +165,8 @@ Clock nets by routing rule, lengths in um:
    * - clock_wide
      - after eco
      - 139
-     - 63266.15
-     - 60618.28
+     - 73139.13
+     - 71731.59
    * - clock_trunk
      - routed
      - 258
@@ -175,8 +175,8 @@ Clock nets by routing rule, lengths in um:
    * - clock_trunk
      - after eco
      - 258
-     - 41386.86
-     - 32436.99
+     - 41102.73
+     - 36763.42
    * - default
      - routed
      - 1719
@@ -184,13 +184,13 @@ Clock nets by routing rule, lengths in um:
      - 22388.14
    * - default
      - after eco
-     - 1720
-     - 133709.79
-     - 22892.63
+     - 1719
+     - 133264.06
+     - 22393.18
 
-Clock nets whose layers or lengths changed: 449, gone: 0, new: 1.
+Clock nets whose layers or lengths changed: 12, gone: 0, new: 0.
 
-Eco stage: exit status 0, 4757 s.
+Eco stage: exit status 0, 1936 s.
 
 .. code-block:: text
 
@@ -198,15 +198,20 @@ Eco stage: exit status 0, 4757 s.
    Electrical violations: 0
    Row ends closer than 2.1 um to a memory: 0
    Cells on the removed sites: 0
-   Clock buffers added for fanout: 1
+   Clock buffers added for fanout: 0
    Buffers at memory outputs: 0
-   Delay cells at memory inputs: 24
+   Delay cells at memory inputs: 26
    Repaired, new nets estimated where the resizer put them: setup at slow WNS 0.081 ns, TNS 0.000 ns, hold at fast WNS 0.080 ns, TNS 0.000 ns
-   Legalized, new nets estimated on their legal places: setup at slow WNS 0.201 ns, TNS 0.000 ns, hold at fast WNS 0.077 ns, TNS 0.000 ns
-   Cells added 1184, resized 8, moved 0
-   Nets touched: 2385
-   After repair, functional: setup at slow WNS 0.032 ns, TNS 0.000 ns, hold at fast WNS 0.015 ns, TNS 0.000 ns
+   Legalized, new nets estimated on their legal places: setup at slow WNS 0.201 ns, TNS 0.000 ns, hold at fast WNS 0.080 ns, TNS 0.000 ns
+   Cells added 263, resized 8, moved 0
+   Nets touched: 550
+   Clock trunk nets with fixed wires for the route: 397
+   Trunk wires put back after antenna pass 1: 1
+   Clock trunk nets changed by the route: 0 
+   Untouched signal nets routed again: 66163 of 66163
+   Open nets: 0 
+   After repair, functional: setup at slow WNS 0.018 ns, TNS 0.000 ns, hold at fast WNS 0.080 ns, TNS 0.000 ns
    Electrical violations: 0
    Detailed route violations: 0, unrouted nets: 0, antenna violations: 0
-   184142 standard cells, 2253006 um2 of cells, 665886 um2 of macros, utilization 97.06%
+   184042 standard cells, 2253006 um2 of cells, 665886 um2 of macros, utilization 97.06%
 

@@ -96,8 +96,22 @@ foreach name [dict keys $source_clocks] {
 set added [lmap name [dict keys $eco_clocks] {expr {[dict exists $source_clocks $name] ? [continue] : $name}}]
 if {$have_eco} {
   check {[dict size $source_clocks] > 0} "clock nets of the source database were read"
+  # The stage keeps the trunk wires. Leaf clock nets may be routed again
+  # beside a change, and are listed without failing.
+  set trunk_count 0
+  dict for {name entry} $source_clocks {
+    if {[lindex $entry 0] ne "default"} {
+      incr trunk_count
+    }
+  }
+  set changed_trunks 0
   foreach name $differing {
-    check 0 "clock net $name: [dict get $source_clocks $name] before, [dict get $eco_clocks $name] after the eco stage"
+    if {[lindex [dict get $source_clocks $name] 0] eq "default"} {
+      puts "NOTE leaf clock net $name: [dict get $source_clocks $name] before, [dict get $eco_clocks $name] after the eco stage"
+    } else {
+      incr changed_trunks
+      check 0 "clock net $name: [dict get $source_clocks $name] before, [dict get $eco_clocks $name] after the eco stage"
+    }
   }
   foreach name $missing {
     check 0 "clock net $name is gone after the eco stage"
@@ -105,8 +119,8 @@ if {$have_eco} {
   foreach name $added {
     check 0 "clock net $name is new after the eco stage"
   }
-  check {[llength $differing] + [llength $missing] + [llength $added] == 0} \
-    "[dict size $source_clocks] clock nets keep their layers and lengths"
+  check {$changed_trunks + [llength $missing] + [llength $added] == 0} \
+    "$trunk_count clock trunk nets keep their layers and lengths"
 }
 
 # Changed clock nets, one a line
@@ -161,8 +175,10 @@ foreach line [read_lines $folder/eco_route.txt] {
 set drvs ""
 set antennas ""
 set unrouted ""
+set open_count ""
 foreach line $summary {
   regexp {^Detailed route violations: (\d+), unrouted nets: (\d+), antenna violations: (\d+)} $line -> drvs unrouted antennas
+  regexp {^Open nets: (\d+)} $line -> open_count
 }
 set changes [read_lines $folder/changes.txt]
 
@@ -170,6 +186,7 @@ if {$case ne "beyond"} {
   check {$exit_status eq "0"} "the eco stage exited with status $exit_status"
   check {$drvs eq "0"} "detailed route violations after the eco stage: $drvs"
   check {$unrouted eq "0"} "unrouted nets after the eco stage: $unrouted"
+  check {$open_count eq "0"} "open nets after the eco stage: $open_count"
   check {$antennas eq "0"} "antenna violations after the eco stage: $antennas"
   if {$have_eco} {
     check {[dict get $route antenna_violations] == 0} "antenna violations on a fresh check: [dict get $route antenna_violations]"
