@@ -682,6 +682,16 @@ HANDOFF_REPORT ?= $(BUILD)/reports/handoff_figures.txt
 HANDOFF_WORK ?= $(basename $(HANDOFF_REPORT))
 HANDOFF_ENV = HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_REPORT=$(HANDOFF_REPORT) HANDOFF_WORK=$(HANDOFF_WORK)
 
+# Layout reports beyond sign-off, on the final GDS: the kit's density deck,
+# and its antenna deck with the ratios summed from Metal1 up and only a diode
+# on the net counted as protection (scripts/layout_reports.py). Reports, not
+# checks: they fail only when a deck cannot run or be read. About 13 minutes
+# each at one thread.
+LAYOUT_REPORTS := $(BUILD)/layout_reports
+.PHONY: density-report antenna-report
+density-report antenna-report:
+	python3 scripts/layout_reports.py $(patsubst %-report,%,$@) $(BUILD)/6_final.gds $(TOP) $(LAYOUT_REPORTS) $(THREADS)
+
 .PHONY: handoff-figures handoff-figures-bad
 
 handoff-figures:
