@@ -3,16 +3,16 @@ aligner,bench_channel_latency_cycles,18
 aligner,bench_channel_throughput_pct,100
 aligner,bench_cycles,9998
 aligner,bench_estimate_latency_cycles,70
-aligner,cell_area_um2,1.0686e+06
+aligner,cell_area_um2,1.0383e+06
 aligner,core_area_um2,3.00726e+06
 aligner,die_area_um2,3.1883e+06
-aligner,excepted_endpoints,15646
+aligner,excepted_endpoints,15690
 aligner,exceptions,16
-aligner,hold_slack_ns,0.015219
+aligner,hold_slack_ns,0.074902
 aligner,max_delays_ns,8.5
 aligner,period_ns,8.5
-aligner,power_mw,77.7925
-aligner,setup_slack_ns,0.378896
-aligner,synth_cells,113672
-aligner,timed_endpoints,47284
-aligner,wire_length_um,3.3349e+06
+aligner,power_mw,45.2285
+aligner,setup_slack_ns,0.312816
+aligner,synth_cells,114230
+aligner,timed_endpoints,47367
+aligner,wire_length_um,3.33244e+06

@@ -1,13 +1,15 @@
-Hand-off views of run 14 and their read-back
+Hand-off views of run 17 and their read-back
 ============================================
 
 The aligner goes to the chip as a hard block, and ``make views`` writes the
 views that the chip needs from the final database. The views below are those
-of run 14 (release 1.0.1, commit f904e21), written inside its ``make
+of run 17 (release 1.1, commit ac38d08), written inside its ``make
 signoff`` from its final database, and this record reads them back. They are
 build output and are not committed. ``make views-readback`` was run on run
-14's build folder after its sign-off, in fresh OpenROAD sessions, against that
-sign-off's functional timing (``signoff/full/timing/func``).
+17's build folder after its sign-off, in fresh OpenROAD sessions, against that
+sign-off's functional timing (``signoff/full/timing/func``). Run 14's
+read-back (release 1.0.1), which this record replaces, gave the same result
+except for the one port discussed under "Read-back against sign-off".
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +49,7 @@ signal pins, and covers the supply pins on TopMetal1. ``flow/views_lef.tcl``
 keeps its pins and writes the obstructions anew: Metal1 to Metal5 are
 covered over the whole die except a clearance around each signal pin, and
 TopMetal1 over the grid's extent less the supply straps. TopMetal2 stays
-free. ``scripts/readback_lef.tcl`` read the abstract beside run 14's final
+free. ``scripts/readback_lef.tcl`` read the abstract beside run 17's final
 database and passed every item: outline and class, 288 pins with their
 directions, uses and shapes (87 on the west edge and 117 on the east edge on
 Metal3, 82 on the north edge on Metal2, and ``VDD`` and ``VSS`` with 46
@@ -97,10 +99,11 @@ written in five steps, each in a session of its own:
    port reads more than 20 ps easier than in step 2.
 
 The top reads 122 inputs with setup and hold and 158 outputs. ``make
-views-bad`` runs the last check on the raw model, which fails it (the first
-line is ``FAIL w_ch_valid setup: the model is 0.249 ns optimistic``).
+views-bad`` runs the last check on the raw model, which fails it (in run 17
+the first line is ``FAIL w_ch_valid setup: the model is 0.233 ns
+optimistic``).
 
-.. list-table:: Largest optimism of the raw and the delivered models at any port, run 14 (ns)
+.. list-table:: Largest optimism of the raw and the delivered models at any port, run 17 (ns)
    :header-rows: 1
 
    * - figure
@@ -111,36 +114,37 @@ line is ``FAIL w_ch_valid setup: the model is 0.249 ns optimistic``).
      - fast, raw
      - fast
    * - setup requirement
-     - 0.311 (``n_reg_req``)
+     - 0.312 (``n_reg_req``)
      - 0.0001
-     - 0.193
+     - 0.192
      - 0.0001
-     - 0.128
+     - 0.126
      - 0.0001
    * - hold requirement
-     - 0.223 (``n_reg_wdata[23]``)
+     - 0.206 (``n_reg_req``)
      - 0.0001
-     - 0.138
+     - 0.125
      - 0.0001
-     - 0.091
+     - 0.081
      - 0.0001
    * - latest clock to output
-     - 0.166 (``n_reg_rdata[17]``)
+     - 0.162 (``n_reg_rdata[8]``)
      - 0.0001
-     - 0.099
+     - 0.097
      - 0.0001
-     - 0.061
+     - 0.060
      - 0.0001
    * - earliest clock to output
-     - 0.327 (``n_reg_rdata[17]``)
+     - 0.347 (``n_reg_rdata[28]``)
      - 0.0001
-     - 0.212
+     - 0.222
      - 0.0001
-     - 0.148
+     - 0.151
      - 0.0001
 
-Every port of the raw models was optimistic, by at least 0.07 ns for setup
-at the slow corner. The delivered models give every port's figure within
+Every port of the raw models was optimistic, by at least 0.05 ns for setup
+at the slow corner (``scripts/check_views_model.tcl`` on the raw read-back
+against step 2's figures, run by hand on run 17's build). The delivered models give every port's figure within
 0.1 ps of the block's, which is the rounding of the written tables, and are
 neither optimistic nor pessimistic beyond that.
 
@@ -156,12 +160,17 @@ arrival at its reference register. Sign-off names only the worst start of
 each endpoint, so an input whose endpoints also see worse paths from
 elsewhere is missing there (the counts in parentheses). Against sign-off the
 models are within 0.1 ps at every port where sign-off gives a figure, except
-the hold requirement of ``n_reg_req``, where they are 40, 24 and 15 ps
-pessimistic at the slow, typical and fast corners. Our own timing of that
-port agrees with the models. The difference was not traced further, and it
-errs on the safe side.
+the hold requirement of ``w_ch_valid``, where they are 539, 317 and 39 ps
+pessimistic at the slow, typical and fast corners. Sign-off's only hold line
+that starts at ``w_ch_valid`` ends at ``missing_pulse_reg/D`` (slack
++1.571 ns at the slow corner); the port's worst hold path ends at an
+endpoint where another start is worse, so sign-off does not name it, and
+the figure taken from sign-off is that of an easier path. Our own timing of
+every path from the port agrees with the models. The difference errs on the
+safe side. In run 14 the one such port was ``n_reg_req`` (40, 24 and 15 ps),
+and it is within 10 ps in run 17.
 
-.. list-table:: Models against the block, per port, run 14
+.. list-table:: Models against the block, per port, run 17
    :header-rows: 1
 
    * - corner
@@ -178,7 +187,7 @@ errs on the safe side.
      - sign-off
      - 77, 121, 158, 158
      - 0.0001 ns
-     - 0.040 ns (hold)
+     - 0.539 ns (hold, ``w_ch_valid``)
    * - typical
      - timed again
      - 122, 122, 158, 158
@@ -186,9 +195,9 @@ errs on the safe side.
      - 0.0001 ns
    * - typical
      - sign-off
-     - 77, 122, 158, 158
+     - 77, 121, 158, 158
      - 0.0001 ns
-     - 0.024 ns (hold)
+     - 0.317 ns (hold, ``w_ch_valid``)
    * - fast
      - timed again
      - 122, 122, 158, 158
@@ -196,9 +205,9 @@ errs on the safe side.
      - 0.0001 ns
    * - fast
      - sign-off
-     - 77, 122, 158, 158
+     - 77, 121, 158, 158
      - 0.0001 ns
-     - 0.015 ns (hold)
+     - 0.039 ns (hold, ``w_ch_valid``)
 
 The worst figure of each port group, with the undriven read-back beside the
 driven one:
@@ -215,73 +224,73 @@ driven one:
      - difference
    * - ``w_*``
      - setup
-     - 3.420
-     - 3.351
-     - 3.351 (67 of 69)
-     - 3.351
+     - 3.309
+     - 3.247
+     - 3.247 (67 of 69)
+     - 3.247
      - +0.000
    * - ``w_*``
      - hold
-     - 0.556
-     - 0.631
-     - 0.631 (68 of 69)
-     - 0.631
+     - 0.483
+     - 0.557
+     - 0.557
+     - 0.557
      - +0.000
    * - ``n_pulse_start``
      - setup
-     - -0.411
-     - -0.477
-     - -0.477
-     - -0.477
+     - -0.345
+     - -0.415
+     - -0.415
+     - -0.415
      - +0.000
    * - ``n_pulse_start``
      - hold
-     - 0.806
-     - 0.874
-     - 0.874
-     - 0.874
+     - 0.714
+     - 0.785
+     - 0.785
+     - 0.785
      - +0.000
    * - ``n_reg_* in``
      - setup
-     - 6.079
-     - 6.045
-     - 6.045 (1 of 44)
-     - 6.045
+     - 5.492
+     - 5.489
+     - 5.489 (1 of 44)
+     - 5.489
      - +0.000
    * - ``n_reg_* in``
      - hold
-     - -2.304
-     - -2.271
-     - -2.271
-     - -2.271
+     - -2.036
+     - -2.036
+     - -2.036 (43 of 44)
+     - -2.036
      - +0.000
    * - ``e_*``
      - clock-to-output, latest
-     - 2.627
-     - 2.717
-     - 2.717
-     - 2.717
+     - 2.783
+     - 2.873
+     - 2.873
+     - 2.873
      - +0.000
    * - ``e_*``
      - clock-to-output, earliest
-     - 1.684
-     - 1.774
-     - 1.774
-     - 1.774
+     - 1.599
+     - 1.690
+     - 1.690
+     - 1.690
      - +0.000
    * - ``n_reg_* out``
      - clock-to-output, latest
-     - 4.825
-     - 4.877
-     - 4.877
-     - 4.877
+     - 5.006
+     - 5.029
+     - 5.029
+     - 5.029
      - +0.000
    * - ``n_reg_* out``
      - clock-to-output, earliest
-     - 2.950
-     - 3.001
-     - 3.001
-     - 3.001
+     - 3.654
+     - 3.676
+     - 3.676
+     - 3.676
      - +0.000
 
 .. list-table:: typ corner (ns)
@@ -296,73 +305,73 @@ driven one:
      - difference
    * - ``w_*``
      - setup
-     - 1.927
-     - 1.878
-     - 1.878 (67 of 69)
-     - 1.878
+     - 1.897
+     - 1.852
+     - 1.852 (67 of 69)
+     - 1.852
      - +0.000
    * - ``w_*``
      - hold
-     - 0.429
-     - 0.481
-     - 0.481
-     - 0.481
+     - 0.360
+     - 0.412
+     - 0.412
+     - 0.412
      - +0.000
    * - ``n_pulse_start``
      - setup
-     - -0.353
-     - -0.400
-     - -0.400
-     - -0.400
+     - -0.285
+     - -0.334
+     - -0.334
+     - -0.334
      - +0.000
    * - ``n_pulse_start``
      - hold
-     - 0.601
-     - 0.649
-     - 0.649
-     - 0.649
+     - 0.512
+     - 0.563
+     - 0.563
+     - 0.563
      - +0.000
    * - ``n_reg_* in``
      - setup
-     - 3.705
-     - 3.681
-     - 3.681 (1 of 44)
-     - 3.681
+     - 3.376
+     - 3.374
+     - 3.374 (1 of 44)
+     - 3.374
      - +0.000
    * - ``n_reg_* in``
      - hold
-     - -1.419
-     - -1.395
-     - -1.395
-     - -1.395
+     - -1.268
+     - -1.268
+     - -1.268 (43 of 44)
+     - -1.268
      - +0.000
    * - ``e_*``
      - clock-to-output, latest
-     - 1.665
-     - 1.726
-     - 1.726
-     - 1.726
+     - 1.712
+     - 1.773
+     - 1.773
+     - 1.773
      - +0.000
    * - ``e_*``
      - clock-to-output, earliest
-     - 1.097
-     - 1.158
-     - 1.158
-     - 1.158
+     - 1.022
+     - 1.083
+     - 1.083
+     - 1.083
      - +0.000
    * - ``n_reg_* out``
      - clock-to-output, latest
-     - 2.982
-     - 3.017
-     - 3.017
-     - 3.017
+     - 3.073
+     - 3.086
+     - 3.086
+     - 3.086
      - +0.000
    * - ``n_reg_* out``
      - clock-to-output, earliest
-     - 1.833
-     - 1.868
-     - 1.868
-     - 1.868
+     - 2.258
+     - 2.271
+     - 2.271
+     - 2.271
      - +0.000
 
 .. list-table:: fast corner (ns)
@@ -377,73 +386,73 @@ driven one:
      - difference
    * - ``w_*``
      - setup
-     - 1.127
-     - 1.092
-     - 1.092 (67 of 69)
-     - 1.092
+     - 1.138
+     - 1.105
+     - 1.105 (67 of 69)
+     - 1.105
      - +0.000
    * - ``w_*``
      - hold
-     - 0.341
-     - 0.378
-     - 0.378
-     - 0.378
+     - 0.272
+     - 0.309
+     - 0.309
+     - 0.309
      - +0.000
    * - ``n_pulse_start``
      - setup
-     - -0.301
-     - -0.334
-     - -0.334
-     - -0.334
+     - -0.228
+     - -0.263
+     - -0.263
+     - -0.263
      - +0.000
    * - ``n_pulse_start``
      - hold
-     - 0.474
-     - 0.508
-     - 0.508
-     - 0.508
+     - 0.385
+     - 0.421
+     - 0.421
+     - 0.421
      - +0.000
    * - ``n_reg_* in``
      - setup
-     - 2.394
-     - 2.377
-     - 2.377 (1 of 44)
-     - 2.377
+     - 2.225
+     - 2.224
+     - 2.224 (1 of 44)
+     - 2.224
      - +0.000
    * - ``n_reg_* in``
      - hold
-     - -0.945
-     - -0.928
-     - -0.928
-     - -0.928
+     - -0.862
+     - -0.862
+     - -0.862 (43 of 44)
+     - -0.862
      - +0.000
    * - ``e_*``
      - clock-to-output, latest
-     - 1.108
-     - 1.150
-     - 1.151
-     - 1.151
-     - -0.001
+     - 1.097
+     - 1.139
+     - 1.139
+     - 1.139
+     - +0.000
    * - ``e_*``
      - clock-to-output, earliest
-     - 0.755
-     - 0.797
-     - 0.797
-     - 0.797
+     - 0.686
+     - 0.729
+     - 0.729
+     - 0.729
      - +0.000
    * - ``n_reg_* out``
      - clock-to-output, latest
-     - 1.986
-     - 2.009
-     - 2.009
-     - 2.009
+     - 2.021
+     - 2.030
+     - 2.030
+     - 2.030
      - +0.000
    * - ``n_reg_* out``
      - clock-to-output, earliest
-     - 1.223
-     - 1.246
-     - 1.246
-     - 1.246
+     - 1.493
+     - 1.501
+     - 1.501
+     - 1.501
      - +0.000
 
 "View" is the read-back without drivers, "view, driven" the one with the
