@@ -107,9 +107,12 @@ where D changed, with three more reads on each of the eight macros. The
 capture registers take one clock per read, so their clock falls by the same
 factor. Over whole runs the reads per frame range from 8.02 (``test=code``) to
 9.65 (``test=stream_errors``), except in ``test=registers``, whose stream is
-mostly not written, so that most frames read all four taps (29.91). The power
-of the macros was not measured with the change, since no layout has been built
-from it.
+mostly not written, so that most frames read all four taps (29.91). In run
+17 (release 1.1) each buffer macro read 1,270 to 1,274 times over the whole
+workload run against 4,992 in release 1.0, and the eight macros drew
+9.95 mW by counted accesses (``make check-power``) where release 1.0's drew
+21.9 mW; sign-off's own power check, which weighs the enables as
+independent, read 2.98 mW against 13.34 mW (see the power page).
 
 Latency
 -------
@@ -121,7 +124,7 @@ within 3 LSB, and counts the edges between that sample and the output. Every
 run also compares each east output with the reference model's output for the
 slot sampled 18 edges earlier, so any other latency fails the run.
 
-.. list-table:: Channel latency measured by the testbench in run 14's sign-off bench
+.. list-table:: Channel latency measured by the testbench in run 17's sign-off bench
    :header-rows: 1
 
    * - D
@@ -150,7 +153,7 @@ slot sampled 18 edges earlier, so any other latency fails the run.
      - 18
      - 4,098
 
-The latency was measured at these three values of D only. Run 14's
-sign-off bench (release 1.0.1, commit f904e21) ran the RTL and testbench of
-f5d1c49, and the sign-off benches of runs 11 and 13 measured the same four
-latencies.
+The latency was measured at these three values of D only. Run 17's
+sign-off bench (release 1.1, commit ac38d08) ran release 1.1's RTL with the
+locked testbench, and the sign-off benches of runs 11, 13 and 14 (RTL of
+f5d1c49) measured the same four latencies.

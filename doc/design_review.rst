@@ -7,18 +7,19 @@ to S6. Each row gives the failing case, its severity, the fix (or the reason
 for none) and the bench run or flow run that checks it, with its result.
 Bench runs are named by their plusargs (``test=NAME``).
 
-The results are those of run 14, ``make signoff RECORD=1 THREADS=8`` in a
-clean clone of commit f904e21 (release 1.0.1), whose RTL, reference model
-and testbench are those of f5d1c49. "Passes" means that the run passed in
-the bench of run 14's sign-off. All nine bench runs passed there, and each
+The results are those of run 17, ``make signoff RECORD=1 THREADS=8`` in a
+clean clone of commit ac38d08 (release 1.1), with release 1.1's RTL and the
+locked reference model and testbench. "Passes" means that the run passed in
+the bench of run 17's sign-off. All nine bench runs passed there, and each
 also passed as a gate-level simulation of the synthesized and the final
 netlist, from three random starts and from all ones. Flow figures are from
-run 14 as well.
+run 17 as well.
 
 Rows B1 to B5 came with the delay buffer's kept taps (commit 7892ccc, after
-release 1.0), and their results are from that commit, not from run 11: the
+release 1.0). Their results were first taken on that commit, with the
 sign-off bench (``signoff run signoff/aligner.toml --only lock,design,bench``)
-and ``make check-buffer-reads``. The check counts, for each bench run, the
+and ``make check-buffer-reads``, and both passed again in run 17, whose
+check gave the same counts as the table below. The check counts, for each bench run, the
 frames of each case whose output leaves the buffer valid, since only those
 reach the bench's comparison with the reference model (table below). Kept
 taps change nothing outside the capture registers, and those only in the
@@ -31,7 +32,10 @@ The clock gates added to the input stage, NCO, correlator and register file
 after release 1.0 brought the cases G1 to G7. Their results are those of the
 sign-off function checks (lock, design, bench, coverage and mutants) and of
 ``make rtl-checks`` on the RTL of commit 93a4096, and of the same nine bench
-runs compared signal by signal with the RTL of release 1.0.
+runs compared signal by signal with the RTL of release 1.0. Run 17's
+sign-off passed the same function checks, the gate-level simulations and
+the ``rtl`` equivalence of the final netlist with the RTL on release 1.1's
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +69,9 @@ runs compared signal by signal with the RTL of release 1.0.
      - high
      - Read data is loaded into a ``clk_reg`` register on the edge that
        raises ``n_reg_ack``.
-     - ``test=registers`` passes. Run 14's sign-off timed every
-       ``n_reg_*`` port: setup +12.359 ns in and +14.720 ns out (slow
-       corner), hold +0.155 ns in and +0.019 ns out (fast corner)
+     - ``test=registers`` passes. Run 17's sign-off timed every
+       ``n_reg_*`` port: setup +12.690 ns in and +14.792 ns out (slow
+       corner), hold +0.140 ns in and +0.223 ns out (fast corner)
    * - R4
      - A core reset just after done rises still lets ``n_reg_ack`` rise, and a
        register reset clears the held address under a waiting code write.
@@ -95,7 +99,7 @@ runs compared signal by signal with the RTL of release 1.0.
      - medium
      - The code memory moved into the band and the notch shrank to about
        120 um, so each row needs about 1,807 um.
-     - run 14: rows of 1,806.56 um in a core of 2,209.92 um (the frozen
+     - run 17: rows of 1,806.56 um in a core of 2,209.92 um (the frozen
        floorplan). Sign-off ``placement`` passes, and ``make check-floorplan``
        passes on the final database inside the run
    * - R8
@@ -110,14 +114,14 @@ runs compared signal by signal with the RTL of release 1.0.
        netlist differs from the RTL in gate simulation.
      - medium
      - A channel's output is invalid until D + 3 of its samples are written.
-     - ``test=resets`` passes. Run 14's sign-off ``gatesim`` passes every
+     - ``test=resets`` passes. Run 17's sign-off ``gatesim`` passes every
        run on both netlists from three random starts and all ones
    * - R10
      - ``cells = 66000`` with the check's ratio of 1.5 admits 99,000 cells.
      - medium
      - No change. The figure bounds a runaway netlist. The size is set by
        the lag count from the first synthesis.
-     - run 14, sign-off ``size``: 54,534 logic cells at 12 lags
+     - run 17, sign-off ``size``: 54,809 logic cells at 12 lags
    * - R11
      - A code load during an open window corrupts that pulse.
      - low
@@ -127,8 +131,8 @@ runs compared signal by signal with the RTL of release 1.0.
      - Delay range and hold repair were understated.
      - low
      - D is 2 to 510. About 1,000 hold cells are budgeted.
-     - ``test=delay_limits`` passes. Run 14 met hold at every corner
-       (+0.015 ns at the fast corner) with 1,316 hold buffers and 139 memory
+     - ``test=delay_limits`` passes. Run 17 met hold at every corner
+       (+0.075 ns at the fast corner) with 1,476 hold buffers and 124 memory
        delay cells in the final netlist, about one and a half times the
        budget
    * - S1

@@ -4,13 +4,15 @@ Integration notes
 The aligner is delivered as a hard block of 2259.92 x 1410.80 um with pins on
 its west, north and east edges and its own supply grid, whose pins are
 TopMetal1 straps. TopMetal2 is left free for the chip. Every figure on this
-page describes release 1.0.1 and comes from run 14, ``make signoff RECORD=1
-THREADS=8`` in a clean clone of commit f904e21 with an empty build folder.
+page describes release 1.1 and comes from run 17, ``make signoff RECORD=1
+THREADS=8`` in a clean clone of commit ac38d08 with an empty build folder.
 The figures were read from that run's final database, its extracted
 parasitics and its sign-off report by ``make handoff-figures``, which writes
-them all to ``build/aligner/reports/handoff_figures.txt``. The layout of
-release 1.0.1 is the layout of release 1.0, since the two commits differ only
-in how the timing models are written.
+them all to ``build/aligner/reports/handoff_figures.txt``, except where a
+row names another command. Release 1.1 has the outline, pins, clocks, port
+budgets and function of release 1.0 and a new layout: its clock tree, clock
+gates, delay buffer schedule and core reset tree changed to save power (see
+:doc:`power`).
 
 Pins
 ----
@@ -50,14 +52,15 @@ positions below are pin centres from the die's lower left corner.
      - Metal3
      - y = 656.68 to 754.12
 
-Every ``e_*`` output leaves a flop through one ``sg13g2_buf_1``. The
-``n_reg_*`` outputs leave their flops through three or four hold delay cells
-(``sg13g2_dlygate4sd3_1``) and an output buffer, and nine of them have one
-more delay cell at the pin, because their hold at the fast corner needs it.
-Seven ``scan_out`` pins have a flop and a buffer, and ``scan_out[7]`` has two
-delay cells and two buffers. Routed signal wires inside the block use Metal2
-to Metal5 (3,334,901 um, sign-off ``routing``), and Metal1 carries only the
-cells and the row rails.
+110 of the 117 ``e_*`` outputs leave a flop through one ``sg13g2_buf_1``;
+six have a hold delay cell (``sg13g2_dlygate4sd3_1``) in front of the
+buffer and one a second buffer. The 33 ``n_reg_*`` outputs leave their flops
+through three or four hold delay cells and an output buffer, and 20 of them
+have one more delay cell at the pin, because their hold at the fast corner
+needs it. Seven ``scan_out`` pins have a flop and a buffer, and
+``scan_out[7]`` has two delay cells and two buffers. Routed signal wires
+inside the block use Metal2 to Metal5 (3,332,441 um, sign-off ``routing``),
+and Metal1 carries only the cells and the row rails.
 
 Supplies
 --------
@@ -84,15 +87,18 @@ TopMetal2.
      - 46 TopMetal1 shapes each for ``VDD`` and ``VSS``
      - final database
    * - power on the bench workload (typical corner, 8.5 ns)
-     - 77.79 mW (18.74 mW clock, 13.39 mW memories, 0.016 mW leakage)
+     - 45.23 mW (6.55 mW clock, 3.03 mW memories, 0.015 mW leakage)
      - sign-off ``power``
+   * - the same, with the memories' accesses counted
+     - 52.81 mW (10.00 mW memories)
+     - ``make check-power`` inside the run
    * - static IR drop, ``VDD``
-     - 0.082% (0.98 mV), worst at the ``clk_core`` root buffer
-       ``clkbuf_tree_1`` in the north notch
+     - 0.051% (0.61 mV), worst at the ``clk_core`` root buffer
+       ``clkbuf_tree_433`` in the north notch
      - sign-off ``ir``
    * - static IR drop, ``VSS``
-     - 0.037% (0.45 mV), worst at the clock buffer ``clkbuf_tree_2`` near
-       the middle of the core
+     - 0.031% (0.37 mV), worst at the clock buffer ``clkbuf_tree_2``, 56%
+       across and 39% up the die
      - sign-off ``ir``
 
 The drop is computed with ideal supplies at the TopMetal1 pins. The
@@ -100,8 +106,10 @@ specification's 3% limit applies to the block alone, so the chip must budget
 its own drop down to TopMetal1 on top of it. The power leaves out glitch
 power, because the activity comes from a simulation without cell delays.
 Sign-off weighs the memories' enables as if they were independent, which
-reads the memories' power low: counted by their accesses on the workload,
-the eight delay buffers draw 21.9 mW and not 13.34 mW.
+reads the memories' power low. Counted by their accesses on the workload
+(``make check-power``, the power estimate on the final database), the nine
+memories draw 10.00 mW and not 3.03 mW, and the block 52.81 mW. Budget the
+block's supply with the counted figure.
 
 Clocks
 ------
@@ -109,14 +117,17 @@ Clocks
 ``clk_core`` (117.6 MHz, 8.5 ns) and ``clk_reg`` (25 MHz, 40 ns) are
 independent. No phase relation is assumed, and the chip must not add one by
 constraint. Each clock has its own tree inside the block, built by the
-flow's clock tree stage from ``sg13g2_buf_16`` roots just below the clock
-pins in the north notch (two for ``clk_core``, one for ``clk_reg``). No clock
-net drives more than eight loads, and the inner clock nets are routed on
-Metal4 and Metal5 (96% of their 118,143 um). The ``clk_core`` tree holds
-404 ``sg13g2_buf_16``, 1,672 ``sg13g2_buf_8`` and 30 clock gates. The 1,588
-flops behind the gates of the second root sit five cells below the clock pin
-and the other 6,048 flops six cells below it. The ``clk_reg`` tree has 28
-buffers, four cells deep.
+flow's clock tree stage just below the clock pins in the north notch: two
+``sg13g2_buf_16`` roots for ``clk_core`` and one ``sg13g2_buf_2`` root for
+``clk_reg``. No clock net drives more than eight loads, and the inner clock
+nets are routed on Metal4 and Metal5 (96% of their 101,831 um). The
+``clk_core`` tree holds 37 ``sg13g2_buf_16``, 420 ``sg13g2_buf_8``, 391
+``sg13g2_buf_4``, 461 ``sg13g2_buf_2`` and 41 clock gates
+(``sg13g2_slgcp_1``). Of its 7,646 flops, the 1,588 behind the gates of the
+second root sit five cells below the clock pin, 1,606 gated flops and the
+2,482 ungated flops six cells below it, and 1,970 gated flops seven cells
+below it; the nine memories sit six cells below it. The ``clk_reg`` tree has
+15 buffers, four cells deep.
 
 The chip sees the insertion delays below between the clock pin and the
 block's registers. To balance the chip's clock to the block, use the mean
@@ -135,43 +146,43 @@ every corner.
      - mean
      - skew
    * - ``clk_core``
-     - 7,636
+     - 7,646
      - slow
-     - 1.279 to 1.707
-     - 1.423
-     - 0.429
+     - 1.201 to 1.695
+     - 1.416
+     - 0.494
    * - ``clk_core``
-     - 7,636
+     - 7,646
      - typical
-     - 0.847 to 1.130
-     - 0.956
-     - 0.283
+     - 0.795 to 1.124
+     - 0.929
+     - 0.329
    * - ``clk_core``
-     - 7,636
+     - 7,646
      - fast
-     - 0.576 to 0.800
-     - 0.680
-     - 0.224
+     - 0.553 to 0.788
+     - 0.640
+     - 0.235
    * - ``clk_reg``
      - 81
      - slow
-     - 0.551 to 0.565
-     - 0.557
-     - 0.013
+     - 0.702 to 0.839
+     - 0.769
+     - 0.137
    * - ``clk_reg``
      - 81
      - typical
-     - 0.352 to 0.364
-     - 0.357
-     - 0.012
+     - 0.427 to 0.510
+     - 0.468
+     - 0.083
    * - ``clk_reg``
      - 81
      - fast
-     - 0.241 to 0.252
-     - 0.246
-     - 0.010
+     - 0.273 to 0.324
+     - 0.298
+     - 0.051
 
-Each memory's clock pin hangs on the register tree near the memory, and it is
+Each memory's clock pin has a tree buffer of its own beside it, and it is
 clocked up to 0.15 ns before the mean of the flops at the slow corner.
 
 .. list-table:: Clock arrival at the memories' clock pins (ns)
@@ -182,50 +193,54 @@ clocked up to 0.15 ns before the mean of the flops at the slow corner.
      - typical
      - fast
    * - ``u_buffer.g_channel[0].u_ram.u_macro``
-     - 1.374
-     - 0.928
-     - 0.669
-   * - ``u_buffer.g_channel[1].u_ram.u_macro``
-     - 1.327
-     - 0.889
-     - 0.637
-   * - ``u_buffer.g_channel[2].u_ram.u_macro``
-     - 1.305
-     - 0.872
+     - 1.348
+     - 0.892
      - 0.624
+   * - ``u_buffer.g_channel[1].u_ram.u_macro``
+     - 1.386
+     - 0.921
+     - 0.643
+   * - ``u_buffer.g_channel[2].u_ram.u_macro``
+     - 1.284
+     - 0.847
+     - 0.591
    * - ``u_buffer.g_channel[3].u_ram.u_macro``
-     - 1.326
-     - 0.895
-     - 0.646
-   * - ``u_buffer.g_channel[4].u_ram.u_macro``
-     - 1.395
-     - 0.945
-     - 0.683
-   * - ``u_buffer.g_channel[5].u_ram.u_macro``
-     - 1.287
-     - 0.863
-     - 0.620
-   * - ``u_buffer.g_channel[6].u_ram.u_macro``
-     - 1.270
-     - 0.850
-     - 0.610
-   * - ``u_buffer.g_channel[7].u_ram.u_macro``
-     - 1.336
-     - 0.902
-     - 0.652
-   * - ``u_correlator.u_code_ram.u_macro``
      - 1.331
-     - 0.893
-     - 0.640
+     - 0.881
+     - 0.618
+   * - ``u_buffer.g_channel[4].u_ram.u_macro``
+     - 1.368
+     - 0.902
+     - 0.628
+   * - ``u_buffer.g_channel[5].u_ram.u_macro``
+     - 1.289
+     - 0.843
+     - 0.585
+   * - ``u_buffer.g_channel[6].u_ram.u_macro``
+     - 1.345
+     - 0.878
+     - 0.607
+   * - ``u_buffer.g_channel[7].u_ram.u_macro``
+     - 1.270
+     - 0.838
+     - 0.587
+   * - ``u_correlator.u_code_ram.u_macro``
+     - 1.387
+     - 0.910
+     - 0.632
 
 Sign-off reports the slow-corner ``clk_core`` figures as ``clock_latency_ns``
-(1.423) and ``clock_skew_ns`` (0.429). The 212 ``clk_core`` port registers
-lie within 0.130 ns of the mean and the 77 ``clk_reg`` port registers within
-0.007 ns at the slow corner, against the specification's 0.5 and 1.2 ns. The
-clock slew at the flops is at most 171 ps at the slow corner, 110 ps at the
-typical and 72 ps at the fast corner. The clock tree stage's own estimate
-from the placement read 1.285 to 1.622 ns for ``clk_core`` at the slow corner
-(skew 0.337 ns), but the extracted figures above are the ones to balance to.
+(1.416) and ``clock_skew_ns`` (0.494). The 214 ``clk_core`` port registers
+lie within 0.239 ns of the mean and the 78 ``clk_reg`` port registers within
+0.070 ns at the slow corner (sign-off ``clocks``), against the
+specification's 0.5 and 1.2 ns. The clock slew at the flops is at most
+156 ps at the slow corner, 99 ps at the typical and 65 ps at the fast
+corner. The clock tree stage's own estimate from the placement read 1.233 to
+1.732 ns for ``clk_core`` at the slow corner (skew 0.499 ns), but the
+extracted figures above are the ones to balance to. The ``clk_core`` skew is
+larger than release 1.0's (0.429 ns), because the tree's leaves now take
+eight flops each and its gated branches are balanced more coarsely; the
+block's own timing closes with it.
 
 Resets
 ------
@@ -257,11 +272,14 @@ each reset pin to its synchronizer by 8.5 ns.
 The code memory is not cleared by either reset. In test mode (``test_mode`` =
 1) the synchronizers are bypassed and the reset pins drive the flops directly.
 
-Inside release 1.0.1 the core reset runs from its synchronizer through the
-test-mode mux and the placement's repair buffers, one to nine levels deep,
-to the core flops, and its release meets recovery with about 2.6 ns in hand
-at the slow corner (``make reset-tree-report``). The work towards release 1.1
-replaces them by a planned tree of five buffer levels (run 16).
+Inside the block the core reset runs from its synchronizer through the
+test-mode mux (``sg13g2_o21ai_1``) into a planned tree of 1,195 buffers,
+five levels from a ``sg13g2_buf_16`` beside the mux, to the 7,612 core reset
+pins. On run 17's final database with the placement's parasitics, ``make
+reset-tree-report`` reads a slew of 0.300 ns at the reset pins, recovery met
+with 4.632 ns in hand at the slow corner and removal with 0.811 ns at the
+fast corner. The register-port reset (81 flops) is still distributed by the
+placement's repair buffers.
 
 Port timing
 -----------
@@ -319,58 +337,58 @@ figures at all three corners.
      - hold, typical
      - hold, fast
    * - ``w_*``
-     - +0.379
-     - +2.342
-     - +3.423
-     - +0.646
-     - +0.352
-     - +0.197
-   * - ``n_pulse_start``
-     - +2.906
-     - +3.320
-     - +3.549
+     - +0.479
+     - +2.405
+     - +3.457
+     - +0.702
      - +0.403
-     - +0.184
-     - +0.067
+     - +0.233
+   * - ``n_pulse_start``
+     - +2.841
+     - +3.290
+     - +3.525
+     - +0.473
+     - +0.251
+     - +0.121
    * - ``e_*``
-     - +3.653
-     - +4.154
-     - +4.435
-     - +0.397
-     - +0.225
-     - +0.122
+     - +3.501
+     - +4.070
+     - +4.398
+     - +0.331
+     - +0.168
+     - +0.087
    * - ``n_reg_*`` inputs
-     - +12.359
-     - +14.936
-     - +16.359
-     - +1.790
-     - +0.727
-     - +0.155
+     - +12.690
+     - +15.126
+     - +16.459
+     - +1.764
+     - +0.708
+     - +0.140
    * - ``n_reg_*`` outputs
-     - +14.720
-     - +16.366
-     - +17.255
-     - +1.482
-     - +0.536
-     - +0.019
+     - +14.792
+     - +16.413
+     - +17.288
+     - +1.949
+     - +0.831
+     - +0.223
    * - ``scan_in``
-     - +3.766
-     - +4.335
-     - +4.655
-     - +0.448
-     - +0.190
-     - +0.064
+     - +3.438
+     - +4.149
+     - +4.537
+     - +0.573
+     - +0.285
+     - +0.127
    * - ``scan_out``
-     - +3.592
-     - +4.089
-     - +4.353
-     - +0.628
-     - +0.377
-     - +0.113
+     - +3.334
+     - +3.931
+     - +4.278
+     - +0.556
+     - +0.311
+     - +0.186
    * - ``rst_*`` (recovery)
-     - +7.531
-     - +7.946
-     - +8.172
+     - +7.600
+     - +7.985
+     - +8.193
      - none
      - none
      - none
@@ -386,66 +404,66 @@ figures at all three corners.
      - hold, typical
      - hold, fast
    * - ``w_*``
-     - +31.879
-     - +33.842
-     - +34.923
-     - +0.646
-     - +0.352
-     - +0.197
-   * - ``n_pulse_start``
-     - +34.406
-     - +34.820
-     - +35.049
+     - +31.979
+     - +33.905
+     - +34.957
+     - +0.702
      - +0.403
-     - +0.184
-     - +0.067
+     - +0.233
+   * - ``n_pulse_start``
+     - +34.341
+     - +34.790
+     - +35.025
+     - +0.473
+     - +0.251
+     - +0.121
    * - ``e_*``
-     - +35.153
-     - +35.654
-     - +35.935
-     - +0.397
-     - +0.225
-     - +0.122
+     - +35.001
+     - +35.570
+     - +35.898
+     - +0.331
+     - +0.168
+     - +0.087
    * - ``n_reg_*`` inputs
-     - +12.359
-     - +14.936
-     - +16.359
-     - +1.790
-     - +0.727
-     - +0.155
+     - +12.690
+     - +15.126
+     - +16.459
+     - +1.764
+     - +0.708
+     - +0.140
    * - ``n_reg_*`` outputs
-     - +14.720
-     - +16.366
-     - +17.255
-     - +1.482
-     - +0.536
-     - +0.019
+     - +14.792
+     - +16.413
+     - +17.288
+     - +1.949
+     - +0.831
+     - +0.223
    * - ``scan_in``
-     - +25.558
-     - +26.913
-     - +27.637
-     - +0.448
-     - +0.190
-     - +0.064
+     - +25.294
+     - +26.762
+     - +27.556
+     - +0.573
+     - +0.285
+     - +0.127
    * - ``scan_out``
-     - +25.737
-     - +27.022
-     - +27.741
-     - +0.628
-     - +0.377
-     - +0.113
+     - +25.391
+     - +26.833
+     - +27.636
+     - +0.556
+     - +0.311
+     - +0.186
    * - ``rst_*`` (recovery)
-     - +3.207
-     - +5.282
-     - +6.490
+     - +3.836
+     - +5.718
+     - +6.802
      - none
      - none
      - none
 
 The tightest port path is ``w_ch_valid`` into ``sample_frame[8]_reg`` at the
 slow corner, which runs from the west edge through the port's input buffer
-and the frame counter's logic. The smallest hold slack at a port is at
-``n_reg_rdata[24]`` at the fast corner. The reset pins have no hold or
+and the frame counter's logic. The smallest hold slack at a port is at the
+output ``e_est_data[29]`` at the fast corner. The reset pins have no hold or
 removal check, because the raw resets are released through synchronizers.
 
 Software start-up
@@ -472,12 +490,12 @@ must be shifted on its own clock.
    * - chains
      - clock
      - flops per chain
-   * - 0
+   * - 0, 1, 2, 4, 5
      - ``clk_core``
-     - 1,090
-   * - 1 to 6
+     - 1,092
+   * - 3, 6
      - ``clk_core``
-     - 1,091
+     - 1,093
    * - 7
      - ``clk_reg``
      - 81
@@ -491,10 +509,17 @@ been generated.
 Fill and density
 ----------------
 
-The rows are closed with the kit's filler cells (117,413 of them). The block
-has no metal fill and its metal density was not checked, so fill and the
-density rules are the chip's, run over the block's area together with the
-chip.
+The rows are closed with the kit's filler cells (120,036 of them). The block
+has no metal or active fill. ``make density-report`` ran the kit's density
+deck on run 17's GDS (a report beside sign-off, which does not check
+density): every metal from Metal1 to TopMetal2 and Activ lie below the
+global minimum (Activ 31.9% against 35%, Metal1 26.2%, Metal2 13.9%, Metal3
+17.0%, Metal4 14.5% and Metal5 17.3% against 35%, TopMetal1 16.3% and
+TopMetal2 0% against 25%), and 15 of the 800 x 800 um windows miss the
+25% window minimum on each of Metal2 to Metal5 (2 on Metal1). GatPoly
+(22.4%) meets its minimum. Fill is therefore the chip's: its fill run must
+cover the block's area together with the chip, and the chip's density
+check then judges the filled block.
 
 Hand-off views
 --------------
@@ -539,11 +564,14 @@ chip's derates to its own cells only, since applied to the model as well they
 count the block's variation twice. The reset pins carry the recovery bound of
 the constraints and no hold.
 
-Run 14's views were read back under an empty top at each corner (the run
-record *Hand-off views of run 14 and their read-back*). At every data port,
+Run 17's views were read back under an empty top at each corner (the run
+record *Hand-off views of run 17 and their read-back*). At every data port,
 each setup and hold requirement and each latest and earliest clock-to-output
-time of the models was within 0.1 ps of the block's own timing and of
-sign-off's. In the same run the abstract was read back beside the final
+time of the models was within 0.1 ps of the block's own timing, and of
+sign-off's wherever sign-off names the port's worst path; at ``w_ch_valid``
+the models' hold requirement is up to 0.54 ns larger than the figure taken
+from sign-off's only hold line at that port, which is not the port's worst
+path, so the models err on the safe side there. In the same run the abstract was read back beside the final
 database and every pin and obstruction was found as written, and each mode's
 constraints gave the same 3,384 port arrivals and required times as the
 session that wrote them. ``make views-bad`` showed these checks failing on all
@@ -552,11 +580,11 @@ five of their bad cases.
 Sign-off state
 --------------
 
-Run 14 met setup and hold at every corner of both modes. Sign-off reads
+Run 17 met setup and hold at every corner of both modes. Sign-off reads
 recovery and removal with setup and hold, and reports the worse of setup and
 recovery in each row below.
 
-.. list-table:: Worst slack in run 14's sign-off (ns)
+.. list-table:: Worst slack in run 17's sign-off (ns)
    :header-rows: 1
 
    * - mode
@@ -565,33 +593,36 @@ recovery in each row below.
      - hold
    * - ``func``
      - slow
-     - +0.379
-     - +0.223
+     - +0.313
+     - +0.253
    * - ``func``
      - typical
-     - +2.342
-     - +0.113
+     - +2.405
+     - +0.147
    * - ``func``
      - fast
-     - +3.423
-     - +0.015
+     - +3.457
+     - +0.075
    * - ``shift``
      - slow
-     - +3.207
-     - +0.223
+     - +3.836
+     - +0.253
    * - ``shift``
      - typical
-     - +5.282
-     - +0.113
+     - +5.718
+     - +0.147
    * - ``shift``
      - fast
-     - +6.490
-     - +0.015
+     - +6.802
+     - +0.075
 
-The worst setup path in functional mode runs from ``w_ch_valid`` to
-``sample_frame[8]_reg``, and in shift mode it is the recovery of
-``rst_core_n`` at ``u_input.stage_mu[5]_reg``. The worst hold path is a scan
-hop from ``n_reg_rdata[24]_reg`` to ``n_reg_rdata[26]_reg`` at the fast
+The worst setup path in functional mode runs inside the NCO, from
+``u_nco.g_engine[0].iteration[0]_reg`` to ``u_nco.engine_y[39]_reg`` at the
+slow corner, and from ``w_ch_valid`` to ``sample_frame[8]_reg`` at the
+typical and fast corners. In shift mode it is the path from ``rst_core_n``
+(which the test mode's bypass joins to the reset logic directly) to the
+enable of the estimator's clock gate. The worst hold path is
+``ref_data[2]_reg`` to ``u_correlator.stage_neg_q[36]_reg`` at the fast
 corner. Sign-off ended with this line:
 
 .. code-block:: text
@@ -614,9 +645,8 @@ Sign-off leaves the items below open, in whole or in part.
      - black boxes in DRC and LVS (the kit's macros)
    * - equivalence with the RTL
      - proved with ``scan_en`` = 0 and ``test_mode`` = 0 only, and without the
-       ``scan_out`` ports. Two of 24,754 compare points
-       (``u_resampler.g_lane[0].b3[16]`` and ``u_resampler.g_lane[1].b3[16]``)
-       rest on 20,000 random cycles, not on a proof.
+       ``scan_out`` ports: 150 of 150 outputs, 7,775 registers' next states
+       and 1,338 memory inputs proved equal to the RTL
    * - crossings
      - checked for structure only. Gray coding, pulse widths and data
        stability are left to the bench, and the ``rst_core_n`` crossing is

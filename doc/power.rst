@@ -1,14 +1,18 @@
 Power
 =====
 
-The aligner draws 77.79 mW on the bench's workload at the typical corner
-(1.20 V, 25 C) in functional mode. The figure comes from the sign-off
-``power`` check of run 13 (release 1.0, commit 333c74d), which ran the
-workload on the final netlist, annotated all 224,201 pins with its activity
-and read the power with extracted parasitics. Most of it goes into the
-channel path, which takes one sample every cycle: the delay buffer with its
-eight memories, the resampler, the rotator, the NCO and the clock tree that
-drives their flops.
+Release 1.1 draws 45.23 mW on the bench's workload at the typical corner
+(1.20 V, 25 C) in functional mode, against 77.79 mW for release 1.0, 42%
+less. Both figures come from the sign-off ``power`` check: release 1.1's
+from run 17 (commit ac38d08), release 1.0's from run 13 (commit 333c74d).
+The check runs the workload on the final netlist, annotates every pin with
+its activity (223,922 pins in run 17, 224,201 in run 13) and reads the power
+with extracted parasitics. The project's goal of 66.0 mW
+(``signoff/aligner.toml``) is met at sign-off, and also by ``make
+check-power``, which counts the memories' accesses (52.81 mW in run 17, see
+By group). Most of the power goes into the channel path, which takes one
+sample every cycle: the delay buffer with its eight memories, the resampler,
+the rotator, the NCO and the clock tree that drives their flops.
 
 Workload
 --------
@@ -28,76 +32,82 @@ arrives in the reference stream inside its correlation window, which opens
 and the run ends 630 cycles after the last, so the run as a whole holds fewer
 pulses than a steady train at the same period.
 
-Each buffer memory is enabled in five cycles of every frame, four reads and
-one write (4,992 reads and 1,248 writes in the run). The code memory is read
-eight words a pulse and written once for each word of the code.
+In release 1.0 each buffer memory is enabled in five cycles of every frame,
+four reads and one write (4,992 reads and 1,248 writes in the run). In
+release 1.1 a channel reads only its newest tap while its D holds, so each
+buffer memory reads 1,270 to 1,274 times in the run and writes 1,248 or
+1,249 times (``power/6_final/memories.tsv`` of run 17's ``make
+check-power``). The code memory is read eight words a pulse and written once
+for each word of the code (56 reads and 8 writes in the run).
 
 By group
 --------
 
-The breakdown below is computed from the check's ``power/instances.tsv`` and
-the final netlist by ``make power-breakdown`` (``scripts/power_breakdown.py``),
-which fails on a malformed table. Each row holds the internal and switching
-power of its cells, and leakage is summed over all cells in a row of its own.
-The check's own groups map onto these: its clock power (18.74 mW) is the
-clock tree buffers and clock gates, its sequential power (29.73 mW) the
-flops, its combinational power (15.93 mW) the hold and repair buffers and the
-combinational cells, and its macro power (13.39 mW) the memories.
+The breakdowns below are computed from the check's ``power/instances.tsv``
+and the final netlist by ``make power-breakdown``
+(``scripts/power_breakdown.py``), which fails on a malformed table. Each row
+holds the internal and switching power of its cells, and leakage is summed
+over all cells in a row of its own. The check's own groups map onto these:
+its clock power is the clock tree buffers and clock gates, its sequential
+power the flops, its combinational power the hold and repair buffers and
+the combinational cells, and its macro power the memories.
 
-.. list-table:: Power by group, run 13, sign-off ``power`` check
+.. list-table:: Power by group, sign-off ``power`` check (mW)
    :header-rows: 1
 
    * - group
-     - cells
-     - mW
-     - share
+     - release 1.0, run 13
+     - release 1.1, run 17
+     - change
    * - clock tree buffers
-     - 2,104
-     - 18.66
-     - 24.0%
+     - 18.66 (2,104 cells)
+     - 6.41 (1,323 cells)
+     - -12.25
    * - clock gates
-     - 30
-     - 0.09
-     - 0.1%
+     - 0.09 (30)
+     - 0.09 (41)
+     - +0.01
    * - flops
-     - 7,717
-     - 29.73
-     - 38.2%
+     - 29.73 (7,717)
+     - 21.53 (7,727)
+     - -8.19
    * - memories, eight delay buffers
-     - 8
      - 13.34
-     - 17.1%
+     - 2.98
+     - -10.36
    * - memories, code memory
-     - 1
      - 0.05
-     - 0.1%
+     - 0.05
+     - 0.00
    * - hold and repair buffers
-     - 8,802
      - 4.52
-     - 5.8%
+     - 4.30
+     - -0.21
    * - combinational
-     - 47,922
      - 11.41
-     - 14.7%
+     - 9.85
+     - -1.56
    * - leakage (all cells)
-     -
      - 0.02
-     - 0.0%
+     - 0.01
+     - 0.00
    * - total
-     -
      - 77.79
-     - 100%
+     - 45.23
+     - -32.56 (-41.9%)
 
-The memories' figure is low. The macros' Liberty gives the energy of a clock
-edge for each combination of the three enables (36.0 pJ for a read and
+The memories' figures are low. The macros' Liberty gives the energy of a
+clock edge for each combination of the three enables (36.0 pJ for a read and
 42.3 pJ for a write of a delay buffer), and OpenSTA weighs each combination
 by the product of the enables' time-high fractions, as if they were
-independent. Our estimate, with the kit's Liberty and the activity of run
-13's placed database, gives 13.3 mW for the memories that way. Counting four
-reads and a write in every frame instead, a delay buffer draws 2.74 mW and
-not 1.66 mW, the eight of them draw 21.9 mW, and the block 87.0 mW with the
-rest of run 13's figures. The placement estimate below counts the accesses
-for that reason.
+independent. Counting the accesses of the workload instead, release 1.0's
+eight delay buffers draw 21.9 mW and not 13.34 mW, and release 1.1's draw
+9.95 mW and not 2.98 mW. ``make check-power`` therefore holds the estimate
+with counted accesses (see Placement estimate) to the same goal of 66.0 mW
+on the final database: it read 52.81 mW in run 17 (9.95 mW for the delay
+buffers, 0.05 mW for the code memory), where the same estimate on run 13's
+final database read 87.69 mW. With the accesses counted, release 1.1 draws
+40% less than release 1.0.
 
 By unit
 -------
@@ -109,101 +119,200 @@ neighbours belong to, where the cells that drive it count twice as much as
 those it drives. Hold and repair buffers thus belong to the unit whose paths
 they sit on, and the clock tree buffers form a row of their own.
 
-.. list-table:: Power by unit, run 13, sign-off ``power`` check (mW)
+.. list-table:: Power by unit, sign-off ``power`` check (mW)
    :header-rows: 1
 
    * - unit
-     - flops
-     - memories
-     - buffers
-     - combinational
-     - total
-     - share
+     - release 1.0, run 13
+     - of it flops
+     - release 1.1, run 17
+     - of it flops
+     - change
    * - delay buffer (``u_buffer``)
-     - 6.66
-     - 13.34
-     - 2.46
-     - 1.46
      - 23.95
-     - 30.8%
+     - 6.66
+     - 10.20
+     - 3.70
+     - -13.75
    * - clock tree
-     -
-     -
-     -
-     -
      - 18.66
-     - 24.0%
+     -
+     - 6.41
+     -
+     - -12.25
    * - resampler (``u_resampler``)
-     - 10.37
-     -
-     - 1.04
-     - 5.27
      - 16.69
-     - 21.5%
+     - 10.37
+     - 16.86
+     - 10.35
+     - +0.17
    * - correlator (``u_correlator``)
-     - 5.20
-     - 0.05
-     - 0.37
-     - 1.90
      - 7.55
-     - 9.7%
+     - 5.20
+     - 3.06
+     - 2.28
+     - -4.48
    * - rotator (``u_rotator``)
-     - 3.51
-     -
-     - 0.26
-     - 1.52
      - 5.29
-     - 6.8%
+     - 3.51
+     - 5.18
+     - 3.42
+     - -0.12
    * - NCO (``u_nco``)
-     - 2.05
-     -
-     - 0.37
-     - 1.22
      - 3.64
-     - 4.7%
+     - 2.05
+     - 2.83
+     - 1.21
+     - -0.81
    * - peak estimator (``u_estimator``)
-     - 0.85
-     -
-     - 0.01
-     - 0.02
      - 0.89
-     - 1.1%
+     - 0.85
+     - 0.36
+     - 0.33
+     - -0.53
    * - input stage (``u_input``)
-     - 0.61
-     -
-     - 0.00
-     - 0.01
      - 0.63
-     - 0.8%
+     - 0.61
+     - 0.09
+     - 0.08
+     - -0.54
    * - register file and port (``u_reg_file``, ``u_reg_port``)
-     - 0.27
-     -
-     - 0.00
-     - 0.00
      - 0.28
-     - 0.4%
+     - 0.27
+     - 0.07
+     - 0.06
+     - -0.21
    * - tracking loop (``u_loop``)
-     - 0.18
-     -
-     - 0.00
-     - 0.00
      - 0.20
-     - 0.3%
-   * - reset synchronizers
+     - 0.18
+     - 0.10
+     - 0.09
+     - -0.10
+   * - reset synchronizers and reset tree
      - 0.02
-     -
-     -
-     -
      - 0.02
-     - 0.0%
+     - 0.07
+     - 0.02
+     - +0.05
 
-The totals include the clock gates (0.09 mW, in the delay buffer, the
-correlator, the estimator, the loop and the register file) and leakage.
+The totals include the clock gates and leakage. In release 1.1 the reset
+row holds the core reset tree's buffers (0.045 mW, named by the flow and
+counted at the top). The estimator and the loop were behind clock gates
+already in release 1.0 and did not change; why their flops read 0.52 and
+0.09 mW less was not traced.
+
+Release 1.1: the changes and their shares
+-----------------------------------------
+
+Four changes, on the same workload, outline, pins, clocks and port budgets,
+with the function bit-exact and every latency and throughput of the
+specification unchanged:
+
+1. The delay buffer reads one tap a frame while a channel's D holds and
+   keeps the other three in its capture registers (the specification's
+   buffer slot schedule, commit 7892ccc). The eight macros read 8.12 times a
+   frame on the workload's throughput window instead of 32, and the capture
+   registers take a clock once a frame instead of four times.
+2. Eleven new clock gates put 814 more flops of the input stage, NCO,
+   correlator and register file behind gates, each on its registers' load
+   condition or on the cycles where their value is used (``make
+   register-activity`` found them; commits 3c01a92, 2bf09af, 01df874,
+   93a4096).
+3. The clock tree stage fills each leaf with eight flops and sizes every tree
+   buffer by slew and stage delay, from ``sg13g2_buf_2`` up, where release
+   1.0 used ``sg13g2_buf_8`` leaves and ``sg13g2_buf_16`` above them
+   (commit 403791e, run 15). The ``clk_core`` tree of run 17 had 1,299
+   buffers and 41 gates at the tree stage, where run 13's had 2,076
+   buffers and 30 gates.
+4. The core reset is distributed by a planned tree (run 16). It saves no
+   power and is listed because it rebuilt the layout with the others.
+
+Each change's share at sign-off follows from the units and groups it
+touched, comparing run 13 with run 17:
+
+.. list-table:: Shares of the saving, sign-off ``power``, run 13 against run 17 (mW)
+   :header-rows: 1
+
+   * - change
+     - where it shows
+     - saving
+     - share of 32.56 mW
+   * - 1, delay buffer reads
+     - ``u_buffer``: memories -10.36, flops -2.96, buffers and logic -0.43
+     - 13.75
+     - 42%
+   * - 2, new clock gates
+     - input stage, NCO, correlator, register file and port
+     - 6.04
+     - 19%
+   * - 1 to 3, clock tree
+     - clock tree buffers
+     - 12.25
+     - 38%
+   * - none of them, not traced
+     - estimator and loop -0.62; resampler, rotator and reset +0.10
+     - 0.52
+     - 2%
+
+The clock tree's saving comes from two sources that sign-off does not
+separate. The placement estimate on the work branch's global-route
+databases without and with change 3 (the latter at commit 4e6a65c, both at
+4 threads; the table below, in the estimate's own terms)
+put 4.3 mW of it on the gated branches that changes 1 and 2 stop and 8.1 mW
+on the smaller tree of change 3. Applied to sign-off's 12.25 mW, that puts
+about 8.0 mW (25% of the saving) on change 3, and about 24.3 mW (75%) on
+changes 1 and 2 together, of which 4.3 mW on gated tree branches that the
+estimate does not divide between them.
+
+.. list-table:: Estimate with the memories' accesses counted (mW): release 1.0 after the tree (run 13), the work branch at global route, and release 1.1's final database (run 17)
+   :header-rows: 1
+
+   * - group
+     - release 1.0, after the tree
+     - changes 1 and 2, global route
+     - changes 1 to 3, global route
+     - release 1.1, final
+   * - clock tree buffers
+     - 19.10
+     - 14.76
+     - 6.69
+     - 6.69
+   * - clock gates
+     - 0.09
+     - 0.10
+     - 0.09
+     - 0.09
+   * - flops
+     - 29.59
+     - 21.74
+     - 21.60
+     - 21.59
+   * - memories, counted accesses
+     - 22.61
+     - 10.00
+     - 10.00
+     - 10.00
+   * - hold and repair buffers
+     - 4.43
+     - 4.35
+     - 4.22
+     - 4.33
+   * - combinational
+     - 11.61
+     - 10.11
+     - 10.10
+     - 10.10
+   * - total
+     - 87.44
+     - 61.07
+     - 52.71
+     - 52.81
 
 Pulse period
 ------------
 
-Only part of the block works per pulse. The input stage, the delay buffer,
+This section and the next were measured on release 1.0 (run 13) and were
+not repeated on release 1.1. Only part of the block works per pulse. The input stage, the delay buffer,
 the resampler, the NCO and the rotator handle one sample every cycle whatever
 the pulses do, and so does most of the clock tree. Once a pulse the
 correlator accumulates over a window of L + LAGS - 1 cycles (138 here), the
@@ -380,76 +489,3 @@ after placement (0.65 mW), and the combinational cells read about 0.2 mW high
 on every database. The memories differ by 9.2 mW for the reason given under
 By group. The estimate was compared with this one sign-off run, not on a
 changed design, and like sign-off it leaves glitches out.
-
-Release 1.1 in work
--------------------
-
-Three changes take the power down on the same workload, outline, pins,
-clocks and port budgets, with the function bit-exact and every latency and
-throughput of the specification unchanged:
-
-1. The delay buffer reads one tap a frame while a channel's D holds and
-   keeps the other three in its capture registers (the specification's
-   buffer slot schedule). The eight macros read 8.12 times a frame on the
-   workload instead of 32, and the capture registers shift once a frame
-   instead of four times.
-2. Eleven new clock gates put 814 more flops of the input stage, NCO,
-   correlator and register file behind gates, each on its registers' load
-   condition or on the cycles where their value is used (``make
-   register-activity`` found them).
-3. The clock tree stage fills each leaf with eight flops and sizes every tree
-   buffer by slew and stage delay, from ``sg13g2_buf_2`` up, where release
-   1.0 used ``sg13g2_buf_8`` leaves and ``sg13g2_buf_16`` above them. The
-   ``clk_core`` tree has 1,256 buffers instead of 2,076 (run 15).
-
-The table gives the estimate with the memories' accesses counted on release
-1.0's clock tree database (run 13) and on the global-route database of the
-work branch with all three changes (commit 4e6a65c, built at 4 threads),
-before the layout is finished.
-
-.. list-table:: Estimate on the workload, release 1.0 and the changes (mW)
-   :header-rows: 1
-
-   * - group
-     - release 1.0, after the tree
-     - changes 1 and 2, global route
-     - changes 1 to 3, global route
-   * - clock tree buffers
-     - 19.10
-     - 14.76
-     - 6.69
-   * - clock gates
-     - 0.09
-     - 0.10
-     - 0.09
-   * - flops
-     - 29.59
-     - 21.74
-     - 21.60
-   * - memories, counted accesses
-     - 22.61
-     - 10.00
-     - 10.00
-   * - hold and repair buffers
-     - 4.43
-     - 4.35
-     - 4.22
-   * - combinational
-     - 11.61
-     - 10.11
-     - 10.10
-   * - total
-     - 87.44
-     - 61.07
-     - 52.71
-
-The memories fall by 12.6 mW with the reads, the flops by 7.9 mW with the
-capture registers' shifts and the new gates, and the clock tree by 4.3 mW
-with the gates and 8.1 mW more with the smaller tree. The total is 40% below
-release 1.0's on the same estimate. The block has not yet been routed and
-signed off with these changes, so sign-off's figure is not known. Since
-sign-off weighs the memories' enables as independent, its memory figure falls
-much further than the accesses do (0.7 mW for the nine memories on the work
-branch's global-route database, from OpenSTA with the same activity), so
-``make check-power`` holds the estimate with counted accesses to the same
-goal of 66.0 mW on the final database, beside sign-off's own figure.
