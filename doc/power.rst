@@ -308,6 +308,21 @@ estimate does not divide between them.
      - 52.71
      - 52.81
 
+Timing and area
+~~~~~~~~~~~~~~~
+
+At sign-off, setup at the slow corner fell from +0.379 ns (run 13) to
++0.313 ns (run 17), 0.066 ns less, and hold at the fast corner rose from
++0.015 ns to +0.075 ns. The worst setup path moved from the ``w_ch_valid``
+port path (now +0.479 ns) to a path inside the NCO's iteration engine, from
+``u_nco.g_engine[0].iteration[0]_reg`` to ``u_nco.engine_y[39]_reg``, whose
+logic none of the changes touched; its share of the loss comes from the new
+placement and clock tree, and was not traced further. The ``clk_core`` skew
+rose from 0.429 to 0.494 ns with the eight-flop leaves and the new gated
+branches. The routed cell area fell from 1,068,596 to 1,038,300 um2 (fewer
+and smaller tree buffers), with 53.16% utilization at the floorplan against
+53.06% (the new gates and the capture logic).
+
 Pulse period
 ------------
 

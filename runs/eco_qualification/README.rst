@@ -33,6 +33,15 @@ had left without a wire. The second run, with that case handled, wrote
 ``6_eco.odb`` with every trunk net as routed, no open net and no router or
 antenna violation, in 1,936 s at 6 threads.
 
+A third run, of the same stage with the functional constraints read again
+after each extraction, repeated the repair case on the same database from
+03:55 on 2026-12-22 and ran the rest of the qualification: sign-off's slack,
+routing and drc checks passed on its result, and on the case beyond repair
+the stage stopped with its setup guard's message and left the routed
+database as it was. Release 1.1's build (run 17) then used the fixed stage,
+without the extra reading, to repair a hold miss of its own, and sign-off
+passed on that result (see "Release 1.1" below).
+
 Method
 ------
 
@@ -66,6 +75,13 @@ nets get new global routes as they would from a change made with the
 flow's tools. The detailed wires of every touched net are removed, and the
 stage has to route them. The functional constraints are read before the
 parasitics, as every stage reads them, and the shift constraints after them.
+
+The tables of each case are written by ``tables.tcl`` into the case folder
+as ``results.rst`` and kept here under the run's name:
+``results_beyond.rst`` (first qualification, case beyond repair),
+``results_repair.rst`` (second run), ``results_reread_repair.rst`` and
+``results_reread_beyond.rst`` (third run), and ``results_r17_repair.rst``
+and ``results_r17_beyond.rst`` (release 1.1's stage on run 17's database).
 
 Planted change
 --------------
@@ -470,15 +486,157 @@ Before and after
      - stopped, ``6_eco_unclean.odb``
      - ``6_eco.odb``, exit 0
 
+Third run and sign-off
+----------------------
+
+The stage still read the functional constraints before its extraction (see
+the findings), so its first figures for port paths took the port budgets'
+reference register from the placement estimate. For the third run the
+stage's ``extract_corners`` reads the functional constraints again after
+each extraction, as sign-off reads them over its own; nothing else changed.
+The stage was the second run's (commit 1ab6d35) with this line added at the
+end of the procedure, after ``read_parasitics {}``; it is not on main, for
+the reason under "Release 1.1":
+
+.. code-block:: tcl
+
+   read_design_constraints
+
+The driver ran from a clean worktree with ``SOURCE`` run 13's routed
+database (the same SHA-256 prefix) and ``THREADS=6``:
+
+.. code-block:: text
+
+   make -f runs/eco_qualification/Makefile SOURCE=<run 13's build folder> WORK=build/eco_fix THREADS=6 \
+     repair repair-signoff beyond clock-check-bad open-check
+
+Every target passed. The driver's copy in that worktree predates the two
+last checks of ``beyond`` (no ``6_eco.odb`` written, routed database
+unchanged), so those two were checked by hand on its case folder: no
+``6_eco.odb`` was there, and the planted ``6_route.odb`` was last written at
+04:52:34, before the stage started (about 04:54) and ended (05:22:13).
+
+.. list-table:: Third run, stage with the constraints read after each extraction
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``repair``: planted as before, eco stage, tables
+     - every table check passed (``results_reread_repair.rst``): setup and
+       hold met at every corner of both modes (worst +0.018 ns setup at the
+       slow corner, +0.080 ns hold at the fast corner), all 139
+       ``clock_wide`` and 258 ``clock_trunk`` nets with their routed lengths
+       and layers, 0 open nets, 0 router and 0 antenna violations; 263 cells
+       added, 8 resized, 550 nets touched, one trunk wire put back after the
+       antenna pass
+     - stage 1,915 s
+   * - ``repair-signoff``: ``make finish`` on the repaired case, then
+       ``signoff run signoff/aligner.toml -j 6 --only slack,routing,drc``
+       with its own ``--out``
+     - ``PASS slack 39 of 39``, ``PASS routing 6 of 6``, ``PASS drc 3 of
+       3``; figures: setup +0.018249 ns, hold +0.079879 ns, 3,338,363 um of
+       wire
+     - 20 s and 2,169 s
+   * - ``beyond``: 32 ``sg13g2_buf_1`` chained in front of
+       ``sample_frame[8]_reg/D``
+     - the stage ran its repair and routed cleanly, then stopped: ``FLOW
+       ERROR: the repair lost setup on the same extraction: WNS -2.553 ns
+       before, -2.820 ns after``, exit status 2, ``6_eco_rejected.odb``
+       written, no ``6_eco.odb`` (``results_reread_beyond.rst``)
+     - stage 1,682 s
+   * - ``clock-check-bad``
+     - the table comparison failed on one trunk net a micron shorter
+       (``clknet_tree_2040``), and on nothing else
+     - under a minute
+   * - ``open-check``
+     - routed database: 0 open nets (19 s); 2,136 clock wires through the
+       ``FIXED`` and ``ROUTED`` round trip unchanged; one segment removed
+       from ``clknet_tree_2041``: 1 open net, that one
+     - 40 s
+
+Sign-off's routing check counted 0 opens in 67,130 signal nets
+on the repaired database, where it had found 109 on the first
+qualification's result. On the case beyond repair the stage's sizing could
+not recover what 32 buffers in series cost: its own figures read -2.487 ns
+after the repair and -1.488 ns legalized, but -2.820 ns on the extraction of
+the routed result, worse than before, so the setup guard fired. In the first
+qualification the same case had stopped earlier, on an antenna violation,
+before the guard was reached. Its two figures now come from the same
+reading of the constraints, over the extraction before and after.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit ac38d08, run 17) carries the fixed stage of the second
+run with the core reset tree kept, and without the third run's extra
+reading. On run 17's routed database the stage's early reading put the
+hold of the port path from ``scan_in[0]`` to
+``u_buffer.channel_taps[448]_reg`` at -0.027 ns, and the stage repaired it
+with 241 cells, kept all 251 trunk nets, and left no open net and no
+router or antenna violation; sign-off then passed every check on the
+result, routing, drc and lvs among them (run 17's record). With the third
+run's reading, the same path reads +0.011 ns and the stage finds nothing to
+repair (tried on a copy of run 17's build at 8 threads, 123 s). So the
+extra reading is the right one, but on main it would change release 1.1's
+layout on a rebuild, from the repaired database with hold +0.075 ns at
+sign-off to the unrepaired one at about +0.011 ns. It waits for the next
+change to the layout, and the README lists it.
+
+Release 1.1's stage on run 17's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The driver then ran release 1.1's stage itself (the clone of run 17 at
+ac38d08) on run 17's routed database, from 05:36 on 2026-12-22, with
+``THREADS=6``:
+
+.. code-block:: text
+
+   make -f runs/eco_qualification/Makefile SOURCE=<run 17's build folder> WORK=<folder> THREADS=6 repair beyond
+
+The planting chose twelve cells on the NCO's five worst setup paths and four
+hold buffers on the register port's scan paths
+(``results_r17_repair.rst``). The weakened cells took setup at the slow
+corner from +0.312 to +0.179 ns only, so on this database the repair case
+exercised the hold repair (-0.305 ns planted) and not a setup repair.
+
+.. list-table:: Release 1.1's stage on run 17's routed database
+   :header-rows: 1
+
+   * - case
+     - result
+     - stage time
+   * - ``repair``
+     - every table check passed: hold at the fast corner from -0.305 to
+       +0.075 ns, setup +0.023 ns at the slow corner, every corner of both
+       modes met; all 158 ``clock_wide`` and 93 ``clock_trunk`` nets with
+       their routed lengths and layers, 12 of 1,096 leaf clock nets routed
+       again, 0 open nets, 0 router and 0 antenna violations; 245 cells
+       added, 3 resized, 498 nets touched
+     - 1,507 s
+   * - ``beyond``: 32 ``sg13g2_buf_1`` chained in front of
+       ``u_nco.engine_y[39]_reg/D``
+     - ``FLOW ERROR: the repair lost setup on the same extraction: WNS
+       -2.645 ns before, -3.044 ns after``, exit status 2, no ``6_eco.odb``,
+       and the routed database's SHA-256 equal before and after the stage
+       (``results_r17_beyond.rst``); all 251 trunk nets kept, 0 open nets,
+       0 router and 0 antenna violations in the rejected result
+     - 1,727 s
+
+On the repair case the path to ``u_nco.engine_y[39]_reg``, which was not a
+miss, went from +0.179 ns planted to +0.023 ns routed: the stage's own
+figures read +0.059 ns after the repair, +0.155 ns legalized and +0.023 ns
+on the extraction of the routed result. The setup guard only stops a result
+that is missed and worse, so it passed. Where the loss arises (the hold
+cells placed beside that path, or the rerouted nets) was not traced.
+
 Not checked
 -----------
 
-Sign-off's slack, routing and drc checks have not been run on a result of
-the changed stage, and the case beyond repair, ``ECO_ROUTE=full`` and the
-fallback after a stopped incremental route have not been run with it. The
-full sign-off, LVS, the own checks and the views were not run on any
-repaired database, and none was looked at in a layout viewer. We did not
-trace how the router came to route the trunks again in the first
-qualification, nor which nets stalled the route with all clock nets fixed.
-The guards' two readings of the functional constraints (see the findings)
-are unchanged.
+``ECO_ROUTE=full`` and the fallback after a stopped incremental route have
+not been run on the fixed stage. The full sign-off, LVS, the own checks and
+the views were not run on a repaired database of the qualification (run 17's
+full sign-off covers a repair of the release's own). None was looked at in
+a layout viewer. We did not trace how the router came to route the trunks
+again in the first qualification, nor which nets stalled the route with all
+clock nets fixed.

@@ -11,79 +11,49 @@ channel path at the next pulse. The core clock is 117.6 MHz (8.5 ns), the
 register port runs at 25 MHz, and the block holds nine SRAM macros (eight
 512x32 delay buffers and a 256x16 code memory).
 
-![Routed layout, run 14](runs/route.png)
+![Routed layout, run 17](runs/route.png)
 
-The design is **signed off**. Release 1.0.1 is commit f904e21: `make
+The design is **signed off**. Release 1.1 is commit ac38d08: `make
 signoff RECORD=1 THREADS=8` from a clean checkout, in one invocation (run
-14), built the block from RTL to GDS and its hand-off views, and the sign-off
+17), built the block from RTL to GDS and its hand-off views, and the sign-off
 command gave SIGNOFF PASS at the slow, typical and fast corners of both
-modes. Every own check passed on the final database inside the same run, and
-`signoff run signoff/aligner.toml --release` on that build gave SIGNOFF
-PASS. Release 1.0.1 has the layout of release 1.0 and timing models that
-carry the block's own port timing. The sections "Release" and "Open items"
-below give the details and what stays open.
-
-## Release 1.1 in work
-
-Main holds the work towards release 1.1, whose goal is the block's power on
-the bench workload at 66.0 mW or less (release 1.0: 77.79 mW), with the same
-outline, pins, clocks, port budgets, function, latencies and throughput. It
-has not yet been built to GDS and signed off, so the figures in this README
-remain release 1.0.1's. Three power changes and a planned reset tree are in:
-
-| change | commits | checked so far |
-|---|---|---|
-| the delay buffer reads one tap a frame while D holds and keeps three in its capture registers (8.12 macro reads a frame instead of 32) | 7892ccc | sign-off bench, coverage, mutants; `make check-buffer-reads` compares the buffer with release 1.0's four-read buffer in every cycle of all nine bench runs; design review rows B1 to B5 |
-| eleven new clock gates over 814 held or idle flops of the input stage, NCO, correlator and register file | 3c01a92, 2bf09af, 01df874, 93a4096 | sign-off bench, coverage, mutants, gate-level simulation of the synthesized netlist; design review rows G1 to G7 |
-| clock tree leaves of eight flops and tree buffers sized by slew and stage delay (1,256 buffers instead of 2,076) | 403791e | tree stage and global route (run 15) |
-| the core reset distributed by a planned tree of five buffer levels from a `sg13g2_buf_16` beside the test-mode mux, in place of up to nine levels of repair buffers (slew at the reset pins 0.35 ns instead of 0.64 ns, recovery +4.9 ns) | c5a73e7, cbbef41, 41844a5 | tree stage and global route (run 16) |
-
-On the combined branch the sign-off bench, coverage (100% of lines, 457 of
-464 branches) and mutants (29 of 30, 20 of 20 in control) pass. The one
-survivor is channel 7's newest-tap read held at 1, which reads the macro in
-every cycle without changing a port, and `make check-buffer-reads` fails on
-it. Synthesis gives 7,727 flops and 53.16% utilization at the floorplan.
-Built to global route at 4 threads (commit 4e6a65c), setup reads -0.316 ns
-after repair (release 1.0: -0.366 ns, which routed to +0.379 ns), hold
-+0.068 ns, and the power estimate with the memories' accesses counted is
-52.71 mW against 87.44 mW for release 1.0 on the same estimate (the power
-page). `signoff/aligner.toml` carries the power goal, and `make check-power`,
-run by `make signoff`, holds the same estimate on the final database to it,
-because sign-off reads the memories' power low. To watch in the full build:
-the tree stage reads `clk_core` skew 0.50 ns (0.34 ns in release 1.0), since
-the new gated branches and the smaller tree are not balanced as tightly, and
-`clk_reg` skew 0.135 ns, and sign-off's `rtl` check has not yet judged the
-new netlist.
+modes, with the project's power goal. Every own check passed on the final
+database inside the same run, and `signoff run signoff/aligner.toml
+--release` on that build gave SIGNOFF PASS. Release 1.1 draws 45.23 mW on
+the bench workload (release 1.0: 77.79 mW), with the outline, pins, clocks,
+port budgets, function, latencies and throughput of release 1.0. The
+sections "Release" and "Open items" below give the details and what stays
+open.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
-"Sign-off" figures come from run 14, `make signoff RECORD=1 THREADS=8` in a
-clean checkout at commit f904e21 (RTL f5d1c49), at every corner of both
-modes. Run 14 gave the same layout and figures as run 13 (release 1.0).
+"Sign-off" figures come from run 17, `make signoff RECORD=1 THREADS=8` in a
+clean checkout at commit ac38d08 (release 1.1), at every corner of both
+modes.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | +0.379 ns (func), +3.207 ns (shift) | run 14, sign-off |
-| setup at typical and fast corners | WNS >= 0 | +2.342 ns and +3.423 ns (func) | run 14, sign-off |
-| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.223 (slow), +0.113 (typ), +0.015 ns (fast), both modes | run 14, sign-off |
-| clock tree | built, fanout at most 8 | clk_core insertion 1.285 to 1.622 ns and skew 0.337 ns at the slow corner (tree stage), 0.429 ns (sign-off); sign-off `clocks` and fanout pass | run 14, tree stage and sign-off |
-| port register clock spread | 2% of the period or 300 ps | 203 clk_core port registers within -0.129 to +0.075 ns of the clock mean at the slow corner, 77 clk_reg port registers within 0.006 ns; passes | run 14, `make check-port-clocks` |
-| channel path latency less 8 D | exactly 18 cycles | 18 | run 14, sign-off `bench` |
-| channel throughput | 100 samples per 100 cycles | 100 | run 14, sign-off `bench` |
-| estimate latency after window close | at most 256 cycles | 70 | run 14, sign-off `bench` |
-| size | planned about 33,000 logic cells; corrected after the first synthesis to about 55,000 at 12 lags (ten full multipliers in the channel path) | 54,534 logic cells at 12 lags (7,717 flops), 113,672 with synthesis buffers | run 1 for the correction; run 14, sign-off `size` |
-| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 14, sign-off `placement` |
-| utilization | 53% at the floorplan | 53.06% at the floorplan; 1,068,596 um2 of cells routed (57.68%) | run 14 |
-| signal layers | Metal1 to Metal5 | 3,334,901 um of wire on Metal2 to Metal5, 0 router violations | run 14, sign-off `routing` |
-| supply layers | Metal5 and TopMetal1 | straps on Metal5 and TopMetal1, the ring only as two TopMetal1 straps beside the west and east core edges | run 14, `make handoff-figures` |
-| power | | 77.79 mW at 8.5 ns on the bench workload | run 14, sign-off `power` |
-| static IR drop | at most 3% per rail | 0.082% (VDD), 0.037% (VSS) | run 14, sign-off `ir` |
-| DRC | clean | clean (density not checked) | run 14, sign-off `drc` |
-| LVS | clean | clean (memories as black boxes) | run 14, sign-off `lvs` |
-| scan | full scan, chains by clock domain | 7 chains of 1,090 to 1,091 core flops, 1 chain of 81 register-port flops; flush passes | run 14, `make check-scan` and `make check-floorplan` on its final database |
-| coverage | 90% of lines and branches | 100% of lines (1,260 of 1,260), 99.8% of branches (443 of 444) | run 14, sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 in control; the survivor is answered by `make check-capture-gate` | run 14, sign-off `mutants` |
+| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | +0.313 ns (func), +3.836 ns (shift) | run 17, sign-off |
+| setup at typical and fast corners | WNS >= 0 | +2.405 ns and +3.457 ns (func) | run 17, sign-off |
+| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.253 (slow), +0.147 (typ), +0.075 ns (fast), both modes | run 17, sign-off |
+| clock tree | built, fanout at most 8 | clk_core insertion 1.233 to 1.732 ns and skew 0.499 ns at the slow corner (tree stage), 1.201 to 1.695 ns and 0.494 ns (sign-off); sign-off `clocks` and fanout pass | run 17, tree stage and sign-off |
+| port register clock spread | 2% of the period or 300 ps | 203 clk_core port registers within -0.207 to +0.013 ns of the clock mean at the slow corner, 77 clk_reg port registers within -0.064 to +0.067 ns; passes | run 17, `make check-port-clocks` |
+| channel path latency less 8 D | exactly 18 cycles | 18 | run 17, sign-off `bench` |
+| channel throughput | 100 samples per 100 cycles | 100 | run 17, sign-off `bench` |
+| estimate latency after window close | at most 256 cycles | 70 | run 17, sign-off `bench` |
+| size | planned about 33,000 logic cells; corrected after the first synthesis to about 55,000 at 12 lags (ten full multipliers in the channel path) | 54,809 logic cells at 12 lags (7,727 flops), 114,230 with synthesis buffers | run 1 for the correction; run 17, sign-off `size` |
+| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 17, sign-off `placement` |
+| utilization | 53% at the floorplan | 53.16% at the floorplan; 1,038,300 um2 of cells routed (56.67%) | run 17 |
+| signal layers | Metal1 to Metal5 | 3,332,441 um of wire on Metal2 to Metal5, 0 router violations | run 17, sign-off `routing` |
+| supply layers | Metal5 and TopMetal1 | straps on Metal5 and TopMetal1, the ring only as two TopMetal1 straps beside the west and east core edges | run 17, `make handoff-figures` |
+| power | 66.0 mW (the project's goal for release 1.1) | 45.23 mW at 8.5 ns on the bench workload (release 1.0: 77.79 mW); 52.81 mW with the memories' accesses counted | run 17, sign-off `power` and `make check-power` |
+| static IR drop | at most 3% per rail | 0.051% (VDD), 0.031% (VSS) | run 17, sign-off `ir` |
+| DRC | clean | clean (density not checked by sign-off; see open items) | run 17, sign-off `drc` |
+| LVS | clean | clean (memories as black boxes) | run 17, sign-off `lvs` |
+| scan | full scan, chains by clock domain | 7 chains of 1,092 to 1,093 core flops, 1 chain of 81 register-port flops; flush passes | run 17, `make check-scan` and `make check-floorplan` on its final database |
+| coverage | 90% of lines and branches | 100% of lines (1,288 of 1,288), 98.5% of branches (457 of 464) | run 17, sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 in control; the survivor is answered by `make check-buffer-reads` | run 17, sign-off `mutants` |
 
 The first plan estimated about 33,000 cells. The first synthesis (run 1)
 showed that one sample a cycle through the bit-exact Farrow interpolator and
@@ -94,7 +64,7 @@ with nothing added or cut. The specification's size section gives both.
 ## RTL freeze
 
 The RTL was frozen at commit f5d1c49 for release 1.0, and releases 1.0 and
-1.0.1 have that RTL. After the freeze an RTL change needs a reason from a report, a
+1.0.1 have that RTL. Release 1.1 changes it for power (below). After the freeze an RTL change needs a reason from a report, a
 review finding or a failing test, and names it in its commit.
 
 Run 9's reports named the NCO and the delay buffer's address logic, so both
@@ -108,9 +78,10 @@ global route. Run 11 had met setup on the frozen RTL with the flow's own
 changes, so the RTL changes were withdrawn. They remain in the history
 (merge commit acd8f58) for a later attempt.
 
-Release 1.1, in work on main, changes the RTL of the delay buffer, input
-stage, NCO, correlator and register file to recover power (see "Release 1.1
-in work" below).
+Release 1.1 changes the RTL of the delay buffer, input stage, NCO,
+correlator and register file to recover power, each change with its reason
+and gain in the power page (`doc/power.rst`) and its failing cases in the
+design review (rows B1 to B5 and G1 to G7).
 
 The outline was frozen with the RTL (run 8 and run 9, sign-off's placement
 figures), and utilization at the floorplan is measured against it:
@@ -119,7 +90,7 @@ figures), and utilization at the floorplan is measured against it:
 |---|---|
 | die | 2259.92 x 1410.80 um, 3,188,295 um2 |
 | core | 2209.92 x 1360.80 um, 3,007,259 um2 (25 um margin) |
-| utilization at the floorplan | 53.06% (929,726 um2 of cells with scan flops, 665,886 um2 of macros; runs 9 and 11) |
+| utilization at the floorplan | 53.06% (929,726 um2 of cells with scan flops, 665,886 um2 of macros; runs 9 and 11); 53.16% with release 1.1's RTL (932,700 um2; run 17) |
 
 ## Tools
 
@@ -166,6 +137,7 @@ Other targets:
 | `make reset-tree-report` | the core reset's buffer levels, buffers, slew, recovery and removal on a database (`RESET_TREE_DB`, by default the global route's) |
 | `make power-estimate` | power on the bench's workload from the placed database (`POWER_DB` for another), with the memories' accesses counted; `make power-pulse` splits it into power between pulses and energy per pulse |
 | `make power-breakdown` | a sign-off run's power by unit and group (see the power page) |
+| `make density-report`, `make antenna-report` | reports beyond sign-off on the final GDS: the kit's density deck, and its antenna deck with the ratios summed from Metal1 and only a diode counted as protection (`layout_reports/`); they fail only when a deck cannot run or its output cannot be read, which was seen once when the report path was wrong |
 
 Build output goes to `build/aligner/`. Each stage reruns only when the content
 of its inputs changes. `THREADS` (default 8) pins the thread count, and runs
@@ -177,10 +149,13 @@ one's times 0.88, as the sign-off tool does), in an OpenROAD session of its
 own. Where slack or the design rules are missed it splits clock buffers over
 the fanout limit, buffers long memory outputs, repairs setup by sizing and
 hold by delay cells, estimates every new net from its placement, and routes
-again only the nets whose cells were added, resized or moved. It rejects a
-result whose setup or hold is missed and worse than before. If the router
-stops on the kept wires, the stage routes the whole block again
-(`ECO_ROUTE=full` asks for that at once).
+again only the nets whose cells were added, resized or moved. The clock trunk nets
+whose pins did not change keep their wires (fixed for the route and
+compared afterwards), and any open net, changed trunk net, router or
+antenna violation stops the stage with the routed database left as it was.
+It rejects a result whose setup or hold is missed and worse than before.
+If the router stops on the kept wires, the stage routes the whole block
+again (`ECO_ROUTE=full` asks for that at once).
 
 ## Contents
 
@@ -229,20 +204,40 @@ copy with four delay cells in front of one port register's clock
 
 ## Release
 
-| item | 1.0 | 1.0.1 |
-|---|---|---|
-| commit | 333c74d | f904e21 |
-| run | run 13, 16:58 to 19:07 on 2026-12-21 | run 14, 22:02 on 2026-12-21 to 00:33 on 2026-12-22 |
-| how | `make signoff RECORD=1 THREADS=8` in a fresh clone with an empty build folder, one invocation | the same |
-| verdict | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed |
-| own checks | all 12 passed | all 12 passed |
-| `signoff run signoff/aligner.toml --release` | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) |
+| item | 1.0 | 1.0.1 | 1.1 |
+|---|---|---|---|
+| commit | 333c74d | f904e21 | ac38d08 |
+| run | run 13, 16:58 to 19:07 on 2026-12-21 | run 14, 22:02 on 2026-12-21 to 00:33 on 2026-12-22 | run 17, 03:20 to 05:24 on 2026-12-22 |
+| how | `make signoff RECORD=1 THREADS=8` in a fresh clone with an empty build folder, one invocation | the same | the same |
+| verdict | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed, power goal included |
+| own checks | all 12 passed | all 12 passed | all 16 passed |
+| `signoff run signoff/aligner.toml --release` | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) |
+| power on the workload | 77.79 mW | 77.79 mW | 45.23 mW |
 
-In both runs frozen, rebuilt, levels, faults and record were not applicable
+In every run frozen, rebuilt, levels, faults and record were not applicable
 (no frozen list, no rebuilt view, no hardened block, no fault listed; the
-record written, not compared). The own checks are views-bad,
-check-floorplan, check-scan, check-utilization, check-port-clocks,
-check-reset-x and check-capture-gate, each with its bad case.
+record written, not compared). The own checks of 1.0 and 1.0.1 are
+views-bad, check-floorplan, check-scan, check-utilization,
+check-port-clocks, check-reset-x and check-capture-gate, each with its bad
+case; release 1.1 adds check-buffer-reads and check-power with theirs.
+
+Release 1.1 recovers power on the same outline, pins, clocks, port budgets
+and function. The delay buffer reads one tap a frame while D holds and keeps
+three in its capture registers (8.12 macro reads a frame instead of 32;
+7892ccc), eleven new clock gates hold 814 idle flops of the input stage,
+NCO, correlator and register file (3c01a92, 2bf09af, 01df874, 93a4096), the
+clock tree's leaves take eight flops and its buffers are sized by slew and
+stage delay (403791e), and the core reset is distributed by a planned tree
+of five buffer levels (c5a73e7, cbbef41, 41844a5). It also carries the eco
+stage's fixed incremental route (ac38d08), which run 17's eco stage used to
+repair one hold miss (below). Sign-off reads 45.23 mW against 77.79 mW
+(-42%), and the estimate with the memories' accesses counted 52.81 mW
+against 87.69 mW (-40%); the power page gives each change's share. Release
+1.0 stays buildable from its commit. `runs/signoff.csv` holds run 17's
+figures and `runs/route.png` is its routed layout. The commits on main
+after ac38d08 add documents, records and the two layout report targets
+(`make density-report`, `make antenna-report`), none of which the flow or
+`make signoff` reads.
 
 Release 1.0.1 changes only how the timing models of the views are written.
 `write_timing_model` leaves the block's on-chip variation out and times the
@@ -255,8 +250,7 @@ of a model reads more than 20 ps easier than the block (the views-bad check
 shows it failing on the raw model). Its layout is release 1.0's: run 14's
 routed database is byte for byte run 13's, and its final DEF, netlist and
 scan chains are equal. `make handoff-figures` writes every figure of the
-integration notes from a build folder. `runs/signoff.csv` holds run 14's
-figures and `runs/route.png` is its routed layout.
+integration notes from a build folder.
 
 Views: GDS, LEF abstract, a max and a min Liberty model for each of three
 corners, netlists with and without supply pins, SPEF for three corners, and
@@ -271,39 +265,68 @@ did not stay.
 ## Open items
 
 - The eco stage's repair path was qualified on planted late changes
-  (`runs/eco_qualification/`). Release 1.0.1's stage repaired setup and
-  hold, but its incremental detailed route routed 377 of the 397 clock trunk
-  nets again and left 109 clock nets open with 276 minimum-area violations,
-  which it did not see, so sign-off's routing and drc checks failed. Runs
-  13 and 14 had nothing to repair, so the released layouts are not
-  affected. Main's stage now gives the untouched trunk nets fixed wires
-  during the route, leaves antenna diodes out of the clock fanout, splits
-  clock nets inside the incremental global route, puts back trunk wires
-  that the antenna repair removes, and fails on any open net. On the same
-  planted database it repaired setup and hold (+0.018 and +0.080 ns) with
-  every trunk net as routed, no open net and no router or antenna violation
-  (1,936 s at 6 threads), and with nothing to repair it writes run 14's
-  database unchanged. Sign-off's slack, routing and drc checks on its
-  repaired result, and the case that the repair cannot win, have not been
-  run on it yet, and its setup guard still compares two readings of the
-  port budgets (0.04 ns apart).
+  (`runs/eco_qualification/`). The first qualification found release
+  1.0.1's stage breaking clock trunk nets in its incremental route, and the
+  fixed stage is on main since ac38d08 and in release 1.1. On run 14's
+  routed database (release 1.0.1's layout) with twelve cells weakened and
+  four hold buffers taken out, the fixed stage repaired setup and hold at
+  every corner of both modes (+0.018 and +0.080 ns), kept all 397 trunk nets
+  as routed, left no open net and no router or antenna violation, and
+  sign-off's slack, routing and drc checks passed on its result. With a
+  chain of 32 buffers planted that no sizing can win, it stopped with its
+  setup guard's message, wrote no `6_eco.odb` and left the routed database
+  as it was. Those runs used the stage with one more change, which is not on
+  main: the stage reads the functional constraints before its extraction,
+  so the port budgets take their reference register from the placement
+  estimate, and its figures for port paths differ from sign-off's (by 0.04
+  ns of setup on release 1.0's routed database, and on run 17's it read a
+  port hold path at -0.027 ns where sign-off's reading gives +0.011 ns, and
+  repaired it). Reading the constraints again after each extraction makes
+  the stage read as sign-off does, but on run 17's routed database it then
+  has nothing to repair, so release 1.1's layout (hold +0.075 ns with the
+  repair) would no longer rebuild from main; the change waits for the next
+  layout change. Release 1.1's own stage ran the same driver on run 17's routed
+  database: it repaired a planted hold miss (-0.305 to +0.075 ns) with all
+  251 trunk nets kept, and on the case beyond repair it stopped with its
+  setup guard's message and left the routed database unchanged. On the
+  repair case a path that was not missed went from +0.179 to +0.023 ns of
+  setup, mostly after legalization, which the guard lets pass.
 - The aim of +0.2 ns of setup after the clock tree and 0 ns after repair at
-  global route was not reached (+0.050 and -0.366 ns in runs 13 and 14).
-  The routed block reads 0.7 ns better than the global-route estimate
-  (+0.337 ns extracted), so the design closes with the figures above, but
+  global route was not reached (+0.025 and -0.329 ns in run 17). The
+  routed block reads about 0.64 ns better than the global-route estimate
+  (+0.312 ns extracted), so the design closes with the figures above, but
   the stage's estimate is no guide for the final slack.
-- Hold at the fast corner has +0.015 ns of margin.
+- The `clk_core` skew is 0.494 ns at the slow corner (release 1.0: 0.429
+  ns), since the tree's leaves take eight flops each and the gated branches
+  are balanced coarsely. The port registers stay within 0.239 ns of the
+  mean (limit 0.5 ns) and timing closes with it.
 - The power grid script asks for a ring on Metal5 and TopMetal1, but the
   database holds only its two north-south TopMetal1 sides for each net. The
   straps span the die, so the grid does not need the ring, and the drop is
-  0.082%. The layout was kept for release 1.0.1.
-- Metal density was not checked by the sign-off run, and the kit's stricter
-  antenna deck has not been run. The memories' LEF views carry antenna gate
-  areas, so the router's antenna check counts their pins.
+  0.051%. The layout was kept for release 1.1.
+- The block has no fill, and sign-off does not check density. `make
+  density-report` on run 17's GDS: every metal and Activ lie below the
+  kit's global minimum (Metal2 13.9% against 35%, TopMetal1 16.3% against
+  25%), so the chip's fill must cover the block's area.
+- `make antenna-report` on run 17's GDS, with the ratios summed from
+  Metal1 as the rule reads and only a diode counted as protection, finds two
+  gates over the ratio of 200 that sign-off's antenna check and the router
+  pass: the input of the hold cell `hold20513` (203.7) and a gate inside
+  delay buffer memory 3 near its pin row (201.6). Release 1.0's GDS had
+  three, up to 225. They were not repaired.
 - Sign-off's power check weighs the memories' enables as if they were
-  independent, which reads their power low: 13.39 mW, where counting the
-  accesses of the bench workload gives 21.9 mW.
-- One mutant survives the sign-off bench (channel 7's capture clock-gate
-  enable stuck at 1). Its extra tap loads never reach a port, so the sign-off
-  bench cannot see it. `make check-capture-gate` watches the gates and fails
-  on it.
+  independent, which reads their power low: 3.03 mW in run 17, where
+  counting the accesses of the bench workload gives 10.00 mW (release 1.0:
+  13.39 against 21.9 mW). `make check-power` holds the counted figure to
+  the goal beside sign-off.
+- At `w_ch_valid` the views' hold requirement is up to 0.54 ns larger
+  than the figure taken from sign-off, whose only hold line at that port is
+  not the port's worst path; the models agree with the block's own timing of
+  every path, so they err on the safe side (`runs/views_readback.rst`).
+- One mutant survives the sign-off bench (channel 7's newest-tap read held
+  at 1). It reads the macro in every cycle without changing a port, so the
+  sign-off bench cannot see it; `make check-buffer-reads` fails on it.
+- The register-port reset (81 flops) is still distributed by the
+  placement's repair buffers, not by a planned tree.
+- The prologues of `scripts/clock_tree_report.tcl` and
+  `scripts/check_port_clocks.tcl` repeat each other and are not factored.
