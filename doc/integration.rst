@@ -123,10 +123,11 @@ flow's clock tree stage just below the clock pins in the north notch: two
 nets are routed on Metal4 and Metal5 (96% of their 101,831 um). The
 ``clk_core`` tree holds 37 ``sg13g2_buf_16``, 420 ``sg13g2_buf_8``, 391
 ``sg13g2_buf_4``, 461 ``sg13g2_buf_2`` and 41 clock gates
-(``sg13g2_slgcp_1``). Of its 7,646 flops, the 1,588 behind the gates of the
-second root sit five cells below the clock pin, 1,606 gated flops and the
-2,482 ungated flops six cells below it, and 1,970 gated flops seven cells
-below it; the nine memories sit six cells below it. The ``clk_reg`` tree has
+(``sg13g2_slgcp_1``). Of its 7,646 flops, 1,588 gated flops sit five cells
+(root, gate and buffers) below the root ``clkbuf_tree_433``; below the root
+``clkbuf_tree_1`` sit 1,606 gated flops and the 2,482 ungated flops six cells
+deep, 1,970 gated flops seven cells deep, and the nine memories six cells
+deep. The ``clk_reg`` tree has
 15 buffers, four cells deep.
 
 The chip sees the insertion delays below between the clock pin and the
@@ -637,16 +638,21 @@ Sign-off leaves the items below open, in whole or in part.
    * - item
      - state
    * - metal density
-     - not checked
+     - not checked by sign-off; ``make density-report`` finds every layer
+       but GatPoly below the kit's minimum (see Fill and density)
    * - antennas
-     - sign-off's antenna check is clean, and the kit's stricter antenna deck
-       has not been run
+     - sign-off's antenna check is clean. ``make antenna-report``, the kit's
+       antenna deck with the ratios summed from Metal1 and only a diode
+       counted as protection, finds two gates over the ratio of 200: the
+       input of the hold cell ``hold20513`` (203.7) and a gate inside delay
+       buffer memory 3 near its pin row, at (1720.7, 1201) um (201.6). They
+       were not repaired
    * - memories
      - black boxes in DRC and LVS (the kit's macros)
    * - equivalence with the RTL
      - proved with ``scan_en`` = 0 and ``test_mode`` = 0 only, and without the
        ``scan_out`` ports: 150 of 150 outputs, 7,775 registers' next states
-       and 1,338 memory inputs proved equal to the RTL
+       and 1,338 memory inputs proved equal to the RTL (sign-off ``rtl``)
    * - crossings
      - checked for structure only. Gray coding, pulse widths and data
        stability are left to the bench, and the ``rst_core_n`` crossing is
