@@ -1,5 +1,5 @@
 Run 17: make signoff from a clean checkout at ac38d08 (release 1.1)
-==================================================================
+===================================================================
 
 ``make signoff RECORD=1 THREADS=8`` ran in a fresh clone at commit ac38d08,
 with an empty build folder, in one invocation, from 03:20 to 05:24 on

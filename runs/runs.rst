@@ -172,6 +172,7 @@ standard cells without macros (665,886 um2 of macros in every run).
      - 0
      - 0 router, clean
      - 1,038,300 um2, 56.67%
+
 Records: :doc:`r01_first_synthesis`, :doc:`r02_place_without_timing_repair`,
 :doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`, :doc:`r09_clean_checkout`, :doc:`r10_closure_trials`, :doc:`r11_clean_checkout_77db514`, :doc:`r12_clean_checkout_fcba6a6`, :doc:`r13_clean_checkout_333c74d`, :doc:`r14_clean_checkout_f904e21`, :doc:`views_readback`, :doc:`r15_clock_tree_power`, :doc:`r16_reset_tree`,
 :doc:`r17_clean_checkout_ac38d08`. The routed picture ``route.png`` is run
