@@ -80,7 +80,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(call run_stage,env TMPDIR=/tmp yosys -c flow/synth.tcl,1_synth)
 
 # Floorplan
-$(STAMPS)/floorplan: $(FLOW_LIBS) flow/floorplan.tcl flow/common.tcl $(SDC_FUNC) $(BUILD)/1_synth.v FORCE
+$(STAMPS)/floorplan: $(FLOW_LIBS) flow/floorplan.tcl flow/spares.tcl flow/common.tcl $(SDC_FUNC) $(BUILD)/1_synth.v FORCE
 	$(update_stamp)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -98,10 +98,12 @@ $(STAMPS)/place: $(FLOW_LIBS) flow/place.tcl flow/trees.tcl flow/scan.tcl flow/c
     $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/3_pdn.odb FORCE
 	$(update_stamp)
 
-$(BUILD)/4_place.odb $(BUILD)/scan_chains.txt $(BUILD)/place.png &: $(STAMPS)/place
+$(BUILD)/4_place.odb $(BUILD)/scan_chains.txt $(BUILD)/place.png $(BUILD)/spares.png &: $(STAMPS)/place
 	$(call run_stage,$(OPENROAD) flow/place.tcl,4_place)
 	$(call run_stage,$(OPENROAD) flow/check_shift.tcl,4_shift)
 	$(call run_stage,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/4_place.def -rd png_file=$(BUILD)/place.png,4_image)
+	$(call run_stage,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/4_place.def \
+	  -rd spares_file=$(BUILD)/reports/spare_clusters.txt -rd png_file=$(BUILD)/spares.png,4_spares_image)
 
 # Clock tree
 .PHONY: cts route finish
@@ -400,7 +402,16 @@ check-scan-bad: $(NETLIST_DB) $(SCAN_CHAINS)
 	fi
 	@grep '^SCAN FLUSH FAIL scan_out\[3\]' $(OWN)/bad/swapped_scan_inputs.check || \
 	  { echo "swapped_scan_inputs: the flush failed for another reason, see $(OWN)/bad/swapped_scan_inputs.check"; exit 1; }
-	@echo "check-scan-bad: the flush fails on a chain with two scan inputs swapped"
+	@awk '$$1 == 3 && $$2 == 10 { $$3 = "spare_10_flop" } { print }' $(SCAN_CHAINS) > $(OWN)/bad/spare_on_chain.txt
+	@[ "$$(diff $(SCAN_CHAINS) $(OWN)/bad/spare_on_chain.txt | grep -c '^[<>]')" = 2 ] || \
+	  { echo "spare_on_chain: could not build the case"; exit 1; }
+	@if scripts/scan_flush $(NETLIST_DB) $(OWN)/bad/spare_on_chain.txt $(OWN)/bad/scan_spare \
+	    > $(OWN)/bad/spare_on_chain.check 2>&1; then \
+	  echo "spare_on_chain: the flush passed a chain file with a spare flop"; exit 1; \
+	fi
+	@grep '^SCAN FLUSH FAIL .*spare flop spare_10_flop on chain 3' $(OWN)/bad/spare_on_chain.check || \
+	  { echo "spare_on_chain: the flush failed for another reason, see $(OWN)/bad/spare_on_chain.check"; exit 1; }
+	@echo "check-scan-bad: the flush fails on a chain with two scan inputs swapped and on a chain file with a spare flop"
 
 check-utilization: $(NETLIST_DB) $(FLOORPLAN_DB)
 	NETLIST_DB=$(NETLIST_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(OWN_OPENROAD) scripts/check_utilization.tcl

@@ -578,6 +578,69 @@ West pins (``w_*``) come in at mid-height and feed the input stage, and the
 test pins (``scan_*``, ``test_mode``) sit on the west edge below them. East pins
 (``e_*``) sit at mid-height on the east edge. Signal pins use Metal2 to Metal4.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry 36 clusters of spare cells, so that a functional fix
+found after the masks are made needs new metal only. Each cluster is two
+abutted row segments, 35.52 um wide, placed and fixed at the floorplan before
+any other cell. It holds what a typical late fix needs at one moderate drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - ``sg13g2_sdfrbpq_1``, the block's own scan flop with reset
+     - 1
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+   * - ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - ``sg13g2_xor2_1``, ``sg13g2_mux2_2``, ``sg13g2_buf_2``
+     - 1 each
+   * - ``sg13g2_inv_2``
+     - 2
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+
+A cluster is 19 cells and 246.7 um2, so the 36 clusters come to 8,883 um2,
+0.95% of the 932,700 um2 of logic cells at the floorplan. Utilization at the
+floorplan is 53.45% with the spares and 53.16% without them.
+
+Every cell is named ``spare_NN_ROLE`` (for example ``spare_07_nand_a``, and
+``spare_07_low1`` for a tie cell). Each input is tied inside its own cluster,
+with at most eight inputs on a tie cell, the kit's fanout limit. No tie cell
+serves two clusters, so a fix that takes an input off a tie never changes
+another cluster. Outputs are left open.
+
+Twenty-four clusters lie on a base grid of six columns by four rows over the
+band between the memory rows, 368 um apart east-west and 235 um apart
+north-south, so no cell of the band is more than about 220 um from a cluster.
+The other twelve sit over the control logic where late fixes usually land,
+at the places its flops took in run 17: two over the register file, two each
+over the input stage, the tracking loop, the peak estimator, the NCO and the
+correlator. The resampler's and rotator's datapath, whose function is fixed
+arithmetic, gets only the base grid. A cluster goes to the nearest place
+within 150 um where both rows are free of macros, halos and placement
+blockages, the north notch included.
+
+The spare flop in each cluster is an ordinary sink of a clock tree from the
+start: the two clusters over the register file take ``clk_reg``, every other
+cluster ``clk_core``. Its D, scan input and scan enable are tied low and its
+reset is held off, so it only loads the clock. We clock the spares now because
+every leaf of our trees already drives eight loads, and a flop hung on a leaf
+later would break the fanout limit or need a new leaf buffer and upset the
+tree's balance. The cost is 36 more sinks among 7,727 flops, about
+SPARE_CLOCK_POWER of clock power on the workload, with the clock skew given in
+the integration notes. A spare flop stays off the scan chains while it is
+unused. Once it is used, it goes into the chain of its nearest neighbour:
+its scan input moves from the tie cell to that neighbour's output, the next
+flop's scan input moves to the spare's Q, and its scan enable to the scan
+enable net, so the chain and ``scan_chains.txt`` grow by one flop. Its reset
+pin goes to the nearest reset tree net with a load to spare, or stays tied
+off for a register that needs no reset.
+
 Clocks and constraints
 ----------------------
 

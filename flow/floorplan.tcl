@@ -294,5 +294,7 @@ foreach inst $flops {
   [$inst findITerm SCE] connect $scan_enable
 }
 summary floorplan "Scan replacement: [llength $flops] flops"
+
+source $::env(FLOW_DIR)/spares.tcl
 summary floorplan [area_line]
 write_db $build/2_floorplan.odb

@@ -25,6 +25,21 @@ view = pya.LayoutView()
 view.load_layout(def_file, options, False)
 view.max_hier()
 colours = {"OUTLINE": 0x3070c0, "PLACEMENT_BLK": 0xd04040}
+# Spare clusters, when a listing is given, as boxes 20 um larger all round
+if "spares_file" in globals():
+    layout = view.cellview(0).layout()
+    marker = layout.layer(250, 0, "SPARES")
+    top = layout.top_cell()
+    with open(spares_file) as listing:
+        for line in listing:
+            if line.startswith("#") or not line.strip():
+                continue
+            x_min, y_min, x_max, y_max = (float(value) for value in line.split()[3:7])
+            box = pya.DBox(x_min - 20, y_min - 20, x_max + 20, y_max + 20)
+            top.shapes(marker).insert(box)
+    view.add_missing_layers()
+    colours["SPARES"] = 0xe0a000
+
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -49,8 +49,9 @@ proc clock_source {net} {
 
 set flops {}
 set domain [dict create]
+# Spare flops stay off the chains until they are used.
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_source [[$inst findITerm CLK] getNet]]

@@ -43,6 +43,27 @@ export ROW_HALO := 2.2
 export ROW_MIN_WIDTH := 10
 export PIN_PITCH := 2
 
+# Spare cells
+# A base grid of SPARE_COLUMNS by SPARE_ROWS clusters over the band between
+# the memory rows (y in um) without the points in SPARE_GRID_SKIP (column,row),
+# and extra clusters over the control logic as
+# placed in run 17 (zone, x, y in um, clock of the flop). The plan is derived
+# in the specification's floorplan section.
+export SPARE_COLUMNS := 6
+export SPARE_ROWS := 4
+export SPARE_BAND_BOTTOM := 236.34
+export SPARE_BAND_TOP := 1174.46
+export SPARE_GRID_SKIP := 0,0 0,3 5,0 5,3
+export SPARE_EXTRA := \
+  reg_file 1176 988 clk_reg reg_file 1090 1075 clk_reg \
+  input 1250 850 clk_core input 1500 850 clk_core input 1380 760 clk_core \
+  loop 1500 980 clk_core loop 1900 1000 clk_core loop 1700 900 clk_core \
+  estimator 650 900 clk_core estimator 880 800 clk_core estimator 760 980 clk_core \
+  nco 1583 712 clk_core nco 1760 680 clk_core \
+  correlator 250 740 clk_core correlator 620 760 clk_core correlator 420 640 clk_core
+export SPARE_SEARCH := 150
+export SPARE_TIE_FANOUT := 8
+
 # Power grid
 export RAIL_WIDTH := 0.44
 export STRAP_M5_WIDTH := 2.0

@@ -369,7 +369,7 @@ proc scan_sinks {net} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     dict set flops $inst 1
   }
 }
@@ -427,6 +427,76 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set missing [lmap inst [dict keys $flops] {expr {[dict exists $on_chain $inst] ? [continue] : [plain [$inst getName]]}}]
 check "every one of [dict size $flops] flops on a chain" [expr {[llength $missing] == 0}] [lrange $missing 0 9]
+
+# Spare cells
+# Every spare is fixed, each input but a flop's clock sits on a tie cell of its
+# own cluster that nothing else uses, each output is open, and each spare flop
+# is clocked from a clock port through the tree and is on no chain.
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+set planned [expr {$::env(SPARE_COLUMNS) * $::env(SPARE_ROWS) - [llength $::env(SPARE_GRID_SKIP)]
+                   + [llength $::env(SPARE_EXTRA)] / 4}]
+set sizes [lsort -unique [lmap {cluster insts} $clusters {llength $insts}]]
+check "spares: [dict size $clusters] clusters of $sizes cells, $planned planned" \
+  [expr {[dict size $clusters] == $planned && [llength $sizes] == 1}]
+
+set unplaced {}
+set bad_inputs {}
+set bad_ties {}
+set bad_outputs {}
+set bad_flops {}
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      lappend unplaced $name
+    }
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        if {[string match sg13g2_tie* $master]} {
+          # A tie serves its own cluster alone
+          if {$net eq "NULL" || [llength [$net getBTerms]] > 0
+              || [llength [$net getITerms]] - 1 > $::env(SPARE_TIE_FANOUT)
+              || [llength [lsearch -all -not -glob [lmap other [$net getITerms] {[$other getInst] getName}] ${cluster}_*]] > 0} {
+            lappend bad_ties $name
+          }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend bad_outputs $name/$pin
+        }
+        continue
+      }
+      if {$pin eq "CLK"} {
+        if {$net eq "NULL" || [clock_source $net] ni {clk_core clk_reg}} {
+          lappend bad_flops "$name clock"
+        }
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match ${cluster}_* [[$driver getInst] getName]]
+          || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        lappend bad_inputs $name/$pin
+      }
+    }
+    if {[dict exists $on_chain $inst]} {
+      lappend bad_flops "$name on chain [dict get $on_chain $inst]"
+    }
+  }
+}
+check "spare cells fixed in place" [expr {[llength $unplaced] == 0}] [lrange $unplaced 0 9]
+check "spare inputs tied inside their own cluster" [expr {[llength $bad_inputs] == 0}] [lrange $bad_inputs 0 9]
+check "spare ties each serving their own cluster alone" [expr {[llength $bad_ties] == 0}] [lrange $bad_ties 0 9]
+check "spare outputs open" [expr {[llength $bad_outputs] == 0}] [lrange $bad_outputs 0 9]
+check "spare flops clocked and on no chain" [expr {[llength $bad_flops] == 0}] [lrange $bad_flops 0 9]
 
 # Chain file against the netlist
 set written {}

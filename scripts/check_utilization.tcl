@@ -25,6 +25,7 @@ proc utilization {path} {
   set cells 0
   set cell_area 0.0
   set macro_area 0.0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP)} [$master getType]]} {
@@ -38,6 +39,9 @@ proc utilization {path} {
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } else {
+      if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+      }
       set cell_area [expr {$cell_area + $area}]
       incr cells
     }
@@ -57,8 +61,9 @@ proc utilization {path} {
     exit 1
   }
   set value [expr {($cell_area + $macro_area) / $core_area}]
-  puts [format "%s: %d standard cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.2f%%" \
-    $path $cells $cell_area $macro_area $core_area [expr {100.0 * $value}]]
+  puts [format "%s: %d standard cells %.0f um2 (spares %.0f um2), macros %.0f um2, core %.0f um2, utilization %.2f%%, %.2f%% without the spares" \
+    $path $cells $cell_area $spare_area $macro_area $core_area [expr {100.0 * $value}] \
+    [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
   return $value
 }
 
