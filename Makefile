@@ -27,7 +27,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan pdn place check-floorplan check-floorplan-bad check-memory-list-bad \
+.PHONY: all setup synth floorplan pdn place check-floorplan check-floorplan-bad check-grid-shapes-bad check-memory-list-bad \
   ci ci-flow function-check early-check rtl-checks clean FORCE
 
 all: place
@@ -87,7 +87,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
 
 # Power grid
-$(STAMPS)/pdn: $(FLOW_LIBS) flow/pdn.tcl flow/supply_shorts.tcl flow/common.tcl $(BUILD)/2_floorplan.odb FORCE
+$(STAMPS)/pdn: $(FLOW_LIBS) flow/pdn.tcl flow/supply_shorts.tcl flow/grid_shapes.tcl flow/common.tcl $(BUILD)/2_floorplan.odb FORCE
 	$(update_stamp)
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
@@ -316,8 +316,18 @@ check-memory-list-bad:
 	  { echo "synthesis failed for another reason, see $(BAD)/memory/logs/1_synth.log"; exit 1; }
 	@echo "check-memory-list-bad: the withdrawn memory stops synthesis"
 
+# The grid check of the pdn stage on a request for a ring that the grid lacks
+check-grid-shapes-bad: $(BUILD)/3_pdn.odb
+	@mkdir -p $(BAD)
+	@if $(OPENROAD) tests/cases/grid/unbuilt_ring.tcl > $(BAD)/unbuilt_ring.check 2>&1; then \
+	  echo "unbuilt_ring: the check passed"; exit 1; \
+	fi
+	@grep '^FAIL VDD has no RING shapes on Metal5' $(BAD)/unbuilt_ring.check || \
+	  { echo "unbuilt_ring: the check failed for another reason, see $(BAD)/unbuilt_ring.check"; exit 1; }
+	@echo "check-grid-shapes-bad: the grid check fails on a ring that was asked for and not built"
+
 # Continuous integration, flow part
-ci-flow: place check-floorplan check-floorplan-bad check-memory-list-bad
+ci-flow: place check-floorplan check-floorplan-bad check-grid-shapes-bad check-memory-list-bad
 
 # Sign-off checks that CI runs, each with its own output folder
 SIGNOFF := signoff run signoff/aligner.toml -j $(THREADS) -D build=$(BUILD)

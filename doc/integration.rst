@@ -70,12 +70,12 @@ supply is tied to ``VDD`` inside the block. TopMetal1 straps, 4 um wide every
 50 um for each net and 25 um apart between nets, run north-south over the
 whole die height and are the supply pins. Two more TopMetal1 straps of each
 net, 5 um wide, stand beside the core's west and east edges (``VSS`` 4 um and
-``VDD`` 11 um outside the core). These are the north-south sides of the
-ring that the power grid script asks for. The script asks for a ring on
-Metal5 and TopMetal1, but the database holds no east-west sides and no
-Metal5 ring, so the block has no closed ring. The straps do not need one,
-because each of them spans the die. The chip's grid joins the straps from
-TopMetal2.
+``VDD`` 11 um outside the core). They are what release 1.1's database kept of
+a ring that its power grid script asked for, and the block has no closed
+ring. The chip's grid joins the straps from TopMetal2 wherever its straps
+cross them, so the straps need no ring. From the next release on the grid
+has no ring at all, and the supply pins are the 44 straps of each net, which
+end at the core's north and south edges.
 
 .. list-table:: Supply figures
    :header-rows: 1

@@ -544,7 +544,8 @@ Floorplan
 ---------
 
 The die is a rectangle of 1.6:1 with the long side running east-west, and the
-core sits 25 um inside it on every side to leave room for the supply ring.
+core sits 25 um inside it on every side. The margin was set aside for a
+supply ring, which the grid no longer has, and was kept with the outline.
 The outline was derived from the first full synthesis at RTL freeze:
 standard cells (every flop counted at the size of its scan flop) plus
 macros, over the core area, make 53%. That gave a die of 2259.92 x 1410.80
@@ -625,10 +626,19 @@ rows), run east-west across the whole core, including over the macros, where
 they reach the memories' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
 Each strap is centred between two rails, because the via stacks from the rails
 to TopMetal1 land on Metal5 and would short to a strap of the other net lying
-over a rail. TopMetal1
-straps, 4 um wide every 50 um, run north-south and are the block's supply
-pins. A Metal5 and TopMetal1 ring surrounds the core, and TopMetal2 stays
-empty for the chip.
+over a rail. TopMetal1 straps, 4 um wide every 50 um for each net, run
+north-south over the full height of the core and are the block's supply pins.
+TopMetal2 stays empty for the chip.
+
+The grid has no ring. The chip runs its TopMetal2 straps over the block and
+joins the block's TopMetal1 straps with a via wherever the two cross, so each
+strap is fed along its whole length and a ring around the core would carry
+almost no current. Rails and straps therefore end at the core boundary, and
+the rail ends at the west and east core edges are fed from the outermost strap
+of their net. The pdn stage counts the grid's shapes by net, layer and type,
+and stops if a kind of shape that the script asks for is missing or one that
+it does not ask for is present. The static IR drop of the grid is
+IR_DROP_FROM_RELEASE_RUN.
 
 The strap pitch is set by local hot spots rather than by the average current.
 At 60 mW and 1.2 V the block draws 50 mA, which spread over the rows drops far

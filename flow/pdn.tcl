@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/supply_shorts.tcl
+source $::env(FLOW_DIR)/grid_shapes.tcl
 
 read_libraries
 read_db $build/2_floorplan.odb
@@ -27,12 +28,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # well inside the 3% budget. The TopMetal1 straps are 4 um wide, so that the via
 # stacks under them block 16% of the Metal2 and Metal4 tracks. Metal5 straps
 # every 30.24 um always cross the 38.8 um band of VDD! pins of each memory.
+#
+# The block has no ring. The chip lands on the TopMetal1 straps from
+# TopMetal2 wherever its straps cross the block, so every strap is fed along
+# its length and a ring would carry no current. The straps and rails end at
+# the core boundary.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
-add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths $::env(RING_WIDTH) \
-  -spacings $::env(RING_SPACING) -core_offsets $::env(RING_OFFSET)
-add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_TM1_WIDTH) -pitch $::env(STRAP_TM1_PITCH) \
-  -offset [expr {$::env(STRAP_TM1_PITCH) / 4}] -extend_to_core_ring
+  -offset [expr {$::env(STRAP_TM1_PITCH) / 4}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps
@@ -51,7 +55,7 @@ if {abs($rows_per_pitch - round($rows_per_pitch)) > 1e-6 || int(round($rows_per_
 set m5_offset [expr {2.5 * $row_height}]
 define_pdn_grid -name upper -voltage_domains CORE
 add_pdn_stripe -grid upper -layer Metal5 -width $::env(STRAP_M5_WIDTH) -pitch $::env(STRAP_M5_PITCH) \
-  -offset $m5_offset -extend_to_core_ring
+  -offset $m5_offset
 add_pdn_connect -grid upper -layers {Metal5 TopMetal1}
 
 # Memories
@@ -65,6 +69,22 @@ add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Grid shapes against the request
+# pdngen trims away a shape that no via joins to the rest of its net and says
+# nothing in the log, so each net must hold exactly the kinds of shape asked
+# for above.
+set grid_request {{Metal1 FOLLOWPIN} {Metal5 STRIPE} {TopMetal1 STRIPE}}
+set grid_counts [grid_shapes $block]
+file mkdir $build/reports
+set fh [open $build/reports/power_grid_shapes.rpt w]
+puts $fh [grid_shape_table $grid_counts]
+close $fh
+puts [grid_shape_table $grid_counts]
+set faults [grid_shape_faults $grid_counts $grid_request]
+if {[llength $faults] > 0} {
+  fail "the power grid is not what the script asks for:\n[join $faults \n]"
+}
 
 set shorts [supply_shorts $block]
 if {[llength $shorts] > 0} {

@@ -49,9 +49,6 @@ export STRAP_M5_WIDTH := 2.0
 export STRAP_M5_PITCH := 30.24
 export STRAP_TM1_WIDTH := 4.0
 export STRAP_TM1_PITCH := 50.0
-export RING_WIDTH := 5.0
-export RING_SPACING := 2.0
-export RING_OFFSET := 4.0
 
 # Placement
 export PLACE_DENSITY := 0.62

@@ -725,14 +725,16 @@ foreach net_name {VDD VSS} {
   }
   out "  $net_name ring: [llength $supply_rings($net_name)] sides[expr {[llength $parts] ? ": [join [lsort -unique $parts] {; }]" : ""}]"
 }
-set parts {}
-foreach side [lsort -integer -index 0 $sides] {
-  lassign $side x0 x1 net_name
-  lappend parts "[microns $x0] to [microns $x1] ($net_name)"
+if {[llength $sides] > 0} {
+  set parts {}
+  foreach side [lsort -integer -index 0 $sides] {
+    lassign $side x0 x1 net_name
+    lappend parts "[microns $x0] to [microns $x1] ($net_name)"
+  }
+  out "  north-south ring sides at x = [join $parts {, }]; core x = [microns [$core xMin]] to [microns [$core xMax]]"
 }
-out "  north-south ring sides at x = [join $parts {, }]; core x = [microns [$core xMin]] to [microns [$core xMax]]"
 set ring_layers [lsort -unique [lmap ring [concat $supply_rings(VDD) $supply_rings(VSS)] {lindex $ring 0}]]
-out "  ring layers: [join $ring_layers {, }]"
+out "  ring layers: [expr {[llength $ring_layers] ? [join $ring_layers {, }] : "none"}]"
 out "  supply shapes by layer: [join [dict keys $supply_layers] {, }]"
 set top_shapes 0
 foreach net [$block getNets] {

@@ -181,6 +181,7 @@ was seen to fail on the bad input named beside it.
 | target | checks | bad input (make target) |
 |---|---|---|
 | `make check-floorplan` | utilization, outline, macro rows and orientation, keep-outs, pin edges, layers, scan chains by clock domain, no VDD to VSS overlap in the power grid | flipped macro, narrowed notch, signal pin on Metal5, broken chain, VSS strap over a VDD via stack (`check-floorplan-bad`) |
+| `make pdn` | the power grid holds, on each net, exactly the shapes its script asks pdngen for (rails, Metal5 and TopMetal1 straps), counted by layer and type in `reports/power_grid_shapes.rpt` | a request that adds a Metal5 and TopMetal1 ring (`check-grid-shapes-bad`) |
 | `make check-memory-list-bad` | the withdrawn 1024x64 memory stops synthesis | a module that instantiates it |
 | `make check-scan` | a flush through all eight chains of the gate netlist, each chain's length as stitched | two swapped scan inputs (`check-scan-bad`) |
 | `make check-reset-x` | no unknown control or data output after both resets, in Icarus | east valid register without reset (`check-reset-x-bad`) |
@@ -191,12 +192,13 @@ was seen to fail on the bad input named beside it.
 
 `make own-checks` runs the scan flush, reset, capture-gate and utilization
 checks. `make signoff` runs on the final database the views' bad cases and
-every check above with its bad case, except the floorplan check's bad cases
-and the memory list check, which `make ci` runs. The capture-gate check
-answers the mutant that release 1.0's sign-off bench let survive (channel 7's
-capture gate enable stuck at 1), and the buffer read check the one that
-survives on main's RTL (channel 7's newest-tap read held at 1): neither
-reaches a port, and the sign-off bench may only watch ports.
+every check above with its bad case, except the floorplan check's bad cases,
+the pdn stage's grid check with its bad case and the memory list check, which
+`make ci` runs. The capture-gate check answers the mutant that release 1.0's
+sign-off bench let survive (channel 7's capture gate enable stuck at 1), and
+the buffer read check the one that survives on main's RTL (channel 7's
+newest-tap read held at 1): neither reaches a port, and the sign-off bench
+may only watch ports.
 `make check-port-clocks` holds the port registers of each clock to within
 300 ps of the clock's mean arrival on the clock-tree database, and fails on a
 copy with four delay cells in front of one port register's clock
@@ -300,10 +302,15 @@ did not stay.
   ns), since the tree's leaves take eight flops each and the gated branches
   are balanced coarsely. The port registers stay within 0.239 ns of the
   mean (limit 0.5 ns) and timing closes with it.
-- The power grid script asks for a ring on Metal5 and TopMetal1, but the
-  database holds only its two north-south TopMetal1 sides for each net. The
-  straps span the die, so the grid does not need the ring, and the drop is
-  0.051%. The layout was kept for release 1.1.
+- Release 1.1's database holds only the two north-south TopMetal1 sides of
+  the ring that its power grid script asked for. The core grid joined Metal5
+  to nothing, so pdngen dropped the Metal5 sides as floating without a
+  warning in the log. The chip feeds every TopMetal1 strap along its length
+  from TopMetal2, so the script now asks for no ring, the rails and straps end
+  at the core, and the pdn stage fails if the grid differs from its request
+  (`check-grid-shapes-bad`). With the ring sides taken out of run 17's final
+  database, a copy of run 17's sign-off IR script gives a worst drop of
+  0.062% on VDD and 0.034% on VSS (0.051% and 0.031% with them). The next release run builds the new grid.
 - The block has no fill, and sign-off does not check density. `make
   density-report` on run 17's GDS: every metal and Activ lie below the
   kit's global minimum (Metal2 13.9% against 35%, TopMetal1 16.3% against
