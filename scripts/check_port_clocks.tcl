@@ -1,32 +1,8 @@
 # Clock arrival at the port registers against the mean arrival of their clock
 
-source $::env(FLOW_DIR)/common.tcl
+source [file join [file dirname [info script]] clock_session.tcl]
 
-proc fail_check {message} {
-  puts "FAIL $message"
-  exit 1
-}
-
-set database $build/5_cts.odb
-if {[info exists ::env(PORT_CLOCKS_DB)]} {
-  set database $::env(PORT_CLOCKS_DB)
-}
-if {![file exists $database]} {
-  fail_check "$database is missing"
-}
-
-# Design with propagated clocks
-read_libraries
-read_db $database
-set ::clock_tree_built 1
-read_design_constraints
-set_propagated_clock [all_clocks]
-set_parasitics
-estimate_parasitics -placement
-
-# The timer finds arrivals only when a report asks for them, so we ask for the
-# worst slack first.
-sta::worst_slack_cmd max
+read_clock_design PORT_CLOCKS_DB
 
 # Arrival at a register clock pin
 # We take the time midway between the early and the late arrival of the

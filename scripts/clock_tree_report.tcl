@@ -1,30 +1,8 @@
 # Clock tree figures of a database after the clock tree stage
 
-source $::env(FLOW_DIR)/common.tcl
+source [file join [file dirname [info script]] clock_session.tcl]
 
-proc fail_check {message} {
-  puts "FAIL $message"
-  exit 1
-}
-
-set database $build/5_cts.odb
-if {[info exists ::env(CLOCK_TREE_DB)]} {
-  set database $::env(CLOCK_TREE_DB)
-}
-if {![file exists $database]} {
-  fail_check "$database is missing"
-}
-
-# Design with propagated clocks, estimated as the tree stage does
-read_libraries
-read_db $database
-set ::clock_tree_built 1
-read_design_constraints
-set_propagated_clock [all_clocks]
-set_parasitics
-set_wire_rc -clock -layers [split $::env(CLOCK_TRUNK_LAYERS) -]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+read_clock_design CLOCK_TREE_DB $::env(CLOCK_TRUNK_LAYERS)
 set block [ord::get_db_block]
 set fanout_limit $::env(CTS_FANOUT)
 

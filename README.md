@@ -335,5 +335,3 @@ did not stay.
   sign-off bench cannot see it; `make check-buffer-reads` fails on it.
 - The register-port reset (81 flops) is still distributed by the
   placement's repair buffers, not by a planned tree.
-- The prologues of `scripts/clock_tree_report.tcl` and
-  `scripts/check_port_clocks.tcl` repeat each other and are not factored.
