@@ -310,7 +310,12 @@ did not stay.
   at the core, and the pdn stage fails if the grid differs from its request
   (`check-grid-shapes-bad`). With the ring sides taken out of run 17's final
   database, a copy of run 17's sign-off IR script gives a worst drop of
-  0.062% on VDD and 0.034% on VSS (0.051% and 0.031% with them). The next release run builds the new grid.
+  0.062% on VDD and 0.034% on VSS (0.051% and 0.031% with them). The worst
+  VSS drop moves to the rail ends at the east core edge, 47 um from the last
+  VSS strap. Placed again on the new grid and loaded at an input activity of
+  0.1 (359 mW, about eight times the bench workload), the block drops 35.0 mV
+  on VSS there, against 19.5 mV on run 17's placement, and 34.7 mV on VDD in
+  both. The next release run builds the new grid.
 - The block has no fill, and sign-off does not check density. `make
   density-report` on run 17's GDS: every metal and Activ lie below the
   kit's global minimum (Metal2 13.9% against 35%, TopMetal1 16.3% against
