@@ -352,12 +352,35 @@ clock-tree-report-bad: $(BUILD)/4_place.odb
 	  { echo "no_tree: the report failed for another reason, see $(BAD)/clock_tree_report.check"; exit 1; }
 	@echo "clock-tree-report-bad: the report fails on the placed database"
 
-# Core reset figures of a database (RESET_TREE_DB, by default the global
+# Figures of both resets in a database (RESET_TREE_DB, by default the global
 # route's), on the placement estimate (a report, not a check)
 RESET_TREE_DB ?= $(BUILD)/6_1_groute.odb
-.PHONY: reset-tree-report
+.PHONY: reset-tree-report reset-tree-report-bad
 reset-tree-report: $(RESET_TREE_DB)
 	RESET_TREE_DB=$(RESET_TREE_DB) $(OWN_OPENROAD) scripts/reset_tree_report.tcl
+
+# On the placed database, spare flops with their reset pins on tie cells must
+# leave both resets' figures as they were, and a register reset mux that no
+# longer reads rst_reg_n must stop the report.
+reset-tree-report-bad: $(BUILD)/4_place.odb
+	@mkdir -p $(BAD)
+	@RESET_TREE_DB=$(BUILD)/4_place.odb $(OWN_OPENROAD) scripts/reset_tree_report.tcl > $(BAD)/reset_tree_report.check 2>&1 || \
+	  { echo "the report failed on the placed database, see $(BAD)/reset_tree_report.check"; exit 1; }
+	@for case in spare_flops unread_reset_port; do \
+	  BAD_DB=$(BAD)/$$case.odb $(OWN_OPENROAD) tests/cases/reset/$$case.tcl > $(BAD)/$$case.log 2>&1 || \
+	    { echo "$$case: could not build the case"; exit 1; }; \
+	done
+	@RESET_TREE_DB=$(BAD)/spare_flops.odb $(OWN_OPENROAD) scripts/reset_tree_report.tcl > $(BAD)/spare_flops.check 2>&1 || \
+	  { echo "spare_flops: the report failed, see $(BAD)/spare_flops.check"; exit 1; }
+	@grep -h ' reset' $(BAD)/reset_tree_report.check > $(BAD)/reset_lines.txt
+	@grep -h ' reset' $(BAD)/spare_flops.check | diff $(BAD)/reset_lines.txt - || \
+	  { echo "spare_flops: the spare flops changed the figures"; exit 1; }
+	@if RESET_TREE_DB=$(BAD)/unread_reset_port.odb $(OWN_OPENROAD) scripts/reset_tree_report.tcl > $(BAD)/unread_reset_port.check 2>&1; then \
+	  echo "unread_reset_port: the report passed"; exit 1; \
+	fi
+	@grep '^FLOW ERROR: found 0 reset sources that read rst_reg_n' $(BAD)/unread_reset_port.check || \
+	  { echo "unread_reset_port: the report failed for another reason, see $(BAD)/unread_reset_port.check"; exit 1; }
+	@echo "reset-tree-report-bad: spare flops on tie cells leave the figures alone, and the report fails without the register reset's mux"
 
 # Register activity of the RTL on the bench's workload run (a report, not a check)
 .PHONY: register-activity

@@ -279,8 +279,16 @@ five levels from a ``sg13g2_buf_16`` beside the mux, to the 7,612 core reset
 pins. On run 17's final database with the placement's parasitics, ``make
 reset-tree-report`` reads a slew of 0.300 ns at the reset pins, recovery met
 with 4.632 ns in hand at the slow corner and removal with 0.811 ns at the
-fast corner. The register-port reset (81 flops) is still distributed by the
-placement's repair buffers.
+fast corner. The register-port reset runs from its mux (``sg13g2_mux2_1``)
+to 36 reset pins through the placement's repair buffers (five
+``sg13g2_buf_1``) and a ``sg13g2_dlygate4sd3_1`` that the hold repair added,
+at a slew of 0.431 ns, with recovery met by 34.121 ns and removal by 0.344
+ns in the same report.
+
+Builds after release 1.1 give the register-port reset a planned tree as
+well. Because the register clock's hold uncertainty of 1.0 ns also applies
+to removal, delay cells go in between the mux and the tree's first buffer
+until removal at the fast corner keeps 0.2 ns with ideal clocks.
 
 Port timing
 -----------

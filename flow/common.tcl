@@ -310,42 +310,100 @@ proc buffer_counts {insts} {
   join [lmap master [lsort -dictionary [dict keys $counts]] {format "%d %s" [dict get $counts $master] $master}] {, }
 }
 
-# Core reset
-# Every flop's reset pin leads back through buffers to the net of its first
-# other driver. The core reset's net is the one with the most reset pins
-# behind it, the output of the mux that bypasses the reset synchronizer in
-# test mode.
+# Resets
+# Each reset has its tree of buffers and nets named after a prefix, and a
+# label for its figures. Other scripts and the integration notes know the
+# core reset's buffers as rstbuf_tree_*.
+set reset_trees {
+  core     {rstbuf_tree rstnet_tree "Core reset"}
+  register {rstbuf_reg rstnet_reg "Register reset"}
+}
+
+# Every flop's reset pin leads back through buffers and delay cells to the net
+# of its first other driver. Only a driver with inputs is a reset source: the
+# flops without a reset (and spare flops) hold their reset pin on a tie cell,
+# and the synchronizers' own flops take theirs from the ports.
+proc is_buffer_or_delay {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
+}
+
 proc buffer_source {net} {
   set driver [$net getFirstOutput]
-  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  while {$driver ne "NULL" && [is_buffer_or_delay [$driver getInst]]} {
     set net [[[$driver getInst] findITerm A] getNet]
     set driver [$net getFirstOutput]
   }
   return $net
 }
 
-proc core_reset_net {} {
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [buffer_source [$iterm getNet]]
+    }
+  }
+  return $nets
+}
+
+# Whether a cell reads the port within the given number of logic cells,
+# not counting buffers and delay cells. The search stops at flops.
+proc reads_port {inst port depth} {
+  foreach net [input_nets $inst] {
+    if {$port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$depth > 1 && $driver ne "NULL" && [[$driver getInst] findITerm CLK] eq "NULL"
+        && [reads_port [$driver getInst] $port [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The core reset's net is the source with the most reset pins behind it, the
+# output of the mux that bypasses the core reset synchronizer in test mode.
+# The register-port reset's net is the other source whose mux reads
+# rst_reg_n, which the mux passes on in test mode.
+proc reset_nets {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set pin [$inst findITerm RESET_B]
-    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-      dict incr pins [buffer_source [$pin getNet]]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [buffer_source [$pin getNet]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength [input_nets [$driver getInst]]] > 0} {
+      dict incr pins $net
     }
   }
-  set best ""
+  set core ""
   dict for {net count} $pins {
-    if {$best eq "" || $count > [dict get $pins $best]} {
-      set best $net
+    if {$core eq "" || $count > [dict get $pins $core]} {
+      set core $net
     }
   }
-  if {$best eq "" || [$best getFirstOutput] eq "NULL"} {
+  if {$core eq ""} {
     fail "found no cell that drives the core reset"
   }
-  return $best
+  set register {}
+  dict for {net count} $pins {
+    if {$net ne $core && [reads_port [[$net getFirstOutput] getInst] rst_reg_n 2]} {
+      lappend register $net
+    }
+  }
+  if {[llength $register] != 1} {
+    fail "found [llength $register] reset sources that read rst_reg_n besides the core reset\
+      ([join [lmap net $register {$net getName}] {, }])"
+  }
+  dict create core $core register [lindex $register 0]
 }
 
-# The buffers below a net, and every other pin they reach with the number of
-# buffers in between. Antenna diodes are left out.
+# The buffers and delay cells below a net, and every other pin they reach
+# with the number of them in between. Antenna diodes are left out.
 proc buffer_cone {net} {
   set buffers {}
   set sinks {}
@@ -362,7 +420,7 @@ proc buffer_cone {net} {
       if {$iterm eq [$net getFirstOutput] || [string match sg13g2_antenna* $master]} {
         continue
       }
-      if {[string match sg13g2_buf_* $master]} {
+      if {[is_buffer_or_delay $inst]} {
         lappend buffers $inst
         set output [[$inst findITerm X] getNet]
         set level($output) [expr {$level($net) + 1}]
@@ -375,87 +433,99 @@ proc buffer_cone {net} {
   dict create buffers $buffers sinks $sinks nets $nets
 }
 
-# Figures of the core reset's distribution: buffer levels between the mux
-# and the sinks, buffers by master, worst slew at the reset pins and on the
-# whole net, recovery at the slow corner and removal at the fast corner.
-# They rest on the parasitics and clocks of the caller.
+# Figures of each reset's distribution: buffer levels between the mux and
+# the sinks, buffers by master, worst slew at the reset pins and on the whole
+# net, recovery at the slow corner and removal at the fast corner. They rest
+# on the parasitics and clocks of the caller.
 proc reset_tree_lines {} {
-  set net [core_reset_net]
-  set mux [[$net getFirstOutput] getInst]
-  set cone [buffer_cone $net]
-  set buffers [dict get $cone buffers]
-  set levels [lsort -integer -unique [lmap sink [dict get $cone sinks] {lindex $sink 1}]]
-  set reset_pins {}
-  set other 0
-  foreach sink [dict get $cone sinks] {
-    set iterm [lindex $sink 0]
-    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-      lappend reset_pins [sta::find_pin "[[$iterm getInst] getName]/RESET_B"]
-    } else {
-      incr other
-    }
-  }
-  set area 0.0
-  foreach inst $buffers {
-    set master [$inst getMaster]
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-
-  set slow [sta::find_scene slow]
-  set pin_slew 0.0
-  set net_slew 0.0
-  foreach tree_net [dict get $cone nets] {
-    foreach iterm [$tree_net getITerms] {
-      if {$iterm eq [$tree_net getFirstOutput]} {
-        continue
+  set lines {}
+  dict for {reset net} [reset_nets] {
+    set label [lindex [dict get $::reset_trees $reset] 2]
+    set mux [[$net getFirstOutput] getInst]
+    set cone [buffer_cone $net]
+    set buffers [dict get $cone buffers]
+    set levels [lsort -integer -unique [lmap sink [dict get $cone sinks] {lindex $sink 1}]]
+    set reset_pins {}
+    set other 0
+    foreach sink [dict get $cone sinks] {
+      set iterm [lindex $sink 0]
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        lappend reset_pins [sta::find_pin "[[$iterm getInst] getName]/RESET_B"]
+      } else {
+        incr other
       }
-      set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] vertices] 0]
-      foreach edge {rise fall} {
-        set slew [string trim [$vertex slew_scenes_string $edge [list $slow] max 0 4]]
-        set net_slew [expr {max($net_slew, $slew)}]
-        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-          set pin_slew [expr {max($pin_slew, $slew)}]
+    }
+    set area 0.0
+    foreach inst $buffers {
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+
+    set slow [sta::find_scene slow]
+    set pin_slew 0.0
+    set net_slew 0.0
+    foreach tree_net [dict get $cone nets] {
+      foreach iterm [$tree_net getITerms] {
+        if {$iterm eq [$tree_net getFirstOutput]} {
+          continue
+        }
+        set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] vertices] 0]
+        foreach edge {rise fall} {
+          set slew [string trim [$vertex slew_scenes_string $edge [list $slow] max 0 4]]
+          set net_slew [expr {max($net_slew, $slew)}]
+          if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            set pin_slew [expr {max($pin_slew, $slew)}]
+          }
         }
       }
     }
-  }
-  # A search frees the paths of the one before.
-  foreach {check side scene} {recovery max slow removal min fast} {
-    set path [lindex [find_timing_paths -to $reset_pins -path_delay $side -scenes $scene -group_path_count 1] 0]
-    if {$path eq ""} {
-      fail "no $check check on the core reset pins"
+    # A search frees the paths of the one before.
+    foreach {check side scene} {recovery max slow removal min fast} {
+      set path [lindex [find_timing_paths -to $reset_pins -path_delay $side -scenes $scene -group_path_count 1] 0]
+      if {$path eq ""} {
+        fail "no $check check on the [string tolower $label] pins"
+      }
+      set $check [get_property $path slack]
     }
-    set $check [get_property $path slack]
-  }
 
-  list \
-    [format "Core reset: %s (%s) drives %d reset pins and %d other pins through %d buffers, %.0f um2" \
-      [$mux getName] [[$mux getMaster] getName] [llength $reset_pins] $other [llength $buffers] $area] \
-    [format "Core reset buffers: %s" [expr {[llength $buffers] ? [buffer_counts $buffers] : "none"}]] \
-    [format "Core reset levels: %s buffers between the mux and a sink" [join $levels {, }]] \
-    [format "Core reset at the slow corner: slew %.3f ns at the reset pins, %.3f ns on the whole net, recovery WNS %.3f ns" \
-      $pin_slew $net_slew $recovery] \
-    [format "Core reset at the fast corner: removal WNS %.3f ns" $removal]
+    lappend lines \
+      [format "%s: %s (%s) drives %d reset pins and %d other pins through %d buffers, %.0f um2" \
+        $label [$mux getName] [[$mux getMaster] getName] [llength $reset_pins] $other [llength $buffers] $area] \
+      [format "%s buffers: %s" $label [expr {[llength $buffers] ? [buffer_counts $buffers] : "none"}]] \
+      [format "%s levels: %s buffers between the mux and a sink" $label [join $levels {, }]] \
+      [format "%s at the slow corner: slew %.3f ns at the reset pins, %.3f ns on the whole net, recovery WNS %.3f ns" \
+        $label $pin_slew $net_slew $recovery] \
+      [format "%s at the fast corner: removal WNS %.3f ns" $label $removal]
+  }
+  return $lines
 }
 
-# Core reset tree kept from the resizer
-# The placement stage builds the core reset's tree from rstbuf_tree_1, the
-# driver beside the reset mux, onwards. While kept, the tree's nets and the
-# mux's output net are don't-touch, so that the resizer does not rebuffer
-# them. The buffers themselves stay free: global_connect skips a don't-touch
-# cell (ODB-0383), and a first build left the supply pins of all 1,195 tree
-# buffers open that way. The database refuses a cell on a don't-touch net,
-# so the tree is let go before the antenna repair adds its diodes.
-proc keep_reset_tree {keep} {
+# Reset trees kept from the resizer
+# The placement stage builds each reset's tree from its first buffer (as
+# rstbuf_tree_1), the driver beside the reset mux, onwards. While kept, the
+# trees' nets and the muxes' output nets are don't-touch, so that the resizer
+# does not rebuffer them. The buffers themselves stay free: global_connect
+# skips a don't-touch cell (ODB-0383), and a first build left the supply pins
+# of all 1,195 core tree buffers open that way. The database refuses a cell on
+# a don't-touch net, so the trees are let go before the antenna repair adds
+# its diodes.
+proc keep_reset_trees {keep} {
   set block [ord::get_db_block]
-  set root [$block findInst rstbuf_tree_1]
-  if {$root eq "NULL"} {
-    fail "found no core reset tree"
+  set patterns {}
+  dict for {reset names} $::reset_trees {
+    lassign $names buffer net label
+    set root [$block findInst ${buffer}_1]
+    if {$root eq "NULL"} {
+      fail "found no [string tolower $label] tree"
+    }
+    [buffer_source [[$root findITerm A] getNet]] setDoNotTouch $keep
+    lappend patterns ${buffer}_*
   }
-  [[$root findITerm A] getNet] setDoNotTouch $keep
   foreach inst [$block getInsts] {
-    if {[string match rstbuf_tree_* [$inst getName]]} {
-      [[$inst findITerm X] getNet] setDoNotTouch $keep
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        [[$inst findITerm X] getNet] setDoNotTouch $keep
+      }
     }
   }
 }

@@ -237,7 +237,7 @@ proc split_clock_nets {limit} {
 }
 
 # Repair
-keep_reset_tree 1
+keep_reset_trees 1
 remove_fillers
 set strips [trim_rows_at_macros $::env(WELL_CLEARANCE) 1]
 set displaced {}
@@ -360,7 +360,7 @@ proc destroy_wires {nets} {
     }
   }
 }
-keep_reset_tree 0
+keep_reset_trees 0
 
 # Wires as lists of codec steps
 proc wire_steps {net} {

@@ -133,7 +133,7 @@ for {set round 1} {1} {incr round} {
 }
 
 # Antennas
-keep_reset_tree 0
+keep_reset_trees 0
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
   -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect

@@ -23,43 +23,89 @@ write_db $build/4_1_gpl.odb
 # Scan chains
 source $::env(FLOW_DIR)/scan.tcl
 
-# Core reset tree
+# Reset trees
 # The core reset reaches some 7,700 flops. Left to the resizer, it ran from
 # the reset mux through up to eight buffers in series, most of them
 # sg13g2_buf_1 (release 1.0). We take out the buffers that the timing-driven
 # placement put on it and build a tree as for the clocks: a strong driver
 # beside the mux, then the same number of buffer levels down to every sink,
 # at most RESET_FANOUT loads a net, each buffer sized until the slew at its
-# loads is under RESET_SLEW at the slow corner.
+# loads is under RESET_SLEW at the slow corner. The register-port reset gets
+# its tree the same way, from a driver that starts at the smallest size.
 source $::env(FLOW_DIR)/trees.tcl
-array set tree [list fanout $::env(RESET_FANOUT) spare 0 buffer rstbuf_tree net rstnet_tree type SIGNAL count 0 \
-  sizes [lmap name $::env(RESET_BUFFER_SIZES) {[ord::get_db] findMaster $name}]]
-set reset_net [core_reset_net]
-set cone [buffer_cone $reset_net]
-set sinks [lmap sink [dict get $cone sinks] {lindex $sink 0}]
-foreach iterm $sinks {
-  $iterm disconnect
-}
-foreach inst [dict get $cone buffers] {
-  set net [[$inst findITerm X] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-}
-summary place "Core reset: [llength [dict get $cone buffers]] placement buffers taken out, [llength $sinks] sinks"
 
-lassign [[$reset_net getFirstOutput] getAvgXY] found x y
-set root_net [add_buffer $reset_net $x $y]
-set root [$block findInst rstbuf_tree_1]
-$root swapMaster [[ord::get_db] findMaster $::env(RESET_ROOT_BUFFER)]
-grow $root_net [pin_points $sinks] [least_levels [llength $sinks]]
+proc build_reset_tree {reset net} {
+  global block tree
+  lassign [dict get $::reset_trees $reset] buffer_prefix net_prefix label
+  array set tree [list fanout $::env(RESET_FANOUT) spare 0 buffer $buffer_prefix net $net_prefix type SIGNAL count 0 \
+    sizes [lmap name $::env(RESET_BUFFER_SIZES) {[ord::get_db] findMaster $name}]]
+  set cone [buffer_cone $net]
+  set sinks [lmap sink [dict get $cone sinks] {lindex $sink 0}]
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst [dict get $cone buffers] {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  summary place "$label: [llength [dict get $cone buffers]] placement buffers taken out, [llength $sinks] sinks"
 
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set root_net [add_buffer $net $x $y]
+  if {$reset eq "core"} {
+    [$block findInst ${buffer_prefix}_1] swapMaster [[ord::get_db] findMaster $::env(RESET_ROOT_BUFFER)]
+  }
+  grow $root_net [pin_points $sinks] [least_levels [llength $sinks]]
+
+  set insts {}
+  for {set index 1} {$index <= $tree(count)} {incr index} {
+    lappend insts [$block findInst ${buffer_prefix}_$index]
+  }
+  set passes [size_tree $insts [sta::find_scene slow] $::env(RESET_SLEW)]
+  summary place "$label tree after $passes sizing passes: [buffer_counts $insts]"
+
+  # Removal
+  # The register clock's hold uncertainty of 1.0 ns applies to removal as
+  # well, and the register reset's tree alone is too fast for it. Delay cells
+  # go in between the mux and the tree until removal at the fast corner keeps
+  # RESET_REMOVAL_MARGIN, because the resizer's hold repair cannot add them
+  # once the tree is kept.
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set delays 0
+  while {[set removal [removal_slack $net]] < $::env(RESET_REMOVAL_MARGIN)} {
+    if {$delays == 8} {
+      fail "[string tolower $label] removal at the fast corner is [format %.3f $removal] ns after $delays delay cells"
+    }
+    incr delays
+    insert_cell $::env(HOLD_DELAY_CELL) ${buffer_prefix}_delay_$delays $net "" $x $y
+  }
+  summary place [format "%s removal at the fast corner: WNS %.3f ns with %d delay cells above the tree" $label $removal $delays]
+  return $insts
+}
+
+proc removal_slack {net} {
+  set pins {}
+  foreach sink [dict get [buffer_cone $net] sinks] {
+    set iterm [lindex $sink 0]
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/RESET_B"]
+    }
+  }
+  estimate_parasitics -placement
+  set path [lindex [find_timing_paths -to $pins -path_delay min -scenes fast -group_path_count 1] 0]
+  if {$path eq ""} {
+    fail "no removal check below [$net getName]"
+  }
+  get_property $path slack
+}
+
+# Both sources are found before either tree is built.
 set reset_insts {}
-for {set index 1} {$index <= $tree(count)} {incr index} {
-  lappend reset_insts [$block findInst rstbuf_tree_$index]
+dict for {reset net} [reset_nets] {
+  dict set reset_insts $reset [build_reset_tree $reset $net]
 }
-set passes [size_tree $reset_insts [sta::find_scene slow] $::env(RESET_SLEW)]
-summary place "Core reset tree after $passes sizing passes: [buffer_counts $reset_insts]"
-keep_reset_tree 1
+keep_reset_trees 1
 
 # Electrical repair
 # The resizer leaves nets under case analysis alone, so the scan enable and the
@@ -74,11 +120,13 @@ set_case_analysis 0 $test_ports
 global_connect
 
 # Legalization
-# The reset tree's buffers were sized where the tree builder put them, and
+# The reset trees' buffers were sized where the tree builder put them, and
 # legalization moves them, so they are sized once more.
 detailed_placement
-set passes [size_tree $reset_insts [sta::find_scene slow] $::env(RESET_SLEW)]
-summary place "Core reset tree sized again on the legal places ($passes passes): [buffer_counts $reset_insts]"
+dict for {reset insts} $reset_insts {
+  set passes [size_tree $insts [sta::find_scene slow] $::env(RESET_SLEW)]
+  summary place "[lindex [dict get $reset_trees $reset] 2] tree sized again on the legal places ($passes passes): [buffer_counts $insts]"
+}
 
 # Setup repair
 # The fanout trees that repair_design builds start from the smallest buffer,

@@ -64,13 +64,16 @@ export SETUP_MARGIN := 0.05
 export REPAIR_PASSES := 6
 export PLACE_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-# Core reset tree
-# The kit's Liberty sets a fanout limit of 8 on every net. The reset is
-# static, so its slew bound only keeps recovery and removal predictable.
+# Reset trees
+# The kit's Liberty sets a fanout limit of 8 on every net. The resets are
+# static, so their slew bound only keeps recovery and removal predictable.
+# The root buffer is the core reset's. Removal is checked with ideal clocks,
+# so the margin is kept for the clock tree's skew.
 export RESET_FANOUT := 8
 export RESET_BUFFER_SIZES := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export RESET_ROOT_BUFFER := sg13g2_buf_16
 export RESET_SLEW := 0.3
+export RESET_REMOVAL_MARGIN := 0.2
 
 # Scan
 export CORE_CHAINS := 7

@@ -1,4 +1,4 @@
-# Balanced buffer trees, for the clocks and the core reset
+# Balanced buffer trees, for the clocks and the resets
 
 # The stage that builds a tree sets up the array tree first: the buffer
 # masters, smallest first (sizes), the most loads on a net (fanout), the loads

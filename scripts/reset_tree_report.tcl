@@ -1,4 +1,4 @@
-# Core reset figures of a placed or later database
+# Figures of both resets in a placed or later database
 
 source $::env(FLOW_DIR)/common.tcl
 

@@ -134,7 +134,7 @@ Other targets:
 | `make buffer-chains` | series chains of single-fanout buffers on a database (`CHAIN_DB`, by default the global route's) |
 | `make register-activity` | for every register of the RTL, the cycles of the bench's workload run in which it takes a new value, with its load enable and clock gate, and the edges that each clock gate lets through (`activity/registers.tsv`, `activity/gates.tsv`) |
 | `make clock-tree-report` | each clock's insertion delay, skew, tree buffers, clock gates, clock wire and clock power on a database after the tree (`CLOCK_TREE_DB`, by default the tree stage's); `clock-tree-report-bad` fails on the placed database |
-| `make reset-tree-report` | the core reset's buffer levels, buffers, slew, recovery and removal on a database (`RESET_TREE_DB`, by default the global route's) |
+| `make reset-tree-report` | the buffer levels, buffers, slew, recovery and removal of the core reset and the register-port reset on a database (`RESET_TREE_DB`, by default the global route's) |
 | `make power-estimate` | power on the bench's workload from the placed database (`POWER_DB` for another), with the memories' accesses counted; `make power-pulse` splits it into power between pulses and energy per pulse |
 | `make power-breakdown` | a sign-off run's power by unit and group (see the power page) |
 | `make density-report`, `make antenna-report` | reports beyond sign-off on the final GDS: the kit's density deck, and its antenna deck with the ratios summed from Metal1 and only a diode counted as protection (`layout_reports/`); they fail only when a deck cannot run or its output cannot be read, which was seen once when the report path was wrong |
@@ -326,7 +326,9 @@ did not stay.
 - One mutant survives the sign-off bench (channel 7's newest-tap read held
   at 1). It reads the macro in every cycle without changing a port, so the
   sign-off bench cannot see it; `make check-buffer-reads` fails on it.
-- The register-port reset (81 flops) is still distributed by the
-  placement's repair buffers, not by a planned tree.
+- In release 1.1 the register-port reset reaches its 36 reset pins through
+  the placement's repair buffers and a hold delay cell, at 0.431 ns of slew
+  (run 17). The flow now builds a planned tree for it, but no full build
+  with that tree has been signed off yet.
 - The prologues of `scripts/clock_tree_report.tcl` and
   `scripts/check_port_clocks.tcl` repeat each other and are not factored.
