@@ -317,6 +317,58 @@ RTL.
        with the four-read buffer's in every cycle, over 6 locks in
        ``test=resets``, 3 in ``test=stream_errors`` and one in every other
        run, and fails on that copy (``check-buffer-reads-bad``): passes
+   * - SP1
+     - A spare flop is left on a scan chain. The chain is then one flop
+       longer than ``scan_chains.txt`` says, and the tester's patterns shift
+       by one bit from that flop on.
+     - high
+     - The stitching skips every ``spare_*`` flop. The scan input and enable
+       of a spare flop are tied low inside its own cluster.
+     - ``make check-floorplan`` (spare flops on no chain, with the bad case
+       ``spare_flop_on_chain``) and ``make check-scan`` (a chain file that
+       lists a spare flop fails, bad case ``spare_on_chain``): SPARE_RESULT
+   * - SP2
+     - A spare flop is left off the clock. A fix that needs a register
+       then has to hang it on a leaf that already drives eight loads.
+     - medium
+     - Every spare flop is a sink of the ``clk_core`` tree, or of the
+       ``clk_reg`` tree over the register file, from the floorplan on.
+     - ``make check-floorplan`` (spare flops clocked, bad case
+       ``spare_unclocked_flop``) on the final database: SPARE_RESULT
+   * - SP3
+     - A spare input is left floating. The gate can then draw crossover
+       current and shows X in a gate-level simulation.
+     - high
+     - Every input but a flop's clock is tied in its own cluster.
+     - ``make check-floorplan`` (spare inputs tied, bad case
+       ``spare_floating_input``): SPARE_RESULT
+   * - SP4
+     - One tie cell serves two clusters, so a fix that moves an input of one
+       cluster off the tie changes the other, or a tie carries more than the
+       fanout limit.
+     - medium
+     - Each cluster has its own tie cells, at most eight inputs on each.
+     - ``make check-floorplan`` (each tie serves its own cluster alone,
+       bad case ``spare_shared_tie``), sign-off ``electrical`` (fanout):
+       SPARE_RESULT
+   * - SP5
+     - A later stage moves, resizes or removes a spare, or hangs a spare
+       output on a functional net, so the cell is gone or busy when the fix
+       comes.
+     - medium
+     - The clusters are placed and fixed at the floorplan, before the
+       power grid and the placer, and their outputs have no net.
+     - ``make check-floorplan`` on the final database (36 clusters of 19
+       cells as planned, fixed in place, outputs open): SPARE_RESULT
+   * - SP6
+     - Sign-off reads the spares as faults: registers that no RTL line names,
+       outputs that drive nothing, inputs held constant.
+     - low
+     - None needed. The spares' outputs drive nothing, so no compared
+       output or register depends on them.
+     - Sign-off ``structure``, ``equiv``, ``crossings`` and ``rtl`` on the
+       placed netlist with the spares, and the ``--early`` checks, before
+       routing, then the whole run: SPARE_RESULT
 
 .. list-table:: Frames with a valid output for each case, ``make check-buffer-reads`` on the RTL of commit 7892ccc
    :header-rows: 1
