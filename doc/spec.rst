@@ -615,15 +615,17 @@ with at most eight inputs on a tie cell, the kit's fanout limit. No tie cell
 serves two clusters, so a fix that takes an input off a tie never changes
 another cluster. Outputs are left open.
 
-Twenty-four clusters lie on a base grid of six columns by four rows over the
+Twenty clusters lie on a base grid of six columns by four rows over the
 band between the memory rows, 368 um apart east-west and 235 um apart
 north-south, so no cell of the band is more than about 220 um from a cluster.
-The other twelve sit over the control logic where late fixes usually land,
-at the places its flops took in run 17: two over the register file, two each
-over the input stage, the tracking loop, the peak estimator, the NCO and the
-correlator. The resampler's and rotator's datapath, whose function is fixed
-arithmetic, gets only the base grid. A cluster goes to the nearest place
-within 150 um where both rows are free of macros, halos and placement
+The grid's four corner points are left out, because the placement leaves the
+band's corners beside the memory rows nearly empty of logic. The other
+sixteen sit over the control logic where late fixes usually land, at the
+places its flops took in run 17: two over the register file, three each over
+the input stage, the tracking loop, the peak estimator and the correlator,
+and two over the NCO. The resampler's and rotator's datapath, whose function
+is fixed arithmetic, gets only the base grid. A cluster goes to the nearest
+place within 150 um where both rows are free of macros, halos and placement
 blockages, the north notch included.
 
 The spare flop in each cluster is an ordinary sink of a clock tree from the
