@@ -172,10 +172,19 @@ standard cells without macros (665,886 um2 of macros in every run).
      - 0
      - 0 router, clean
      - 1,038,300 um2, 56.67%
+   * - 18
+     - c8422bf, 12 (spare cells on release 1.1's flow)
+     - global route, 8 and 6 threads, and sign-off before routing
+     - -0.426 (global route after repair; +0.121 at placement)
+     - not recorded
+     - +0.068
+     - not recorded
+     - not routed
+     - not recorded
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_place_without_timing_repair`,
 :doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`, :doc:`r09_clean_checkout`, :doc:`r10_closure_trials`, :doc:`r11_clean_checkout_77db514`, :doc:`r12_clean_checkout_fcba6a6`, :doc:`r13_clean_checkout_333c74d`, :doc:`r14_clean_checkout_f904e21`, :doc:`views_readback`, :doc:`r15_clock_tree_power`, :doc:`r16_reset_tree`,
-:doc:`r17_clean_checkout_ac38d08`. The routed picture ``route.png`` is run
+:doc:`r17_clean_checkout_ac38d08`, :doc:`r18_spares_before_routing`. The routed picture ``route.png`` is run
 17's ``final.png``, written by ``flow/image_final.py``, and ``place.png`` its
 placement picture, written by ``flow/image.py``. ``signoff.csv`` is written by
 ``make signoff RECORD=1`` (the sign-off command's ``--record``), from run
