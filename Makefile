@@ -394,6 +394,38 @@ reset-tree-report-bad: $(BUILD)/4_place.odb
 	  { echo "unread_reset_port: the report failed for another reason, see $(BAD)/unread_reset_port.check"; exit 1; }
 	@echo "reset-tree-report-bad: spare flops on tie cells leave the figures alone, and the report fails without the register reset's mux"
 
+# Global-route estimate against extraction on a routed database
+# (CORRELATION_DB). Without CORRELATION_SPEF the database is extracted first.
+# The bad case names a SPEF that does not exist.
+CORRELATION_DB ?= $(BUILD)/6_route.odb
+CORRELATION_DIR ?= $(BUILD)/correlation
+CORRELATION_SPEF ?=
+CORRELATION_PATHS ?= 5
+CORRELATION_OPENROAD := timeout 3600 $(OPENROAD)
+correlation_run = env CORRELATION_DB=$(CORRELATION_DB) CORRELATION_SPEF=$(1) CORRELATION_PATHS=$(CORRELATION_PATHS) \
+  CORRELATION_REPORT=$(2) $(CORRELATION_OPENROAD) scripts/route_correlation.tcl
+.PHONY: route-correlation route-correlation-bad
+
+route-correlation:
+	@[ -f $(CORRELATION_DB) ] || { echo "route-correlation: no database $(CORRELATION_DB)"; exit 1; }
+	@mkdir -p $(CORRELATION_DIR)
+ifeq ($(CORRELATION_SPEF),)
+	@rm -rf $(CORRELATION_DIR)/extract
+	$(call run_stage,env EXTRACT_DB=$(CORRELATION_DB) EXTRACT_DIR=$(CORRELATION_DIR)/extract \
+	  $(CORRELATION_OPENROAD) flow/extract.tcl,8_correlation_extract)
+endif
+	$(call run_stage,$(call correlation_run,$(or $(CORRELATION_SPEF),$(CORRELATION_DIR)/extract/slow.spef),$(CORRELATION_DIR)/route_correlation.txt),8_correlation)
+	@cat $(CORRELATION_DIR)/route_correlation.txt
+
+route-correlation-bad:
+	@mkdir -p $(BAD)
+	@if $(call correlation_run,$(BAD)/missing.spef,$(BAD)/route_correlation.txt) > $(BAD)/route_correlation.check 2>&1; then \
+	  echo "missing_spef: the report passed"; exit 1; \
+	fi
+	@grep '^FLOW ERROR: no SPEF $(BAD)/missing.spef' $(BAD)/route_correlation.check || \
+	  { echo "missing_spef: the report failed for another reason, see $(BAD)/route_correlation.check"; exit 1; }
+	@echo "route-correlation-bad: the report fails without its SPEF"
+
 # Register activity of the RTL on the bench's workload run (a report, not a check)
 .PHONY: register-activity
 register-activity:
