@@ -77,21 +77,6 @@ proc global_um {net layer} {
   return 0.0
 }
 
-# Routed length by layer of one net, from the router's own report
-proc routed_um {net {by_layer 1}} {
-  utl::redirectStringBegin
-  grt::report_net_wire_length $net 0 1 $by_layer ""
-  set log [utl::redirectStringEnd]
-  if {![regexp {detailed route wire length: ([\d.]+)um} $log -> total]} {
-    fail "no routed length for [$net getName]"
-  }
-  set lengths [dict create total $total]
-  foreach {-> layer length} [regexp -all -inline {Layer (\S+):\s+([\d.]+)um} $log] {
-    dict set lengths $layer $length
-  }
-  return $lengths
-}
-
 proc wire_ff {name} {
   set net [sta::find_net $name]
   if {$net eq "NULL"} {
@@ -121,6 +106,46 @@ proc signal_nets {} {
   return $nets
 }
 
+# Routed length by net and layer, from the router's report in a file
+# The log shows only the first thousand reports of a kind.
+set nets [signal_nets]
+set lengths_file [file rootname $report]_routed.csv
+grt::create_wl_report_file $lengths_file 1
+utl::redirectStringBegin
+foreach net $nets {
+  grt::report_net_wire_length $net 0 1 1 $lengths_file
+}
+utl::redirectStringEnd
+set fh [open $lengths_file]
+set header [split [string trim [gets $fh]]]
+if {[lrange $header 0 2] ne {tool net total_wl}} {
+  fail "unexpected header in $lengths_file: $header"
+}
+set routed_length [dict create]
+while {[gets $fh text] >= 0} {
+  set fields [split [string trim $text]]
+  if {[llength $fields] != [llength $header] || [lindex $fields 0] ne "drt:"} {
+    fail "unreadable line in $lengths_file: $text"
+  }
+  set lengths [dict create total [lindex $fields 2]]
+  foreach column [lrange $header 5 end] value [lrange $fields 5 end] {
+    dict set lengths [string map {_wl ""} $column] $value
+  }
+  dict set routed_length [lindex $fields 1] $lengths
+}
+close $fh
+if {[dict size $routed_length] != [llength $nets]} {
+  fail "$lengths_file holds [dict size $routed_length] of [llength $nets] routed nets"
+}
+
+proc routed_um {net {layer total}} {
+  set lengths [dict get $::routed_length [$net getName]]
+  if {[dict exists $lengths $layer]} {
+    return [dict get $lengths $layer]
+  }
+  return 0.0
+}
+
 line "Database: $database"
 line "Extraction: $spef"
 line [format "Layer capacitance at the slow corner (fF/um): %s" \
@@ -132,18 +157,21 @@ set paths {}
 set worst [find_timing_paths -path_delay max -scenes slow -group_path_count $path_count \
   -endpoint_path_count 1 -sort_by_slack]
 foreach path [lrange $worst 0 [expr {$path_count - 1}]] {
-  set nets {}
+  set names {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] eq "output"} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne "" && [get_full_name $net] ni $nets} {
-        lappend nets [get_full_name $net]
+      set sta_net [get_nets -quiet -of_objects $pin]
+      if {$sta_net ne ""} {
+        set name [[sta::sta_to_db_net $sta_net] getName]
+        if {$name ni $names} {
+          lappend names $name
+        }
       }
     }
   }
   set endpoint [get_full_name [get_property $path endpoint]]
-  lappend paths [list $endpoint [get_property $path slack] $nets]
+  lappend paths [list $endpoint [get_property $path slack] $names]
 }
 if {[llength $paths] == 0} {
   fail "no setup path at the slow corner"
@@ -152,7 +180,6 @@ set path_nets [lsort -unique [concat {*}[lmap path $paths {lindex $path 2}]]]
 foreach name $path_nets {
   set estimate_ff($name) [wire_ff $name]
 }
-set nets [signal_nets]
 foreach net $nets {
   set estimate_all([$net getName]) [wire_ff [$net getName]]
 }
@@ -170,44 +197,58 @@ set unknown [regexp -all -line -inline {^.*(WARNING|ERROR) STA-\d+.*$} $log]
 if {[llength $unknown] > 0} {
   fail "$spef does not match the database:\n[join [lrange $unknown 0 9] \n]"
 }
+
+# Drivers without parasitics
+# The spare cells' outputs drive nets without loads, which have no wire and
+# count as unannotated. Any other driver without extracted parasitics fails
+# the report.
 utl::redirectStringBegin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set log [utl::redirectStringEnd]
 if {![regexp {Found (\d+) unannotated drivers} $log -> unannotated]} {
   fail "no parasitic annotation count"
 }
-if {$unannotated > 0} {
-  fail "$unannotated drivers have no extracted parasitics"
+set open_outputs 0
+set missing {}
+foreach {-> name} [regexp -all -inline -line {^ (\S+)$} $log] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    fail "no pin $name in the database"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    incr open_outputs
+  } else {
+    lappend missing $name
+  }
+}
+if {$open_outputs + [llength $missing] != $unannotated} {
+  fail "read $open_outputs open outputs and [llength $missing] other drivers of $unannotated unannotated"
+}
+if {[llength $missing] > 0} {
+  fail "[llength $missing] drivers have no extracted parasitics: [join [lrange $missing 0 9] {, }]"
 }
 set setup_extracted [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+line "Drivers without loads (no parasitics): $open_outputs"
 
 line [format "Setup at slow WNS: global-route estimate %.3f ns, extracted %.3f ns, difference %.3f ns" \
   $setup_estimate $setup_extracted [expr {$setup_extracted - $setup_estimate}]]
 
 # Block totals
-set global_total [dict create]
-dict for {net lengths} $global_length {
-  dict for {layer length} $lengths {
-    dict incr global_total $layer $length
+foreach layer $layers {
+  set global_total($layer) 0.0
+  set routed_total($layer) 0.0
+  foreach net $nets {
+    set global_total($layer) [expr {$global_total($layer) + [global_um [$net getName] $layer]}]
+    set routed_total($layer) [expr {$routed_total($layer) + [routed_um $net $layer]}]
   }
 }
-utl::redirectStringBegin
-report_wire_length -summary -detailed_route
-set log [utl::redirectStringEnd]
-set routed_total [dict create]
-foreach {-> layer length} [regexp -all -inline -line {^(Metal\d)\s+([\d.]+)um} $log] {
-  dict set routed_total $layer $length
-}
-if {[dict size $routed_total] == 0} {
-  fail "no routed length by layer"
-}
 line ""
-line "Wire by layer, global route against routed"
+line "Signal wire by layer, global route against routed"
 line [format "%-8s %14s %14s %7s" layer "global (um)" "routed (um)" ratio]
 foreach layer $layers {
-  set global [expr {[dict exists $global_total $layer] ? [ord::dbu_to_microns [dict get $global_total $layer]] : 0.0}]
-  set routed [expr {[dict exists $routed_total $layer] ? [dict get $routed_total $layer] : 0.0}]
-  line [format "%-8s %14.0f %14.0f %7s" $layer $global $routed [ratio $global $routed]]
+  line [format "%-8s %14.0f %14.0f %7s" $layer $global_total($layer) $routed_total($layer) \
+    [ratio $global_total($layer) $routed_total($layer)]]
 }
 
 # Signal nets by routed length
@@ -216,10 +257,11 @@ foreach bound $classes {
   set class_count($bound) 0
   set class_estimate($bound) 0.0
   set class_extracted($bound) 0.0
+  set class_segments($bound) 0.0
 }
 foreach net $nets {
   set name [$net getName]
-  set length [dict get [routed_um $net 0] total]
+  set length [routed_um $net]
   foreach bound $classes {
     if {$length < $bound} {
       break
@@ -228,10 +270,14 @@ foreach net $nets {
   incr class_count($bound)
   set class_estimate($bound) [expr {$class_estimate($bound) + $estimate_all($name)}]
   set class_extracted($bound) [expr {$class_extracted($bound) + [wire_ff $name]}]
+  foreach layer $layers {
+    set class_segments($bound) [expr {$class_segments($bound) + [global_um $name $layer] * [unit_ff $layer]}]
+  }
 }
 line ""
 line "Signal net wire capacitance by routed length, slow corner"
-line [format "%-14s %8s %16s %16s %7s" "routed (um)" nets "estimate (pF)" "extracted (pF)" ratio]
+line "The estimate's segments are its global-route length by layer times the unit capacitance."
+line [format "%-14s %8s %14s %14s %14s %7s" "routed (um)" nets "estimate (pF)" "segments (pF)" "extracted (pF)" ratio]
 set lower 0
 foreach bound $classes {
   if {$class_count($bound) == 0} {
@@ -240,9 +286,10 @@ foreach bound $classes {
   }
   set estimate $class_estimate($bound)
   set extracted $class_extracted($bound)
-  line [format "%-14s %8d %16.3f %16.3f %7s" \
+  line [format "%-14s %8d %14.3f %14.3f %14.3f %7s" \
     [expr {$bound > 1e8 ? "$lower and over" : "$lower to $bound"}] $class_count($bound) \
-    [expr {$estimate / 1e3}] [expr {$extracted / 1e3}] [ratio $estimate $extracted]]
+    [expr {$estimate / 1e3}] [expr {$class_segments($bound) / 1e3}] [expr {$extracted / 1e3}] \
+    [ratio $estimate $extracted]]
   set lower $bound
 }
 
@@ -253,7 +300,7 @@ foreach bound $classes {
 line ""
 line "Worst $path_count setup paths of the estimate, wire capacitance in fF at the slow corner"
 foreach path $paths {
-  lassign $path endpoint slack nets
+  lassign $path endpoint slack names
   set extracted_path [lindex [find_timing_paths -path_delay max -scenes slow -to $endpoint -group_path_count 1] 0]
   if {$extracted_path eq ""} {
     fail "no extracted setup path to $endpoint"
@@ -262,17 +309,16 @@ foreach path $paths {
   line [format "Endpoint %s: slack estimate %.3f ns, extracted %.3f ns" $endpoint $slack \
     [get_property $extracted_path slack]]
   line [format "  %-40s %8s %8s  %s" net estimate extracted "by layer: global um / routed um / estimate fF"]
-  foreach name $nets {
+  foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       fail "no net $name in the database"
     }
-    set routed [routed_um $net]
     set layer_sum 0.0
     set fields {}
     foreach layer $layers {
       set global [global_um $name $layer]
-      set routed_layer [expr {[dict exists $routed $layer] ? [dict get $routed $layer] : 0.0}]
+      set routed_layer [routed_um $net $layer]
       if {$global == 0 && $routed_layer == 0} {
         continue
       }
