@@ -61,13 +61,27 @@ proc read_design_constraints {{sdc ""}} {
   }
 }
 
-# Layer and via resistance and capacitance, from the kit's correlated values
+# Layer and via resistance and capacitance
+# The global-route estimate joins every pin to the centre of its routing tile
+# and charges that stretch at Metal2's capacitance. With the kit's unit values
+# a net under 20 um of wire read twice its extracted capacitance, and setup at
+# global route read 0.69 ns worse than the extraction of the same routed
+# netlist (build of 47c7fdd). The layer capacitances below are therefore per
+# unit of global-route length, fitted against the extraction of run 17's
+# routed database, and the wire resistances are those of the kit's extraction
+# rules at minimum width. The slow and fast corners take the capacitance times
+# 1.12 and 0.88, as the extraction does. The placement estimate (set_wire_rc)
+# keeps the kit's values.
 proc set_parasitics {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  set_layer_rc -layer Metal1 -resistance 6.875E-04 -capacitance 1e-10
+  set layers {Metal2 4.4E-04 7.9E-05 Metal3 4.4E-04 1.55E-04 Metal4 4.4E-04 1.35E-04 Metal5 4.4E-04 1.52E-04}
+  foreach {layer resistance capacitance} $layers {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+      set_layer_rc -layer $layer -corner $corner -resistance $resistance \
+        -capacitance [expr {$capacitance * $factor}]
+    }
+  }
   set_layer_rc -via Via1 -resistance 2.0E-3
   set_layer_rc -via Via2 -resistance 2.0E-3
   set_layer_rc -via Via3 -resistance 2.0E-3
