@@ -135,6 +135,7 @@ Other targets:
 | `make register-activity` | for every register of the RTL, the cycles of the bench's workload run in which it takes a new value, with its load enable and clock gate, and the edges that each clock gate lets through (`activity/registers.tsv`, `activity/gates.tsv`) |
 | `make clock-tree-report` | each clock's insertion delay, skew, tree buffers, clock gates, clock wire and clock power on a database after the tree (`CLOCK_TREE_DB`, by default the tree stage's); `clock-tree-report-bad` fails on the placed database |
 | `make reset-tree-report` | the buffer levels, buffers, slew, recovery and removal of the core reset and the register-port reset on a database (`RESET_TREE_DB`, by default the global route's) |
+| `make route-correlation` | worst setup at the slow corner on one routed database (`CORRELATION_DB`, by default the route stage's) with the global-route estimate and with its extraction (`CORRELATION_SPEF`, or an extraction of its own), the wire by layer, the nets' capacitance by routed length and the worst paths net by net; `route-correlation-bad` fails without the SPEF |
 | `make power-estimate` | power on the bench's workload from the placed database (`POWER_DB` for another), with the memories' accesses counted; `make power-pulse` splits it into power between pulses and energy per pulse |
 | `make power-breakdown` | a sign-off run's power by unit and group (see the power page) |
 | `make density-report`, `make antenna-report` | reports beyond sign-off on the final GDS: the kit's density deck, and its antenna deck with the ratios summed from Metal1 and only a diode counted as protection (`layout_reports/`); they fail only when a deck cannot run or its output cannot be read, which was seen once when the report path was wrong |
@@ -295,9 +296,15 @@ did not stay.
   setup, mostly after legalization, which the guard lets pass.
 - The aim of +0.2 ns of setup after the clock tree and 0 ns after repair at
   global route was not reached (+0.025 and -0.329 ns in run 17). The
-  routed block reads about 0.64 ns better than the global-route estimate
-  (+0.312 ns extracted), so the design closes with the figures above, but
-  the stage's estimate is no guide for the final slack.
+  global-route estimate charged each pin's way to its tile centre at
+  Metal2's capacitance, so on the routed database of a build of 47c7fdd it
+  read setup 0.688 ns worse than the extraction (`make
+  route-correlation`). The layer values are now refit, and the gap on that
+  database is 0.106 ns. The global-route stage rerun from that build's tree
+  database with the refit reads -0.135 ns before repair and -0.007 ns after,
+  with 2 setup buffers instead of 61, but ends with hold at -0.059 ns at the
+  fast corner after its antenna pass; no build with the refit has been
+  routed yet (`runs/global_route_correlation.rst`).
 - The `clk_core` skew is 0.494 ns at the slow corner (release 1.0: 0.429
   ns), since the tree's leaves take eight flops each and the gated branches
   are balanced coarsely. The port registers stay within 0.239 ns of the
