@@ -396,7 +396,8 @@ reset-tree-report-bad: $(BUILD)/4_place.odb
 
 # Global-route estimate against extraction on a routed database
 # (CORRELATION_DB). Without CORRELATION_SPEF the database is extracted first.
-# The bad case names a SPEF that does not exist.
+# The bad cases name a SPEF that does not exist, and give a copy of the
+# extraction with one net renamed, which the reader only warns about.
 CORRELATION_DB ?= $(BUILD)/6_route.odb
 CORRELATION_DIR ?= $(BUILD)/correlation
 CORRELATION_SPEF ?=
@@ -424,7 +425,16 @@ route-correlation-bad:
 	fi
 	@grep '^FLOW ERROR: no SPEF $(BAD)/missing.spef' $(BAD)/route_correlation.check || \
 	  { echo "missing_spef: the report failed for another reason, see $(BAD)/route_correlation.check"; exit 1; }
-	@echo "route-correlation-bad: the report fails without its SPEF"
+	@[ -f $(CORRELATION_DIR)/extract/slow.spef ] || { echo "renamed_net: no extraction, run make route-correlation first"; exit 1; }
+	@sed '/^\*NAME_MAP$$/{n;s/$$/_renamed/}' $(CORRELATION_DIR)/extract/slow.spef > $(BAD)/renamed_net.spef
+	@! cmp -s $(CORRELATION_DIR)/extract/slow.spef $(BAD)/renamed_net.spef || \
+	  { echo "renamed_net: could not build the case"; exit 1; }
+	@if $(call correlation_run,$(BAD)/renamed_net.spef,$(BAD)/route_correlation.txt) > $(BAD)/renamed_net.check 2>&1; then \
+	  echo "renamed_net: the report passed"; exit 1; \
+	fi
+	@grep '^FLOW ERROR: $(BAD)/renamed_net.spef does not match the database' $(BAD)/renamed_net.check || \
+	  { echo "renamed_net: the report failed for another reason, see $(BAD)/renamed_net.check"; exit 1; }
+	@echo "route-correlation-bad: the report fails without its SPEF and on a SPEF with a net the database lacks"
 
 # Register activity of the RTL on the bench's workload run (a report, not a check)
 .PHONY: register-activity

@@ -148,5 +148,6 @@ The refit stage's database was not detail routed or extracted, so the
 agreement after a full build with the refit is not measured. Run 17's
 databases are gone, so the refit on run 17 could not be checked here. The
 extraction puts 20 ohm on a via where the estimate puts 2 ohm, and the
-estimate was left as it is. ``route-correlation-bad`` fails as intended
-with ``FLOW ERROR: no SPEF``.
+estimate was left as it is. ``route-correlation-bad`` fails as intended,
+with ``FLOW ERROR: no SPEF`` on a missing SPEF and with a mismatch message on
+a copy of the extraction with one net renamed.

@@ -193,7 +193,7 @@ set log [utl::redirectStringEnd]
 if {$failed} {
   fail "reading $spef: $message"
 }
-set unknown [regexp -all -line -inline {^.*(WARNING|ERROR) STA-\d+.*$} $log]
+set unknown [regexp -all -line -inline {^.*(?:WARNING|ERROR) STA-\d+.*$} $log]
 if {[llength $unknown] > 0} {
   fail "$spef does not match the database:\n[join [lrange $unknown 0 9] \n]"
 }

@@ -135,7 +135,7 @@ Other targets:
 | `make register-activity` | for every register of the RTL, the cycles of the bench's workload run in which it takes a new value, with its load enable and clock gate, and the edges that each clock gate lets through (`activity/registers.tsv`, `activity/gates.tsv`) |
 | `make clock-tree-report` | each clock's insertion delay, skew, tree buffers, clock gates, clock wire and clock power on a database after the tree (`CLOCK_TREE_DB`, by default the tree stage's); `clock-tree-report-bad` fails on the placed database |
 | `make reset-tree-report` | the buffer levels, buffers, slew, recovery and removal of the core reset and the register-port reset on a database (`RESET_TREE_DB`, by default the global route's) |
-| `make route-correlation` | worst setup at the slow corner on one routed database (`CORRELATION_DB`, by default the route stage's) with the global-route estimate and with its extraction (`CORRELATION_SPEF`, or an extraction of its own), the wire by layer, the nets' capacitance by routed length and the worst paths net by net; `route-correlation-bad` fails without the SPEF |
+| `make route-correlation` | worst setup at the slow corner on one routed database (`CORRELATION_DB`, by default the route stage's) with the global-route estimate and with its extraction (`CORRELATION_SPEF`, or an extraction of its own), the wire by layer, the nets' capacitance by routed length and the worst paths net by net; `route-correlation-bad` fails without the SPEF and on a SPEF with a net renamed |
 | `make power-estimate` | power on the bench's workload from the placed database (`POWER_DB` for another), with the memories' accesses counted; `make power-pulse` splits it into power between pulses and energy per pulse |
 | `make power-breakdown` | a sign-off run's power by unit and group (see the power page) |
 | `make density-report`, `make antenna-report` | reports beyond sign-off on the final GDS: the kit's density deck, and its antenna deck with the ratios summed from Metal1 and only a diode counted as protection (`layout_reports/`); they fail only when a deck cannot run or its output cannot be read, which was seen once when the report path was wrong |
