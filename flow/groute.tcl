@@ -139,6 +139,31 @@ repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
 global_connect
 check_placement -verbose
 
+# Hold after the diodes
+# The antenna pass routes the nets around its diodes again. In a build of
+# 47c7fdd with the refit estimate, that slowed a clock leaf buffer from 0.148
+# to 0.314 ns and left scan data pins behind it 0.059 ns short of hold, so
+# hold is repaired once more on the final routes when it misses, in both modes.
+# The diodes leave the estimator out of step (EST-0104 at the next repair)
+# until a placement estimate is made, so one goes ahead of the routes' own.
+keep_reset_trees 1
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+unset_case_analysis $test_ports
+if {[sta::worst_slack_scene [sta::find_scene fast] min] < 0} {
+  global_route -start_incremental
+  set hold_buffers [hold_buffer_count]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+  summary groute "Hold buffers: [expr {[hold_buffer_count] - $hold_buffers}] more after the antenna pass"
+  detailed_placement
+  optimize_mirroring
+  global_connect
+  check_placement -verbose
+  route_globally -end_incremental -congestion_report_file $congestion_report -verbose
+}
+set_case_analysis 0 $test_ports
+keep_reset_trees 0
+
 # Timing at global route
 # Both modes constrain the same clocks and ports, so reading the shift
 # constraints replaces the functional ones, and reading the functional ones
