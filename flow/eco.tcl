@@ -14,11 +14,18 @@ file mkdir $build/eco
 # The extraction runs in a session of its own. It changes the routed wires in
 # memory, and the router then stops on them (DRT-1010, a non-orthogonal wire)
 # when it is asked to keep them.
+# The port budgets choose their reference register, the one nearest the mean
+# clock arrival, when the constraints are read, so the constraints are read
+# again over every extraction, as sign-off reads them over its own. With the
+# register chosen on the placement estimate, the stage read a port hold path
+# of run 17 at -0.027 ns that sign-off read at +0.011 ns, and repaired it
+# with 241 cells.
 proc extract_corners {db} {
   set ::env(EXTRACT_DB) $db
   set ::env(EXTRACT_DIR) $::build/eco
   exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
   read_parasitics {}
+  read_design_constraints
 }
 
 # Parasitics of the routed nets from the extraction, and of the given nets
