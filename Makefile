@@ -141,7 +141,7 @@ eco: $(BUILD)/6_eco.odb
 $(STAMPS)/eco: $(FLOW_LIBS) flow/eco.tcl flow/extract.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_route.odb FORCE
 	$(update_stamp)
 
-$(BUILD)/6_eco.odb: $(STAMPS)/eco
+$(BUILD)/6_eco.odb $(BUILD)/reports/eco_timing.tsv &: $(STAMPS)/eco
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,6_eco)
 
 # Final views

@@ -9,6 +9,8 @@ read_design_constraints
 set_parasitics
 set block [ord::get_db_block]
 file mkdir $build/eco
+set timing_table $build/reports/eco_timing.tsv
+file delete $timing_table
 
 # Extraction
 # The extraction runs in a session of its own. It changes the routed wires in
@@ -62,6 +64,71 @@ proc shift_hold_misses {} {
   set slack [sta::worst_slack_scene [sta::find_scene fast] min]
   read_design_constraints
   expr {$slack < 0}
+}
+
+# Worst slack by corner, mode, check and path group
+# Each endpoint counts once, with its worst path, as in sign-off's timing
+# tables. The path is a port path when it starts at an input port or ends at
+# an output port, so a port path behind a worse path to the same register
+# counts for the other group, as it does there. The search widens its slack
+# window until it has found both groups.
+proc path_group {path_end} {
+  foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+    if {[$pin is_top_level_port]} {
+      return port
+    }
+  }
+  return other
+}
+
+proc worst_by_group {scene side} {
+  set worst_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+  foreach window {0.5 2.0 10.0 1e6} {
+    set worst [dict create]
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max [expr {$worst_slack + $window}]] {
+      set group [path_group $path_end]
+      set slack [get_property $path_end slack]
+      if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
+        dict set worst $group [list $slack [get_full_name [get_property $path_end startpoint]] \
+          [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+    if {[dict size $worst] == 2} {
+      return $worst
+    }
+  }
+  set missing {}
+  foreach group {port other} {
+    if {![dict exists $worst $group]} {
+      lappend missing $group
+    }
+  }
+  fail "found no $side path in the [join $missing { and }] group at the $scene corner"
+}
+
+# The table is written to a temporary name first, so that a stage that
+# stops leaves none behind.
+proc write_timing_table {path} {
+  set lines [list [join {corner mode check group slack_ns startpoint endpoint} \t]]
+  foreach {mode sdc} [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] {
+    read_design_constraints $sdc
+    foreach scene {slow typ fast} {
+      foreach {check side} {setup max hold min} {
+        set worst [worst_by_group $scene $side]
+        foreach group {port other} {
+          lassign [dict get $worst $group] slack start end
+          lappend lines [join [list $scene $mode $check $group [format %.4f $slack] $start $end] \t]
+        }
+      }
+    }
+  }
+  read_design_constraints
+  set fh [open $path.new w]
+  puts $fh [join $lines \n]
+  close $fh
+  file rename -force $path.new $path
+  summary eco "Worst slack by corner, mode, check and group: [file tail $path]"
 }
 
 # Well spacing beside the memories
@@ -133,6 +200,7 @@ summary eco "Row ends closer than $::env(WELL_CLEARANCE) um to a memory: $row_en
 # or make would run the stage again at every call.
 if {![misses] && ![shift_hold_misses] && $row_ends == 0} {
   summary eco "Nothing to repair"
+  write_timing_table $timing_table
   file copy -force $build/6_route.odb $build/6_eco.odb
   file mtime $build/6_eco.odb [clock seconds]
   exit
@@ -142,6 +210,7 @@ if {![misses] && ![shift_hold_misses] && $row_ends == 0} {
 # run on it.
 if {!$::env(ECO_REPAIR)} {
   summary eco "Repair skipped (ECO_REPAIR=0)"
+  write_timing_table $timing_table
   file copy -force $build/6_route.odb $build/6_eco.odb
   file mtime $build/6_eco.odb [clock seconds]
   exit
@@ -764,3 +833,4 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
   fail [format "the repair lost hold on the same extraction: WNS %.3f ns before, %.3f ns after (see %s)" \
     $hold_before $hold_after $build/reports/eco_hold.rpt]
 }
+write_timing_table $timing_table
