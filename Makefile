@@ -783,3 +783,53 @@ handoff-figures-bad:
 	    { echo "$$name: the report failed for another reason, see $(HANDOFF_BAD)/$$name.check"; exit 1; }; \
 	done
 	@echo "handoff-figures-bad: the report fails on a missing and on a truncated sta.tsv"
+
+# The eco stage's worst slack by corner, mode, check and path group against
+# sign-off's (ECO_SIGNOFF, its output folder). Port paths are reported, and
+# paths without a port must agree within 1 ps. Like handoff-figures, the
+# target has no prerequisites and reads a finished build folder.
+ECO_TIMING ?= $(BUILD)/reports/eco_timing.tsv
+ECO_SIGNOFF ?= $(BUILD)/signoff/full
+ECO_COMPARE_BAD := $(BUILD)/eco_compare/bad
+
+.PHONY: eco-signoff-compare eco-signoff-compare-bad
+
+eco-signoff-compare:
+	python3 scripts/eco_signoff_compare.py $(ECO_TIMING) $(ECO_SIGNOFF)
+
+# One case cuts the eco table's last row, one leaves out a sign-off timing
+# table, one cuts a sign-off timing table short, and one moves a slack of a
+# path without a port by 10 ps.
+eco-signoff-compare-bad:
+	@rm -rf $(ECO_COMPARE_BAD)
+	@mkdir -p $(ECO_COMPARE_BAD)
+	@for case in cut_row missing_timing truncated_timing moved_slack; do \
+	  mkdir -p $(ECO_COMPARE_BAD)/$$case/signoff/timing; \
+	  cp $(ECO_TIMING) $(ECO_COMPARE_BAD)/$$case/eco_timing.tsv; \
+	  for table in $(ECO_SIGNOFF)/timing/*/*/sta.tsv; do \
+	    relative=$${table#$(ECO_SIGNOFF)/}; \
+	    mkdir -p $(ECO_COMPARE_BAD)/$$case/signoff/$$(dirname $$relative); \
+	    ln -s $$(realpath $$table) $(ECO_COMPARE_BAD)/$$case/signoff/$$relative; \
+	  done; \
+	done
+	@sed -i '$$d' $(ECO_COMPARE_BAD)/cut_row/eco_timing.tsv
+	@rm $(ECO_COMPARE_BAD)/missing_timing/signoff/timing/shift/fast_*/sta.tsv
+	@table=$$(echo $(ECO_COMPARE_BAD)/truncated_timing/signoff/timing/func/slow_*/sta.tsv); \
+	  rm $$table; head -n 1000 $(ECO_SIGNOFF)/timing/func/slow_*/sta.tsv > $$table
+	@awk -F'\t' -v OFS='\t' '$$1 == "slow" && $$2 == "func" && $$3 == "setup" && $$4 == "other" \
+	  { $$5 = sprintf("%.4f", $$5 + 0.010) } { print }' $(ECO_TIMING) > $(ECO_COMPARE_BAD)/moved_slack/eco_timing.tsv
+	@[ "$$(diff $(ECO_TIMING) $(ECO_COMPARE_BAD)/moved_slack/eco_timing.tsv | grep -c '^[<>]')" = 2 ] || \
+	  { echo "moved_slack: could not build the case"; exit 1; }
+	@for case in cut_row:'.*has no row for fast shift hold other' \
+	    missing_timing:'.*timing/shift/fast_[^/]*/sta.tsv is missing' \
+	    truncated_timing:'.*timing/func/slow_[^/]*/sta.tsv has no end line' \
+	    moved_slack:'slow func setup other: +[0-9.]* ps, over'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if python3 scripts/eco_signoff_compare.py $(ECO_COMPARE_BAD)/$$name/eco_timing.tsv $(ECO_COMPARE_BAD)/$$name/signoff \
+	      > $(ECO_COMPARE_BAD)/$$name.check 2>&1; then \
+	    echo "$$name: the comparison passed"; exit 1; \
+	  fi; \
+	  grep "^ECO SIGNOFF COMPARE FAIL $$expected" $(ECO_COMPARE_BAD)/$$name.check || \
+	    { echo "$$name: the comparison failed for another reason, see $(ECO_COMPARE_BAD)/$$name.check"; exit 1; }; \
+	done
+	@echo "eco-signoff-compare-bad: the comparison fails on a cut eco table, a missing and a truncated sign-off table, and a moved slack"
