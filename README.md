@@ -155,7 +155,11 @@ compared afterwards), and any open net, changed trunk net, router or
 antenna violation stops the stage with the routed database left as it was.
 It rejects a result whose setup or hold is missed and worse than before.
 If the router stops on the kept wires, the stage routes the whole block
-again (`ECO_ROUTE=full` asks for that at once).
+again (`ECO_ROUTE=full` asks for that at once). The functional constraints
+are read again over every extraction, so that the port budgets take their
+reference register from the extracted clock arrival, as at sign-off. The
+stage's final worst setup and hold at each corner of both modes, for port
+paths and for the rest, go to `reports/eco_timing.tsv`.
 
 ## Contents
 
@@ -189,12 +193,14 @@ was seen to fail on the bad input named beside it.
 | `make check-capture-gate` | each delay-buffer channel's capture gate opens only in the cycle after a macro read, and the taps hold otherwise, in Icarus | every capture gate held open (`check-capture-gate-bad`) |
 | `make check-buffer-reads` | over the nine sign-off bench runs in Verilator, the delay buffer's outputs in every cycle and each channel's taps in every frame equal those of release 1.0's four-read buffer (`rtl/delay_buffer.sv` of f5d1c49, kept as `tests/reads/delay_buffer_four_reads.sv`), and the macro reads of each run | taps kept without the written-sample count, channel 7's newest-tap read held at 1 (`check-buffer-reads-bad`) |
 | `make check-power` | the power estimate of the final database on the bench workload, with the memories' accesses counted, within the power goal of `signoff/aligner.toml` | the same estimate 20 mW higher (`check-power-bad`) |
+| `make eco-signoff-compare` | the eco stage's worst slack by corner, mode, check and path group (`reports/eco_timing.tsv`) against sign-off's timing tables of the same build (`ECO_SIGNOFF`, by default `signoff/full`): paths without a port within 1 ps, larger differences on port paths listed | eco table short of a row, a sign-off table missing or cut short, a slack of a path without a port moved by 10 ps (`eco-signoff-compare-bad`) |
 
 `make own-checks` runs the scan flush, reset, capture-gate and utilization
 checks. `make signoff` runs on the final database the views' bad cases and
 every check above with its bad case, except the floorplan check's bad cases,
 the pdn stage's grid check with its bad case and the memory list check, which
-`make ci` runs. The capture-gate check answers the mutant that release 1.0's
+`make ci` runs, and the eco comparison, which reads a signed-off build and is
+run on one by hand. The capture-gate check answers the mutant that release 1.0's
 sign-off bench let survive (channel 7's capture gate enable stuck at 1), and
 the buffer read check the one that survives on main's RTL (channel 7's
 newest-tap read held at 1): neither reaches a port, and the sign-off bench
@@ -277,17 +283,18 @@ did not stay.
   sign-off's slack, routing and drc checks passed on its result. With a
   chain of 32 buffers planted that no sizing can win, it stopped with its
   setup guard's message, wrote no `6_eco.odb` and left the routed database
-  as it was. Those runs used the stage with one more change, which is not on
-  main: the stage reads the functional constraints before its extraction,
-  so the port budgets take their reference register from the placement
-  estimate, and its figures for port paths differ from sign-off's (by 0.04
-  ns of setup on release 1.0's routed database, and on run 17's it read a
-  port hold path at -0.027 ns where sign-off's reading gives +0.011 ns, and
-  repaired it). Reading the constraints again after each extraction makes
-  the stage read as sign-off does, but on run 17's routed database it then
-  has nothing to repair, so release 1.1's layout (hold +0.075 ns with the
-  repair) would no longer rebuild from main; the change waits for the next
-  layout change. Release 1.1's own stage ran the same driver on run 17's routed
+  as it was. Those runs read the functional constraints again after each
+  extraction, as the stage now does. Release 1.1's stage read them over the
+  placement estimate only, so the port budgets took their reference
+  register from it, and its port-path figures differed from sign-off's (by
+  0.04 ns of setup on release 1.0's routed database, and on run 17's it
+  read a port hold path at -0.027 ns where sign-off's reading gives +0.011
+  ns, and repaired it). On run 17's routed database the present stage has
+  nothing to repair, so release 1.1's layout (hold +0.075 ns with the
+  repair) no longer rebuilds from main. The stage still takes one reference
+  register for all three corners, where sign-off takes one for each corner
+  in a session of its own, so port paths can read differently in the two;
+  `make eco-signoff-compare` lists the differences. Release 1.1's own stage ran the same driver on run 17's routed
   database: it repaired a planted hold miss (-0.305 to +0.075 ns) with all
   251 trunk nets kept, and on the case beyond repair it stopped with its
   setup guard's message and left the routed database unchanged. On the
