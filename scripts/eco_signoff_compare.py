@@ -139,7 +139,7 @@ def main():
         corner, mode, check, group = key
         eco_slack, eco_start, eco_end = eco[key]
         signoff_slack, signoff_start, signoff_end, role = signoff[mode, corner][CHECKS[check], group]
-        difference = (eco_slack - signoff_slack) * 1000.0
+        difference = round((eco_slack - signoff_slack) * 1000.0, 1) + 0.0
         mark = ""
         if abs(difference) > args.report_ps:
             mark = " *"

@@ -293,8 +293,10 @@ did not stay.
   nothing to repair, so release 1.1's layout (hold +0.075 ns with the
   repair) no longer rebuilds from main. The stage still takes one reference
   register for all three corners, where sign-off takes one for each corner
-  in a session of its own, so port paths can read differently in the two;
-  `make eco-signoff-compare` lists the differences. Release 1.1's own stage ran the same driver on run 17's routed
+  in a session of its own, so port paths can read differently in the two
+  (by at most 0.8 ps on the routed database of 47c7fdd, where paths without
+  a port agreed to 0.0 ps; `results_eco_signoff_compare.rst` in the same
+  folder). Release 1.1's own stage ran the same driver on run 17's routed
   database: it repaired a planted hold miss (-0.305 to +0.075 ns) with all
   251 trunk nets kept, and on the case beyond repair it stopped with its
   setup guard's message and left the routed database unchanged. On the
