@@ -745,7 +745,7 @@ signoff: finish views
 	for target in views-bad check-floorplan check-scan check-scan-bad check-utilization check-utilization-bad \
 	    check-port-clocks check-port-clocks-bad check-reset-x check-reset-x-bad \
 	    check-capture-gate check-capture-gate-bad check-buffer-reads check-buffer-reads-bad \
-	    check-power check-power-bad; do \
+	    check-power check-power-bad eco-signoff-compare eco-signoff-compare-bad; do \
 	  if $(MAKE) --no-print-directory $$target NETLIST_DB=$(FINAL_DB) PORT_CLOCKS_DB=$(FINAL_DB) \
 	      CHECK_DB=$(FINAL_DB) > $(BUILD)/signoff/$$target.log 2>&1; then \
 	    echo "PASS $$target"; \

@@ -200,8 +200,8 @@ was seen to fail on the bad input named beside it.
 checks. `make signoff` runs on the final database the views' bad cases and
 every check above with its bad case, except the floorplan check's bad cases,
 the pdn stage's grid check with its bad case and the memory list check, which
-`make ci` runs, and the eco comparison, which reads a signed-off build and is
-run on one by hand. The capture-gate check answers the mutant that release 1.0's
+`make ci` runs. The eco comparison runs there after the sign-off command,
+whose timing tables it reads. The capture-gate check answers the mutant that release 1.0's
 sign-off bench let survive (channel 7's capture gate enable stuck at 1), and
 the buffer read check the one that survives on main's RTL (channel 7's
 newest-tap read held at 1): neither reaches a port, and the sign-off bench
