@@ -28,7 +28,7 @@ LOGS := $(BUILD)/logs
 
 .DELETE_ON_ERROR:
 .PHONY: all setup synth floorplan pdn place check-floorplan check-floorplan-bad check-grid-shapes-bad check-memory-list-bad \
-  ci ci-flow function-check early-check rtl-checks clean FORCE
+  check-memory-antenna-bad ci ci-flow function-check early-check rtl-checks clean FORCE
 
 all: place
 
@@ -318,6 +318,33 @@ check-memory-list-bad:
 	  { echo "synthesis failed for another reason, see $(BAD)/memory/logs/1_synth.log"; exit 1; }
 	@echo "check-memory-list-bad: the withdrawn memory stops synthesis"
 
+# The setup stage on a memory directory whose only abstract has lost its
+# input gate areas, and on one with a gate area it cannot read
+ANTENNA_BAD := $(BAD)/memory_antenna
+ANTENNA_BAD_MEMORY := $(BUFFER_MACRO)
+
+check-memory-antenna-bad:
+	@rm -rf $(ANTENNA_BAD)
+	@for case in no_gate_area unread_gate_area; do \
+	  sram=$(ANTENNA_BAD)/$$case/sram; \
+	  mkdir -p $$sram/lef $$sram/lib $$sram/verilog; \
+	  ln -s $(SRAM_DIR)/lib/$(ANTENNA_BAD_MEMORY)_*.lib $$sram/lib/; \
+	  ln -s $(SRAM_DIR)/verilog/$(ANTENNA_BAD_MEMORY).v $$sram/verilog/; \
+	  case $$case in \
+	    no_gate_area) edit='/ANTENNAGATEAREA/d'; expected='A_.*: input pin without ANTENNAGATEAREA' ;; \
+	    unread_gate_area) edit='0,/ANTENNAGATEAREA 0.20085/s//ANTENNAGATEAREA 0.2O085/'; expected="A_.*: cannot read 'ANTENNAGATEAREA 0.2O085" ;; \
+	  esac; \
+	  sed "$$edit" $(SRAM_DIR)/lef/$(ANTENNA_BAD_MEMORY).lef > $$sram/lef/$(ANTENNA_BAD_MEMORY).lef; \
+	  [ "$$(diff $(SRAM_DIR)/lef/$(ANTENNA_BAD_MEMORY).lef $$sram/lef/$(ANTENNA_BAD_MEMORY).lef | grep -c '^[<>]')" -ge 2 ] || \
+	    { echo "$$case: could not build the case"; exit 1; }; \
+	  if BUILD=$(ANTENNA_BAD)/$$case SRAM_DIR=$$sram tclsh flow/setup.tcl > $(ANTENNA_BAD)/$$case.check 2>&1; then \
+	    echo "$$case: the setup stage passed"; exit 1; \
+	  fi; \
+	  grep "^setup: $(ANTENNA_BAD_MEMORY).lef $$expected" $(ANTENNA_BAD)/$$case.check || \
+	    { echo "$$case: the setup stage failed for another reason, see $(ANTENNA_BAD)/$$case.check"; exit 1; }; \
+	done
+	@echo "check-memory-antenna-bad: the setup stage fails on a memory abstract without input gate areas and on one it cannot read"
+
 # The grid check of the pdn stage on a request for a ring that the grid lacks
 check-grid-shapes-bad: $(BUILD)/3_pdn.odb
 	@mkdir -p $(BAD)
@@ -329,7 +356,7 @@ check-grid-shapes-bad: $(BUILD)/3_pdn.odb
 	@echo "check-grid-shapes-bad: the grid check fails on a ring that was asked for and not built"
 
 # Continuous integration, flow part
-ci-flow: place check-floorplan check-floorplan-bad check-grid-shapes-bad check-memory-list-bad
+ci-flow: place check-floorplan check-floorplan-bad check-grid-shapes-bad check-memory-list-bad check-memory-antenna-bad
 
 # Sign-off checks that CI runs, each with its own output folder
 SIGNOFF := signoff run signoff/aligner.toml -j $(THREADS) -D build=$(BUILD)

@@ -147,11 +147,40 @@ proc electrical_violations {} {
   llength [regexp -all -inline {\(VIOLATED\)} $log]
 }
 
+# Cumulative antenna limit of every metal layer held to a ratio, or given back
+# to the kit's value with no ratio. Only the plain cumulative ratio can be set
+# from Tcl, so the limits for a gate that sees diffusion stay the kit's.
+proc hold_antenna_ratio {{ratio ""}} {
+  global kit_antenna_ratio
+  set held 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} {
+      continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    set name [$layer getName]
+    if {![info exists kit_antenna_ratio($name)]} {
+      set kit_antenna_ratio($name) [$rule getCAR]
+    }
+    set kit $kit_antenna_ratio($name)
+    if {$kit <= 0} {
+      continue
+    }
+    $rule setCAR [expr {$ratio eq "" ? $kit : min($kit, $ratio)}]
+    incr held
+  }
+  if {$held == 0} {
+    fail "no metal layer has a cumulative antenna ratio to hold"
+  }
+  puts "Cumulative antenna ratio of $held metal layers: [expr {$ratio eq "" ? "the kit's" : $ratio}]"
+}
+
 # Detailed route, then diodes where the antenna rule still fails
 # A diode goes in beside each gate that still breaks the rule, and the router
 # runs again on the nets around it. The fill comes out first, because the
 # diodes find no free site otherwise.
 proc route_with_diodes {drc_report antenna_report} {
+  hold_antenna_ratio $::env(ANTENNA_ROUTE_RATIO)
   detailed_route -output_drc $drc_report -verbose 1
   for {set pass 1} {$pass <= $::env(ANTENNA_ROUTE_PASSES)} {incr pass} {
     check_antennas -report_file $antenna_report
@@ -166,6 +195,7 @@ proc route_with_diodes {drc_report antenna_report} {
     detailed_route -output_drc $drc_report -verbose 1
   }
   check_antennas -report_file $antenna_report
+  hold_antenna_ratio
 }
 
 proc unrouted_nets {} {

@@ -672,6 +672,7 @@ proc restore_trunks {kept} {
   return $restored
 }
 proc route_around_trunks {kept drc_report antenna_report} {
+  hold_antenna_ratio $::env(ANTENNA_ROUTE_RATIO)
   detailed_route -output_drc $drc_report -verbose 1
   for {set pass 1} {$pass <= $::env(ANTENNA_ROUTE_PASSES)} {incr pass} {
     check_antennas -report_file $antenna_report
@@ -687,6 +688,7 @@ proc route_around_trunks {kept drc_report antenna_report} {
     detailed_route -output_drc $drc_report -verbose 1
   }
   check_antennas -report_file $antenna_report
+  hold_antenna_ratio
 }
 write_db $build/eco/6_eco_placed.odb
 if {[catch {route_around_trunks $kept_clocks $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt} message]} {

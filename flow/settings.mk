@@ -12,6 +12,9 @@ export KLAYOUT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.ly
 
 # Setup
 export WITHDRAWN_MEMORIES := RM_IHPSG13_1P_1024x64_c2_bm_bist
+# The kit's cumulative antenna ratio on every metal, against which the memory
+# inputs' gate areas are scaled
+export ANTENNA_RATIO := 200
 
 # Synthesis
 export ABC_PERIOD_PS := 8500
@@ -140,6 +143,11 @@ export ANTENNA_ITERATIONS := 5
 # detailed router for about 20 minutes.
 export ANTENNA_MARGIN := 40
 export ANTENNA_ROUTE_PASSES := 2
+# Cumulative ratio that detailed routing and its diode passes are held to.
+# The kit's deck, summing from Metal1, read up to 3% more than the router on
+# run 17 (203.7 where check_antennas passed the same gate at 200), so the
+# router works to 194.
+export ANTENNA_ROUTE_RATIO := 194
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Repair on extracted parasitics

@@ -5,6 +5,101 @@ set sram_dir $::env(SRAM_DIR)
 set withdrawn $::env(WITHDRAWN_MEMORIES)
 file mkdir $build/setup
 
+# Memory abstracts with the gate area that the router may load
+# The antenna deck sums a memory input's inner wiring with the routed metal
+# in front of the pin, where the router sees only the routed metal over the
+# pin's ANTENNAGATEAREA. The copy scales that area by
+# (kit ratio - inner ratio) / kit ratio, so that the router's limit leaves room
+# for the inner ratio. The inner ratio is the pin's ANTENNAMAXAREACAR on the
+# gate's layer plus the pin shape over the gate area, since the LEF value
+# leaves the pin shape out (A_DIN of the delay buffer memory: 9.84 + 0.34,
+# 0.20085 to 0.19063 um2).
+proc scaled_memory_lef {source target} {
+  set kit_ratio $::env(ANTENNA_RATIO)
+  set fh [open $source]
+  set lines [split [read $fh] \n]
+  close $fh
+
+  # Pins: inner ratio by layer and pin shape area
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> name]} {
+      set pin $name
+      set input($pin) 0
+      set shape($pin) 0.0
+      set car($pin) {}
+    } elseif {$pin ne "" && [regexp {^  END } $line]} {
+      set pin ""
+    } elseif {$pin ne ""} {
+      set words [string trim $line]
+      if {[regexp {^DIRECTION INPUT\M} $words]} {
+        set input($pin) 1
+      } elseif {[string match ANTENNAMAXAREACAR* $words]} {
+        if {![regexp {^ANTENNAMAXAREACAR ([0-9.eE+-]+) LAYER (\S+) ;$} $words -> value layer]
+            || ![string is double -strict $value]} {
+          error "setup: [file tail $source] $pin: cannot read '$words'"
+        }
+        dict set car($pin) $layer $value
+      } elseif {[string match RECT* $words]} {
+        if {![regexp {^RECT ([0-9.-]+) ([0-9.-]+) ([0-9.-]+) ([0-9.-]+) ;$} $words -> x1 y1 x2 y2]} {
+          error "setup: [file tail $source] $pin: cannot read '$words'"
+        }
+        set shape($pin) [expr {$shape($pin) + abs(($x2 - $x1) * ($y2 - $y1))}]
+      } elseif {[string match POLYGON* $words]} {
+        error "setup: [file tail $source] $pin: a polygon pin shape is not read"
+      }
+    }
+  }
+
+  # Copy with each input gate area scaled
+  set out {}
+  set scaled 0
+  set worst 0.0
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> name]} {
+      set pin $name
+      set gates 0
+    } elseif {$pin ne "" && [regexp {^  END } $line]} {
+      if {$input($pin) && $gates == 0} {
+        error "setup: [file tail $source] $pin: input pin without ANTENNAGATEAREA"
+      }
+      set pin ""
+    } elseif {$pin ne "" && [string match ANTENNAGATEAREA* [string trim $line]]} {
+      set words [string trim $line]
+      if {![regexp {^ANTENNAGATEAREA ([0-9.eE+-]+) LAYER (\S+) ;$} $words -> area layer]
+          || ![string is double -strict $area] || $area <= 0} {
+        error "setup: [file tail $source] $pin: cannot read '$words'"
+      }
+      incr gates
+      if {$input($pin)} {
+        if {![dict exists $car($pin) $layer]} {
+          error "setup: [file tail $source] $pin: no ANTENNAMAXAREACAR on $layer"
+        }
+        set inner [expr {[dict get $car($pin) $layer] + $shape($pin) / $area}]
+        if {$inner >= $kit_ratio} {
+          error "setup: [file tail $source] $pin: inner ratio $inner reaches the kit's $kit_ratio"
+        }
+        set worst [expr {max($worst, $inner)}]
+        regexp {^(\s*)} $line -> indent
+        set line [format "%sANTENNAGATEAREA %.5f LAYER %s ;" $indent \
+          [expr {$area * ($kit_ratio - $inner) / $kit_ratio}] $layer]
+        incr scaled
+      }
+    }
+    lappend out $line
+  }
+  if {$scaled == 0} {
+    error "setup: [file tail $source] has no ANTENNAGATEAREA to scale"
+  }
+  set fh [open $target w]
+  puts -nonewline $fh [join $out \n]
+  close $fh
+  puts [format "setup: %s: %d input gate areas scaled, largest inner ratio %.2f" \
+    [file tail $source] $scaled $worst]
+  return $target
+}
+
 # Memory views
 set lines {}
 foreach lef [lsort [glob $sram_dir/lef/RM_IHPSG13_*.lef]] {
@@ -23,6 +118,7 @@ foreach lef [lsort [glob $sram_dir/lef/RM_IHPSG13_*.lef]] {
       error "setup: $name has no view $path"
     }
   }
+  lset views 1 [scaled_memory_lef $lef $build/setup/$name.lef]
   lappend lines [join $views " "]
 }
 if {[llength $lines] == 0} {
