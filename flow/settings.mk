@@ -144,9 +144,9 @@ export ANTENNA_ITERATIONS := 5
 export ANTENNA_MARGIN := 40
 export ANTENNA_ROUTE_PASSES := 2
 # Cumulative ratio that detailed routing and its diode passes are held to.
-# The kit's deck, summing from Metal1, read up to 3% more than the router on
-# run 17 (203.7 where check_antennas passed the same gate at 200), so the
-# router works to 194.
+# The kit's deck, summing from Metal1, read 203.7 at a hold cell's input that
+# check_antennas had passed against 200 in run 17, at least 1.9% more than
+# the router, so the router works to 194, 3% below the kit's limit.
 export ANTENNA_ROUTE_RATIO := 194
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

@@ -107,7 +107,8 @@ make ci
 
 runs the function checks of the sign-off tool (lock, design, bench,
 coverage and mutants), the flow from RTL to placement, the floorplan and scan
-check with its bad cases, the withdrawn-memory check, `signoff run --early`
+check with its bad cases, the withdrawn-memory check, the memory abstracts'
+gate area check, `signoff run --early`
 on the placed database, and the four-state reset and capture-gate checks and
 the buffer read check with their bad cases (`make rtl-checks`). `.ci/run`
 calls it.
@@ -157,6 +158,29 @@ It rejects a result whose setup or hold is missed and worse than before.
 If the router stops on the kept wires, the stage routes the whole block
 again (`ECO_ROUTE=full` asks for that at once).
 
+### Antennas
+
+The kit's antenna deck reads more than the router's own check in two ways,
+and the flow makes up for both before a wire is drawn. A memory's abstract
+gives each input the gate area behind its pin, while the metal inside the
+macro that already leads to that gate is a separate figure
+(ANTENNAMAXAREACAR) that the router does not add. The setup stage therefore
+writes a copy of each memory abstract into `setup/`, and `setup/memories.txt`
+names the copies, so every later stage reads them. In a copy each input's
+ANTENNAGATEAREA is scaled by (200 - r) / 200, where r is the pin's inner
+ratio: its ANTENNAMAXAREACAR plus the pin shape over the gate area. The delay
+buffer memory's data inputs go from 0.20085 to 0.19063 um2 (r = 10.2) and its
+address inputs down to 0.12997 um2 (r = 70.6). The stage fails on an input
+without a gate area or with a figure it cannot read.
+
+The deck also sums the ratios from Metal1 up, and on run 17 it read 203.7 at
+a hold cell's input that the router's check had passed against 200. Detailed
+routing and its diode passes, in the route stage and the eco stage, are held
+to a cumulative ratio of 194 (`ANTENNA_ROUTE_RATIO`) on every metal layer,
+and the database keeps the kit's 200 afterwards. Only the plain cumulative
+ratio can be set from the flow's scripts, so the limits for a gate that sees
+diffusion stay the kit's.
+
 ## Contents
 
 | folder | content |
@@ -183,6 +207,7 @@ was seen to fail on the bad input named beside it.
 | `make check-floorplan` | utilization, outline, macro rows and orientation, keep-outs, pin edges, layers, scan chains by clock domain, no VDD to VSS overlap in the power grid | flipped macro, narrowed notch, signal pin on Metal5, broken chain, VSS strap over a VDD via stack (`check-floorplan-bad`) |
 | `make pdn` | the power grid holds, on each net, exactly the shapes its script asks pdngen for (rails, Metal5 and TopMetal1 straps), counted by layer and type in `reports/power_grid_shapes.rpt` | a request that adds a Metal5 and TopMetal1 ring (`check-grid-shapes-bad`) |
 | `make check-memory-list-bad` | the withdrawn 1024x64 memory stops synthesis | a module that instantiates it |
+| `make setup` | every memory input in the flow's copy of the abstract has an ANTENNAGATEAREA that can be read and scaled (see Antennas below) | an abstract with its gate areas deleted and one with an unreadable value (`check-memory-antenna-bad`) |
 | `make check-scan` | a flush through all eight chains of the gate netlist, each chain's length as stitched | two swapped scan inputs (`check-scan-bad`) |
 | `make check-reset-x` | no unknown control or data output after both resets, in Icarus | east valid register without reset (`check-reset-x-bad`) |
 | `make check-utilization` | 53% at the floorplan, placed value reported | shrunk core, raised target (`check-utilization-bad`) |
@@ -193,8 +218,8 @@ was seen to fail on the bad input named beside it.
 `make own-checks` runs the scan flush, reset, capture-gate and utilization
 checks. `make signoff` runs on the final database the views' bad cases and
 every check above with its bad case, except the floorplan check's bad cases,
-the pdn stage's grid check with its bad case and the memory list check, which
-`make ci` runs. The capture-gate check answers the mutant that release 1.0's
+the pdn stage's grid check with its bad case and the memory list and gate
+area checks, which `make ci` runs. The capture-gate check answers the mutant that release 1.0's
 sign-off bench let survive (channel 7's capture gate enable stuck at 1), and
 the buffer read check the one that survives on main's RTL (channel 7's
 newest-tap read held at 1): neither reaches a port, and the sign-off bench
