@@ -18,6 +18,12 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.map_file = os.path.join(technology.base_path(), lefdef.map_file)
 lefdef.lef_files = [os.environ["TECH_LEF"], os.environ["STDCELL_LEF"]] + [memory[1] for memory in memories]
+# A LEF that is not found is skipped with a warning, and a memory placed
+# flipped without its abstract's size then lands below the die.
+unread = [path for path in lefdef.lef_files if not os.path.isabs(path) or not os.path.isfile(path)]
+if unread:
+    print("GDS ERROR: LEF files must be named by absolute paths of existing files: " + " ".join(unread))
+    sys.exit(1)
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 options.lefdef_config = lefdef

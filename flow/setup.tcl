@@ -118,7 +118,7 @@ foreach lef [lsort [glob $sram_dir/lef/RM_IHPSG13_*.lef]] {
       error "setup: $name has no view $path"
     }
   }
-  lset views 1 [scaled_memory_lef $lef $build/setup/$name.lef]
+  lset views 1 [scaled_memory_lef $lef [file normalize $build/setup/$name.lef]]
   lappend lines [join $views " "]
 }
 if {[llength $lines] == 0} {
