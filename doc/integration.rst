@@ -653,8 +653,11 @@ Sign-off leaves the items below open, in whole or in part.
        antenna deck with the ratios summed from Metal1 and only a diode
        counted as protection, finds two gates over the ratio of 200: the
        input of the hold cell ``hold20513`` (203.7) and a gate inside delay
-       buffer memory 3 near its pin row, at (1720.7, 1201) um (201.6). They
-       were not repaired
+       buffer memory 3 near its pin row, at (1720.7, 1201) um (201.6). The
+       flow now routes to a ratio of 194 with the memory inputs' gate areas
+       scaled for the macro's inner wiring, and a full build with that change
+       (ad45e82) had no gate over 200, but this release's GDS was built
+       without it
    * - memories
      - black boxes in DRC and LVS (the kit's macros)
    * - equivalence with the RTL

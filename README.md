@@ -350,7 +350,17 @@ did not stay.
   gates over the ratio of 200 that sign-off's antenna check and the router
   pass: the input of the hold cell `hold20513` (203.7) and a gate inside
   delay buffer memory 3 near its pin row (201.6). Release 1.0's GDS had
-  three, up to 225. They were not repaired.
+  three, up to 225. The release GDS has not been rebuilt since the flow
+  scales the memory gate areas and routes to 194 (see Antennas). On a full
+  build of 47c7fdd without that change, the report found the input of buffer
+  `place17908` at 200.6 in the final GDS, and after the route stage also a
+  gate inside delay buffer memory 2 behind its address pins at 215.8, which
+  the eco stage's route removed. A full build with the change (the flow of
+  ad45e82 at 4 threads, its final GDS written again from the final DEF with
+  the abstracts named by absolute path as in 04d534f) found no gate over 200
+  in the final GDS. Its route stage put in 52 diodes against 38 (32 nets
+  over 194 at the first check), and its eco stage ended at +0.277 ns of setup
+  and +0.069 ns of hold, extracted, against +0.349 and +0.080 ns.
 - Sign-off's power check weighs the memories' enables as if they were
   independent, which reads their power low: 3.03 mW in run 17, where
   counting the accesses of the bench workload gives 10.00 mW (release 1.0:
