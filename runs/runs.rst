@@ -181,10 +181,19 @@ standard cells without macros (665,886 um2 of macros in every run).
      - not recorded
      - not routed
      - not recorded
+   * - 19
+     - 47c7fdd, 12 (reference build before the release changes)
+     - GDS and sign-off, 8 threads
+     - +0.349 (extracted; -0.325 at global route after repair)
+     - 0
+     - +0.080
+     - 0
+     - 0 router, clean
+     - 1,045,232 um2 (sign-off)
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_place_without_timing_repair`,
 :doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`, :doc:`r09_clean_checkout`, :doc:`r10_closure_trials`, :doc:`r11_clean_checkout_77db514`, :doc:`r12_clean_checkout_fcba6a6`, :doc:`r13_clean_checkout_333c74d`, :doc:`r14_clean_checkout_f904e21`, :doc:`views_readback`, :doc:`r15_clock_tree_power`, :doc:`r16_reset_tree`,
-:doc:`r17_clean_checkout_ac38d08`, :doc:`r18_spares_before_routing`. The routed picture ``route.png`` is run
+:doc:`r17_clean_checkout_ac38d08`, :doc:`r18_spares_before_routing`, :doc:`r19_reference_47c7fdd`, :doc:`global_route_correlation`. The routed picture ``route.png`` is run
 17's ``final.png``, written by ``flow/image_final.py``, and ``place.png`` its
 placement picture, written by ``flow/image.py``. ``signoff.csv`` is written by
 ``make signoff RECORD=1`` (the sign-off command's ``--record``), from run
