@@ -96,12 +96,12 @@ global_route -start_incremental
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES)
 # A second setup repair that only sizes cells and swaps pins: the first one
 # left w_ch_valid's input buffer (sg13g2_buf_1, 0.18 pF at 0.91 ns slew) on
 # a -0.119 ns path to sample_frame[8], and sizing alone took that database's
 # worst setup to +0.001 ns.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) \
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) \
   -skip_buffering -skip_buffer_removal
 set hold_buffers [hold_buffer_count]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0

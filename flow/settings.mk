@@ -123,6 +123,12 @@ export HOLD_MARGIN := 0.08
 # their global-route estimate in run 7, so the repairs keep 30% in hand.
 export SLEW_MARGIN := 30
 export CAP_MARGIN := 30
+# With the refit estimate, extracted setup at the slow corner read 0.106 ns
+# above the global-route estimate of one routed netlist (run 19) and 0.103 ns
+# below it on another (run 20, where the NCO missed by 0.074 ns after a repair
+# to +0.029 ns and the eco stage left it at -0.003 ns). The setup repair at
+# global route therefore keeps 0.2 ns in hand.
+export GROUTE_SETUP_MARGIN := 0.2
 
 # Routing
 export CLOCK_TRUNK_SPACING := *2
