@@ -71,15 +71,18 @@ proc read_design_constraints {{sdc ""}} {
 # routed database, and the wire resistances are those of the kit's extraction
 # rules at minimum width. The slow and fast corners take the capacitance times
 # 1.12 and 0.88, as the extraction does. The placement estimate (set_wire_rc)
-# keeps the kit's values.
+# keeps the kit's values. A session that reads one corner's libraries alone
+# (the power estimate reads the typical ones) has no slow or fast scene.
 proc set_parasitics {} {
   set_layer_rc -layer Metal1 -resistance 6.875E-04 -capacitance 1e-10
   set layers {Metal2 4.4E-04 7.9E-05 Metal3 4.4E-04 1.55E-04 Metal4 4.4E-04 1.35E-04 Metal5 4.4E-04 1.52E-04}
   foreach {layer resistance capacitance} $layers {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     foreach {corner factor} {slow 1.12 fast 0.88} {
-      set_layer_rc -layer $layer -corner $corner -resistance $resistance \
-        -capacitance [expr {$capacitance * $factor}]
+      if {[sta::find_scene $corner] ne "NULL"} {
+        set_layer_rc -layer $layer -corner $corner -resistance $resistance \
+          -capacitance [expr {$capacitance * $factor}]
+      }
     }
   }
   set_layer_rc -via Via1 -resistance 2.0E-3
