@@ -326,7 +326,7 @@ RTL.
        of a spare flop are tied low inside its own cluster.
      - ``make check-floorplan`` (spare flops on no chain, with the bad case
        ``spare_flop_on_chain``) and ``make check-scan`` (a chain file that
-       lists a spare flop fails, bad case ``spare_on_chain``): SPARE_RESULT
+       lists a spare flop fails, bad case ``spare_on_chain``): passed on the final database in runs 19 and 20, with ``check-scan-bad`` failing inside the run and ``spare_flop_on_chain`` in ``make ci``
    * - SP2
      - A spare flop is left off the clock. A fix that needs a register
        then has to hang it on a leaf that already drives eight loads.
@@ -334,14 +334,14 @@ RTL.
      - Every spare flop is a sink of the ``clk_core`` tree, or of the
        ``clk_reg`` tree over the register file, from the floorplan on.
      - ``make check-floorplan`` (spare flops clocked, bad case
-       ``spare_unclocked_flop``) on the final database: SPARE_RESULT
+       ``spare_unclocked_flop``) on the final database: passed on the final database in runs 19 and 20; ``make check-floorplan-bad`` fails on the unclocked spare in ``make ci``
    * - SP3
      - A spare input is left floating. The gate can then draw crossover
        current and shows X in a gate-level simulation.
      - high
      - Every input but a flop's clock is tied in its own cluster.
      - ``make check-floorplan`` (spare inputs tied, bad case
-       ``spare_floating_input``): SPARE_RESULT
+       ``spare_floating_input``): passed on the final database in runs 19 and 20; the bad case fails in ``make ci``
    * - SP4
      - One tie cell serves two clusters, so a fix that moves an input of one
        cluster off the tie changes the other, or a tie carries more than the
@@ -350,7 +350,7 @@ RTL.
      - Each cluster has its own tie cells, at most eight inputs on each.
      - ``make check-floorplan`` (each tie serves its own cluster alone,
        bad case ``spare_shared_tie``), sign-off ``electrical`` (fanout):
-       SPARE_RESULT
+       passed on the final database in runs 19 and 20, and ``electrical`` passed in both
    * - SP5
      - A later stage moves, resizes or removes a spare, or hangs a spare
        output on a functional net, so the cell is gone or busy when the fix
@@ -359,7 +359,7 @@ RTL.
      - The clusters are placed and fixed at the floorplan, before the
        power grid and the placer, and their outputs have no net.
      - ``make check-floorplan`` on the final database (36 clusters of 19
-       cells as planned, fixed in place, outputs open): SPARE_RESULT
+       cells as planned, fixed in place, outputs open): passed on the final database in runs 19 and 20
    * - SP6
      - Sign-off reads the spares as faults: registers that no RTL line names,
        outputs that drive nothing, inputs held constant.
@@ -368,7 +368,7 @@ RTL.
        output or register depends on them.
      - Sign-off ``structure``, ``equiv``, ``crossings`` and ``rtl`` on the
        placed netlist with the spares, and the ``--early`` checks, before
-       routing, then the whole run: SPARE_RESULT
+       routing, then the whole run: passed before routing in run 18, and ``structure``, ``equiv``, ``crossings`` and ``rtl`` passed in runs 19 and 20, whose only failures (the record in run 19; slack, routing and drc in run 20) involve no spare
 
 .. list-table:: Frames with a valid output for each case, ``make check-buffer-reads`` on the RTL of commit 7892ccc
    :header-rows: 1

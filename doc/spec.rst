@@ -635,8 +635,10 @@ reset is held off, so it only loads the clock. We clock the spares now because
 every leaf of our trees already drives eight loads, and a flop hung on a leaf
 later would break the fanout limit or need a new leaf buffer and upset the
 tree's balance. The cost is 36 more sinks among 7,727 flops, about
-SPARE_CLOCK_POWER of clock power on the workload, with the clock skew given in
-the integration notes. A spare flop stays off the scan chains while it is
+0.19 mW of clock power on the workload (0.173 mW inside the spare flops in
+run 20's sign-off power, and 0.017 mW to charge their clock pins). The
+clock skew with them is given in the integration notes (run 19: 0.403 ns
+for ``clk_core`` at the slow corner, against release 1.1's 0.494 ns). A spare flop stays off the scan chains while it is
 unused. Once it is used, it goes into the chain of its nearest neighbour:
 its scan input moves from the tie cell to that neighbour's output, the next
 flop's scan input moves to the spare's Q, and its scan enable to the scan
@@ -702,8 +704,9 @@ almost no current. Rails and straps therefore end at the core boundary, and
 the rail ends at the west and east core edges are fed from the outermost strap
 of their net. The pdn stage counts the grid's shapes by net, layer and type,
 and stops if a kind of shape that the script asks for is missing or one that
-it does not ask for is present. The static IR drop of the grid is
-IR_DROP_FROM_RELEASE_RUN.
+it does not ask for is present. In run 20, the first full build on this grid,
+sign-off read a worst static drop of 0.048% (0.57 mV) against the limit of
+3%, and run 19 read 0.068% on VDD and 0.036% on VSS.
 
 The strap pitch is set by local hot spots rather than by the average current.
 At 60 mW and 1.2 V the block draws 50 mA, which spread over the rows drops far

@@ -190,12 +190,73 @@ standard cells without macros (665,886 um2 of macros in every run).
      - 0
      - 0 router, clean
      - 1,045,232 um2 (sign-off)
+   * - 20
+     - 7ddfa1e, 12 (first release build of 1.2)
+     - GDS and sign-off from a clean checkout, one invocation
+     - -0.003 (extracted after the eco stage; -0.074 before it, +0.029 at global route after repair)
+     - -0.003
+     - +0.080
+     - 0
+     - 0 router; sign-off: 3 Metal4 spacing violations beside clock trunks
+     - 1,044,200 um2 (sign-off, rounded)
+   * - 21
+     - 14f6c30, 12 (global-route setup margin 0.2 ns)
+     - eco stage (nothing to repair); stopped at the session's end during sign-off
+     - +0.082 (extracted; +0.169 at global route after repair)
+     - 0
+     - +0.037 (extracted)
+     - 0
+     - 0 router
+     - not recorded
+
+Global route against extraction, slow corner, the same build's global-route
+stage and its routed database's extraction (the eco stage's first reading).
+Cells are those the global-route stage added or resized, counted from its
+databases before and after (diodes aside). Run 17's cell counts come from a
+clean rebuild of ac38d08 to global route at 8 threads, which repeated run
+17's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - estimate
+     - setup before / after repair (ns)
+     - cells added by the repair
+     - extracted setup (ns)
+     - extracted minus estimate after repair (ns)
+   * - 17
+     - kit values
+     - -0.669 / -0.329
+     - 47 setup buffers, 5 design-rule buffers, 71 resized, 52 hold buffers
+     - +0.312
+     - +0.641
+   * - 19
+     - kit values
+     - -0.642 / -0.325
+     - 61 setup buffers, 9 design-rule buffers, 70 resized, 55 hold buffers
+     - +0.349
+     - +0.674
+   * - 20
+     - refit, margin 0.05
+     - -0.113 / +0.029
+     - 2 setup buffers, 2 design-rule buffers, 6 resized, 110 hold buffers
+     - -0.074
+     - -0.103
+   * - 21
+     - refit, margin 0.2
+     - -0.113 / +0.169
+     - 7 setup buffers, 2 design-rule buffers, 11 resized, 110 hold buffers
+     - +0.082
+     - -0.087
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_place_without_timing_repair`,
 :doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`, :doc:`r09_clean_checkout`, :doc:`r10_closure_trials`, :doc:`r11_clean_checkout_77db514`, :doc:`r12_clean_checkout_fcba6a6`, :doc:`r13_clean_checkout_333c74d`, :doc:`r14_clean_checkout_f904e21`, :doc:`views_readback`, :doc:`r15_clock_tree_power`, :doc:`r16_reset_tree`,
-:doc:`r17_clean_checkout_ac38d08`, :doc:`r18_spares_before_routing`, :doc:`r19_reference_47c7fdd`, :doc:`global_route_correlation`. The routed picture ``route.png`` is run
+:doc:`r17_clean_checkout_ac38d08`, :doc:`r18_spares_before_routing`, :doc:`r19_reference_47c7fdd`, :doc:`r20_clean_checkout_7ddfa1e`, :doc:`global_route_correlation`. The routed picture ``route.png`` is run
 17's ``final.png``, written by ``flow/image_final.py``, and ``place.png`` its
-placement picture, written by ``flow/image.py``. ``signoff.csv`` is written by
+placement picture, written by ``flow/image.py``. ``spares.png`` is run 20's placement picture with
+the 36 spare clusters marked (``spares.png`` of its build, written by
+``flow/image.py`` from ``reports/spare_clusters.txt``). ``signoff.csv`` is written by
 ``make signoff RECORD=1`` (the sign-off command's ``--record``), from run
 17. Run 11's sign-off was run twice on the
 same databases (at 77db514 and at 40e1616), and its row gives both.

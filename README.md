@@ -23,7 +23,8 @@ database inside the same run, and `signoff run signoff/aligner.toml
 the bench workload (release 1.0: 77.79 mW), with the outline, pins, clocks,
 port budgets, function, latencies and throughput of release 1.0. The
 sections "Release" and "Open items" below give the details and what stays
-open.
+open. Main carries the changes of release 1.2 (spare cells and the flow
+items that release 1.1 left open), which no build has yet signed off.
 
 ## Targets and results
 
@@ -256,6 +257,47 @@ views-bad, check-floorplan, check-scan, check-utilization,
 check-port-clocks, check-reset-x and check-capture-gate, each with its bad
 case; release 1.1 adds check-buffer-reads and check-power with theirs.
 
+### Release 1.2, not yet signed off
+
+Main carries release 1.2's changes, but no build of them has passed every
+check yet. Release 1.2 rebuilds release 1.1's RTL and constraints with spare
+cells in the base layers, so that a functional fix after the masks needs metal only,
+and closes the flow items that release 1.1 left open. Its outline, pins,
+clocks, port budgets, macro places, function, latencies and throughput are
+release 1.1's, and utilization at the floorplan is 53.45% with the spares
+(53.16% without, `make check-utilization`). Against release 1.1:
+
+- 36 clusters of 19 spare cells (a scan flop with reset, NAND, NOR, AND,
+  OR, AOI, OAI, XOR, mux, inverters, a buffer and their own tie cells) are
+  placed and fixed at the floorplan (`flow/spares.tcl`), 20 on a grid over
+  the standard-cell area and 16 over the control logic. The specification's
+  floorplan section gives the plan, and each build lists its clusters in
+  `reports/spare_clusters.txt` (the integration notes still describe
+  release 1.1). The floorplan, scan flush and utilization checks know
+  the spares (three bad cases in `tests/cases/`), and sign-off's structure,
+  equiv, crossings and rtl checks passed on the placed netlist before
+  routing (run 18). `runs/spares.png` marks the clusters.
+- The eco stage reads the functional constraints again over each
+  extraction, so the port budgets take their reference register from the
+  extracted clock, and writes its final worst slack by corner, mode, check
+  and path group to `reports/eco_timing.tsv`. In run 20 its final reading agreed with sign-off's within 1 ps at every corner and mode, port paths included (`make eco-signoff-compare`, which `make signoff` now runs).
+- The setup stage writes copies of the memory abstracts whose input gate
+  areas leave room for the macro's inner wiring, and detailed routing works
+  to an antenna ratio of 194 (see Antennas). Run 20's route stage put in 41 diodes at that ratio and ended clean.
+- The power grid asks for no ring and the pdn stage checks the grid's
+  shapes against its request (`check-grid-shapes-bad`). Run 20's sign-off read a worst static drop of 0.048% on the new grid.
+- The register-port reset is a planned tree built by `flow/trees.tcl` like
+  the core reset's, with delay cells above it until removal keeps 0.2 ns.
+  In run 20 it is six levels to 36 reset pins (four delay cells, six buffers), slew 0.307 ns, recovery +34.740 ns and removal +0.439 ns at global route.
+- The global-route estimate is refit against extraction, and the stage
+  repairs hold once more after its antenna pass when that pass leaves a
+  miss. Its setup repair keeps 0.2 ns in hand (`GROUTE_SETUP_MARGIN`), because the refit estimate is right to about 0.1 ns either way (run table). The power estimate's session has only the typical scene, so the refit's corner values are set only where a session has the corner (4a2a597): without that, `check-power` stopped in run 20.
+
+Run 20 (7ddfa1e) failed sign-off on 3 ps of setup at the slow corner and on three Metal4 spacing violations next to clock trunk wires that its eco stage kept (see Open items), and its `check-power` stopped on the script defect above; every other sign-off and own check passed, with 45.41 mW on the workload (`runs/r20_clean_checkout_7ddfa1e.rst`). Run 21 (14f6c30, the margin) read +0.082 ns of setup extracted, its eco stage had nothing to repair, and the run was stopped by the end of the session during sign-off. The next release run starts from main, whose check-power fix came after 14f6c30.
+- The clock tree and port clock reports share one prologue
+  (`scripts/clock_session.tcl`).
+
+
 Release 1.1 recovers power on the same outline, pins, clocks, port budgets
 and function. The delay buffer reads one tap a frame while D holds and keeps
 three in its capture registers (8.12 macro reads a frame instead of 32;
@@ -299,98 +341,49 @@ did not stay.
 
 ## Open items
 
-- The eco stage's repair path was qualified on planted late changes
-  (`runs/eco_qualification/`). The first qualification found release
-  1.0.1's stage breaking clock trunk nets in its incremental route, and the
-  fixed stage is on main since ac38d08 and in release 1.1. On run 14's
-  routed database (release 1.0.1's layout) with twelve cells weakened and
-  four hold buffers taken out, the fixed stage repaired setup and hold at
-  every corner of both modes (+0.018 and +0.080 ns), kept all 397 trunk nets
-  as routed, left no open net and no router or antenna violation, and
-  sign-off's slack, routing and drc checks passed on its result. With a
-  chain of 32 buffers planted that no sizing can win, it stopped with its
-  setup guard's message, wrote no `6_eco.odb` and left the routed database
-  as it was. Those runs read the functional constraints again after each
-  extraction, as the stage now does. Release 1.1's stage read them over the
-  placement estimate only, so the port budgets took their reference
-  register from it, and its port-path figures differed from sign-off's (by
-  0.04 ns of setup on release 1.0's routed database, and on run 17's it
-  read a port hold path at -0.027 ns where sign-off's reading gives +0.011
-  ns, and repaired it). On run 17's routed database the present stage has
-  nothing to repair, so release 1.1's layout (hold +0.075 ns with the
-  repair) no longer rebuilds from main. The stage still takes one reference
-  register for all three corners, where sign-off takes one for each corner
-  in a session of its own, so port paths can read differently in the two
-  (by at most 0.8 ps on the routed database of 47c7fdd, where paths without
-  a port agreed to 0.0 ps; `results_eco_signoff_compare.rst` in the same
-  folder). Release 1.1's own stage ran the same driver on run 17's routed
-  database: it repaired a planted hold miss (-0.305 to +0.075 ns) with all
-  251 trunk nets kept, and on the case beyond repair it stopped with its
-  setup guard's message and left the routed database unchanged. On the
-  repair case a path that was not missed went from +0.179 to +0.023 ns of
-  setup, mostly after legalization, which the guard lets pass.
-- The aim of +0.2 ns of setup after the clock tree and 0 ns after repair at
-  global route was not reached (+0.025 and -0.329 ns in run 17). The
-  global-route estimate charged each pin's way to its tile centre at
-  Metal2's capacitance, so on the routed database of a build of 47c7fdd it
-  read setup 0.688 ns worse than the extraction (`make
-  route-correlation`). The layer values are now refit, and the gap on that
-  database is 0.106 ns. The global-route stage rerun from that build's tree
-  database with the refit reads -0.135 ns before repair and -0.007 ns after,
-  with 2 setup buffers instead of 61, but ends with hold at -0.059 ns at the
-  fast corner after its antenna pass; no build with the refit has been
-  routed yet (`runs/global_route_correlation.rst`).
-- The `clk_core` skew is 0.494 ns at the slow corner (release 1.0: 0.429
-  ns), since the tree's leaves take eight flops each and the gated branches
-  are balanced coarsely. The port registers stay within 0.239 ns of the
-  mean (limit 0.5 ns) and timing closes with it.
-- Release 1.1's database holds only the two north-south TopMetal1 sides of
-  the ring that its power grid script asked for. The core grid joined Metal5
-  to nothing, so pdngen dropped the Metal5 sides as floating without a
-  warning in the log. The chip feeds every TopMetal1 strap along its length
-  from TopMetal2, so the script now asks for no ring, the rails and straps end
-  at the core, and the pdn stage fails if the grid differs from its request
-  (`check-grid-shapes-bad`). With the ring sides taken out of run 17's final
-  database, a copy of run 17's sign-off IR script gives a worst drop of
-  0.062% on VDD and 0.034% on VSS (0.051% and 0.031% with them). The worst
-  VSS drop moves to the rail ends at the east core edge, 47 um from the last
-  VSS strap. Placed again on the new grid and loaded at an input activity of
-  0.1 (359 mW, about eight times the bench workload), the block drops 35.0 mV
-  on VSS there, against 19.5 mV on run 17's placement, and 34.7 mV on VDD in
-  both. The next release run builds the new grid.
+- The eco stage keeps the clock trunk nets' wires FIXED through its
+  incremental route, and the router reads a FIXED wire of a non-default rule
+  at the layer's default width. A signal wire that the stage routes again
+  beside a double-width trunk can therefore break the spacing rule while the
+  router counts no violation: run 20's sign-off failed `routing` on three
+  Metal4 spacing violations of that kind (`runs/r20_clean_checkout_7ddfa1e.rst`).
+  A build whose eco stage has nothing to repair, as in run 21, does not route again and is not exposed. The fix (the trunk wires given to the router at their real width,
+  or blockages over them for the route) is not made.
+- The eco stage takes one reference register for the port budgets at all
+  three corners, where sign-off takes one for each corner in a session of its
+  own, so port paths can read differently in the two. In run 20 the port rows differed by at most 0.9 ps and the others by 0.0 ps. The stage's
+  guard accepts a result that still misses setup when it misses by less than
+  before, which let run 20 end 3 ps short.
+- Global route against extraction: the refit estimate read setup at the slow
+  corner 0.106 ns below the extraction of run 19's routed netlist and 0.103
+  ns above that of run 20's (`runs/global_route_correlation.rst`, the run
+  table). Both are within the aim of 0.15 ns (run 17: 0.641 ns). With the repair at global route working to 0.2 ns, run 21 read +0.169 ns there and +0.082 ns extracted. Vias stay at 2 ohm in the estimate, where the extraction
+  reads about 20.
+- The `clk_core` skew is 0.403 ns at the slow corner in run 19 (release 1.1: 0.494 ns), since the tree's leaves take eight flops each and the gated branches are balanced coarsely. The port registers stay within 0.101 ns of the mean (limit 0.5 ns).
 - The block has no fill, and sign-off does not check density. `make
   density-report` on run 17's GDS: every metal and Activ lie below the
   kit's global minimum (Metal2 13.9% against 35%, TopMetal1 16.3% against
-  25%), so the chip's fill must cover the block's area.
-- `make antenna-report` on run 17's GDS, with the ratios summed from
-  Metal1 as the rule reads and only a diode counted as protection, finds two
-  gates over the ratio of 200 that sign-off's antenna check and the router
-  pass: the input of the hold cell `hold20513` (203.7) and a gate inside
-  delay buffer memory 3 near its pin row (201.6). Release 1.0's GDS had
-  three, up to 225. The release GDS has not been rebuilt since the flow
-  scales the memory gate areas and routes to 194 (see Antennas). On a full
-  build of 47c7fdd without that change, the report found the input of buffer
-  `place17908` at 200.6 in the final GDS, and after the route stage also a
-  gate inside delay buffer memory 2 behind its address pins at 215.8, which
-  the eco stage's route removed. A full build with the change (the flow of
-  ad45e82 at 4 threads, its final GDS written again from the final DEF with
-  the abstracts named by absolute path as in 04d534f) found no gate over 200
-  in the final GDS. Its route stage put in 52 diodes against 38 (32 nets
-  over 194 at the first check), and its eco stage ended at +0.277 ns of setup
-  and +0.069 ns of hold, extracted, against +0.349 and +0.080 ns.
+  25%), so the chip's fill must cover the block's area. It was not run on
+  release 1.2's GDS.
+- `make antenna-report` (the kit's antenna deck with the ratios summed from Metal1 and only a diode counted as protection) found two gates over the ratio of 200 on run 17's GDS (203.7 at `hold20513`, 201.6 inside delay buffer memory 3) and one on run 19's (200.6 at `place17908`, built without the antenna limits). A full build of ad45e82 with the limits had none over 200. @@R20ANT@@
 - Sign-off's power check weighs the memories' enables as if they were
-  independent, which reads their power low: 3.03 mW in run 17, where
-  counting the accesses of the bench workload gives 10.00 mW (release 1.0:
-  13.39 against 21.9 mW). `make check-power` holds the counted figure to
-  the goal beside sign-off.
-- At `w_ch_valid` the views' hold requirement is up to 0.54 ns larger
-  than the figure taken from sign-off, whose only hold line at that port is
-  not the port's worst path; the models agree with the block's own timing of
-  every path, so they err on the safe side (`runs/views_readback.rst`).
+  independent, which reads their power low: 3.03 mW in runs 17 and 19, where counting the accesses of the bench workload gives 10.00 mW. `make check-power`
+  holds the counted figure to the goal beside sign-off.
+- At `w_ch_valid` the views' hold requirement was up to 0.54 ns larger than
+  the figure taken from sign-off in run 17's read-back, whose only hold line
+  at that port is not the port's worst path; the models agree with the
+  block's own timing of every path, so they err on the safe side
+  (`runs/views_readback.rst`). `make views-readback` was not run on release
+  1.2.
 - One mutant survives the sign-off bench (channel 7's newest-tap read held
   at 1). It reads the macro in every cycle without changing a port, so the
   sign-off bench cannot see it; `make check-buffer-reads` fails on it.
-- In release 1.1 the register-port reset reaches its 36 reset pins through
-  the placement's repair buffers and a hold delay cell, at 0.431 ns of slew
-  (run 17). The flow now builds a planned tree for it, but no full build
-  with that tree has been signed off yet.
+- Release 1.1's layout no longer rebuilds from main, whose eco stage reads
+  run 17's routed database differently; it rebuilds from its own commit
+  (ac38d08). A clean build of ac38d08 to global route at 8 threads repeated
+  run 17's figures exactly (-0.669 and -0.329 ns, 52 hold buffers).
+- The eco stage's repair path was qualified on planted late changes
+  (`runs/eco_qualification/`): it repaired setup and hold on weakened
+  cells and removed hold buffers with all trunk nets kept, and stopped with
+  its setup guard's message on a chain that no sizing can win. Those
+  qualification runs predate the spare cells and the antenna limits.
