@@ -54,7 +54,8 @@ corner, which is where the port rows' sub-picosecond differences come from.
 The route stage, held to an antenna ratio of 194, found 25 nets over it,
 put in 39 diodes and then 2, and ended with no antenna or router violation
 (2,177 s). The eco stage's route put in diodes once more and ended with
-none.
+none. ``make antenna-report`` on this run's GDS found no gate over the ratio
+of 200.
 
 Setup
 -----

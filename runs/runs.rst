@@ -201,7 +201,7 @@ standard cells without macros (665,886 um2 of macros in every run).
      - 1,044,200 um2 (sign-off, rounded)
    * - 21
      - 14f6c30, 12 (global-route setup margin 0.2 ns)
-     - eco stage (nothing to repair); stopped at the session's end during sign-off
+     - sign-off (25 checks passed, slack and routing among them; stopped before drc, lvs, rtl and mutants ended)
      - +0.082 (extracted; +0.169 at global route after repair)
      - 0
      - +0.037 (extracted)

@@ -293,7 +293,7 @@ release 1.1's, and utilization at the floorplan is 53.45% with the spares
   repairs hold once more after its antenna pass when that pass leaves a
   miss. Its setup repair keeps 0.2 ns in hand (`GROUTE_SETUP_MARGIN`), because the refit estimate is right to about 0.1 ns either way (run table). The power estimate's session has only the typical scene, so the refit's corner values are set only where a session has the corner (4a2a597): without that, `check-power` stopped in run 20.
 
-Run 20 (7ddfa1e) failed sign-off on 3 ps of setup at the slow corner and on three Metal4 spacing violations next to clock trunk wires that its eco stage kept (see Open items), and its `check-power` stopped on the script defect above; every other sign-off and own check passed, with 45.41 mW on the workload (`runs/r20_clean_checkout_7ddfa1e.rst`). Run 21 (14f6c30, the margin) read +0.082 ns of setup extracted, its eco stage had nothing to repair, and the run was stopped by the end of the session during sign-off. The next release run starts from main, whose check-power fix came after 14f6c30.
+Run 20 (7ddfa1e) failed sign-off on 3 ps of setup at the slow corner and on three Metal4 spacing violations next to clock trunk wires that its eco stage kept (see Open items), and its `check-power` stopped on the script defect above; every other sign-off and own check passed, with 45.41 mW on the workload (`runs/r20_clean_checkout_7ddfa1e.rst`). Run 21 (14f6c30, the margin) read +0.082 ns of setup extracted, its eco stage had nothing to repair, and when the session had to end, its sign-off had passed 25 checks (slack, routing, electrical, power and ir among them) with drc, lvs, rtl and mutants still running; the run was stopped there and its own checks did not run. The next release run starts from main, whose check-power fix came after 14f6c30.
 - The clock tree and port clock reports share one prologue
   (`scripts/clock_session.tcl`).
 
@@ -365,7 +365,7 @@ did not stay.
   kit's global minimum (Metal2 13.9% against 35%, TopMetal1 16.3% against
   25%), so the chip's fill must cover the block's area. It was not run on
   release 1.2's GDS.
-- `make antenna-report` (the kit's antenna deck with the ratios summed from Metal1 and only a diode counted as protection) found two gates over the ratio of 200 on run 17's GDS (203.7 at `hold20513`, 201.6 inside delay buffer memory 3) and one on run 19's (200.6 at `place17908`, built without the antenna limits). A full build of ad45e82 with the limits had none over 200. @@R20ANT@@
+- `make antenna-report` (the kit's antenna deck with the ratios summed from Metal1 and only a diode counted as protection) found two gates over the ratio of 200 on run 17's GDS (203.7 at `hold20513`, 201.6 inside delay buffer memory 3) and one on run 19's (200.6 at `place17908`, built without the antenna limits). A full build of ad45e82 with the limits had none over 200. On run 20's GDS, built with them, it found no gate over 200. The deck lists only gates over the limit, so the worst ratio below 200 is not known.
 - Sign-off's power check weighs the memories' enables as if they were
   independent, which reads their power low: 3.03 mW in runs 17 and 19, where counting the accesses of the bench workload gives 10.00 mW. `make check-power`
   holds the counted figure to the goal beside sign-off.
