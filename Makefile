@@ -470,7 +470,7 @@ register-activity:
 
 # Four-state RTL checks and the buffer read check, each with its bad case
 rtl-checks: check-reset-x check-reset-x-bad check-capture-gate check-capture-gate-bad \
-  check-buffer-reads check-buffer-reads-bad
+  check-buffer-reads check-buffer-reads-bad check-code-memory-reset check-code-memory-reset-bad
 
 ci: function-check ci-flow early-check rtl-checks
 
@@ -488,7 +488,7 @@ OWN_OPENROAD := timeout 600 $(OPENROAD)
 
 .PHONY: own-checks check-scan check-scan-bad check-utilization check-utilization-bad
 
-own-checks: check-scan check-utilization check-reset-x check-capture-gate
+own-checks: check-scan check-utilization check-reset-x check-capture-gate check-code-memory-reset
 
 check-scan: $(NETLIST_DB) $(SCAN_CHAINS)
 	scripts/scan_flush $(NETLIST_DB) $(SCAN_CHAINS) $(OWN)/scan
@@ -585,6 +585,30 @@ check-capture-gate-bad:
 	@grep '^CAPTURE GATE FAIL channel 0 enable 1 after a cycle with macro read 0' $(RESET_X)/capture_bad/open_capture_gate.check || \
 	  { echo "open_capture_gate: the check failed for another reason, see $(RESET_X)/capture_bad/open_capture_gate.check"; exit 1; }
 	@echo "check-capture-gate-bad: the check fails when the capture gates stay enabled"
+
+# Reset-free registers at the code memory's pins, other than its enable
+CODE_RESET := $(BUILD)/code_reset
+
+.PHONY: check-code-memory-reset check-code-memory-reset-bad
+
+check-code-memory-reset:
+	scripts/code_memory_reset.py $(CODE_RESET)/check
+
+# The case puts the core reset back on the address register in a copy of the correlator.
+check-code-memory-reset-bad:
+	@mkdir -p $(CODE_RESET)/bad
+	@perl -0pe 's/  always_ff \@\(posedge code_clk\) begin\n    if \(read_command\) begin/  always_ff \@(posedge code_clk or negedge rst_n) begin\n    if (!rst_n) begin\n      ram_address_q <= 8\x27h00;\n    end else if (read_command) begin/' \
+	  rtl/correlator.sv > $(CODE_RESET)/bad/correlator.sv
+	@[ "$$(diff rtl/correlator.sv $(CODE_RESET)/bad/correlator.sv | grep -c '^[<>]')" = 6 ] || \
+	  { echo "address_reset: could not build the case"; exit 1; }
+	@if scripts/code_memory_reset.py $(CODE_RESET)/bad/run $(CODE_RESET)/bad/correlator.sv \
+	    > $(CODE_RESET)/bad/address_reset.check 2>&1; then \
+	  echo "address_reset: the check passed"; exit 1; \
+	fi
+	@grep -m 1 '^CODE MEMORY RESET FAIL register u_correlator.ram_address_q\[0\] .* has a reset and drives A_ADDR' \
+	    $(CODE_RESET)/bad/address_reset.check || \
+	  { echo "address_reset: the check failed for another reason, see $(CODE_RESET)/bad/address_reset.check"; exit 1; }
+	@echo "check-code-memory-reset-bad: the check fails when the code memory's address register has a reset"
 
 # Delay-buffer reads over the sign-off bench runs in Verilator
 # A buffer that keeps taps when it should read them can still pass the sign-off
@@ -772,6 +796,7 @@ signoff: finish views
 	for target in views-bad check-floorplan check-scan check-scan-bad check-utilization check-utilization-bad \
 	    check-port-clocks check-port-clocks-bad check-reset-x check-reset-x-bad \
 	    check-capture-gate check-capture-gate-bad check-buffer-reads check-buffer-reads-bad \
+	    check-code-memory-reset check-code-memory-reset-bad \
 	    check-power check-power-bad eco-signoff-compare eco-signoff-compare-bad; do \
 	  if $(MAKE) --no-print-directory $$target NETLIST_DB=$(FINAL_DB) PORT_CLOCKS_DB=$(FINAL_DB) \
 	      CHECK_DB=$(FINAL_DB) > $(BUILD)/signoff/$$target.log 2>&1; then \

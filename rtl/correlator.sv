@@ -184,21 +184,26 @@ module correlator #(
 
   always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ram_write_q <= 1'b0;
       ram_port_q <= 1'b0;
-      ram_address_q <= 8'h00;
-      ram_write_data_q <= 16'h0000;
-    end else begin
-      if (read_command) begin
-        ram_write_q <= 1'b0;
-        ram_port_q <= 1'b0;
-        ram_address_q <= position[11:4];
-      end else if (code_request) begin
-        ram_write_q <= code_write;
-        ram_port_q <= 1'b1;
-        ram_address_q <= code_address;
-        ram_write_data_q <= code_write_data;
-      end
+    end else if (read_command) begin
+      ram_port_q <= 1'b0;
+    end else if (code_request) begin
+      ram_port_q <= 1'b1;
+    end
+  end
+
+  // Pins qualified by the enable, without reset
+  // A core reset that arrives through another leaf of the reset tree than
+  // ram_enable_q's could otherwise clear the address or write data while the
+  // macro still sees a write enabled, and write another row.
+  always_ff @(posedge code_clk) begin
+    if (read_command) begin
+      ram_write_q <= 1'b0;
+      ram_address_q <= position[11:4];
+    end else if (code_request) begin
+      ram_write_q <= code_write;
+      ram_address_q <= code_address;
+      ram_write_data_q <= code_write_data;
     end
   end
 
