@@ -263,15 +263,20 @@ each reset pin to its synchronizer by 8.5 ns.
        the east outputs are zero. West streams and pulse starts are ignored.
        The register port keeps running, and a request still held when the
        reset ends is performed once after it.
-     - at the second ``clk_core`` edge after the pin rises
+     - at the second ``clk_core`` edge after the pin rises; the core acts from
+       the third edge
    * - ``rst_reg_n``
      - ``n_reg_ack`` and ``n_reg_rdata`` go low and requests are ignored. A
        code memory access that is still waiting is cancelled, and one already
        performed stands. Registers and the core keep running.
-     - at the second ``clk_reg`` edge after the pin rises
+     - at the second ``clk_reg`` edge after the pin rises; the port acts from
+       the third edge
 
-The code memory is not cleared by either reset. In test mode (``test_mode`` =
-1) the synchronizers are bypassed and the reset pins drive the flops directly.
+The code memory is not cleared by either reset, and a code write cut by a
+core reset loses at most its own word, because only the memory's enable
+register is reset. In test mode (``test_mode`` = 1) the synchronizers are
+bypassed and the reset pins drive the flops directly, so the logic acts from
+the first edge after the pin rises.
 
 Inside the block the core reset runs from its synchronizer through the
 test-mode mux (``sg13g2_o21ai_1``) into a planned tree of 1,195 buffers,

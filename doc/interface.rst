@@ -160,7 +160,8 @@ holds until the next acknowledge. No register has a read side effect.
 An access takes about four ``clk_reg`` cycles from request to acknowledge when
 the target is free. An access to the code memory waits while the memory
 belongs to the correlator (from an accepted pulse start to its window close),
-up to about 35 us for a 4,096-chip code.
+up to W + L + 10 core cycles with the block's 12 lags (window start W, code
+length L). That is 20,489 cycles, about 174 us, at W = 16,383 and L = 4,096.
 
 Registers
 ---------
@@ -287,6 +288,28 @@ writes, and unused bits read as zero.
      - none
      - [15:0] chips 16 w to 16 w + 15 of word w = address - 0x100, chip 16 w + b in bit b
 
+The ``STATUS`` bits follow their events at these ``clk_core`` edges, where P is
+the update trigger's edge and U the update frame (see :doc:`spec`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - rises
+     - falls
+   * - [0] stream locked
+     - at the lock edge
+     - at the unlock edge
+   * - [1] estimator busy
+     - one edge after the edge that samples the accepted pulse start
+     - one edge after the estimate word is loaded
+   * - [2] delay clamped
+     - three edges after P
+     - three edges after P
+   * - [3] update pending
+     - four edges after P
+     - at T(U) - 4
+
 A write to ``CONTROL``, ``NOMINAL_DELAY``, ``FREQ_SCALE``, ``MANUAL_DELAY``,
 ``MANUAL_PHASE`` or ``MANUAL_FREQ`` is an update trigger (see :doc:`spec`).
 
@@ -305,11 +328,13 @@ Requests that meet
    * - register reset after the core performed the access
      - the access stands; no acknowledge is given
    * - core reset while an access is in the core
-     - the access may be lost; ``n_reg_ack`` stays low or falls through its synchronizer, never in the middle of a ``clk_reg`` cycle
+     - the access may be lost, and no other code memory word changes; ``n_reg_ack`` stays low or falls through its synchronizer, never in the middle of a ``clk_reg`` cycle
    * - core reset after the access completed, before the acknowledge
      - the acknowledge may still rise; the reset clears what the write set
    * - request held high across the end of a core reset
      - performed once after the reset, then acknowledged
+   * - request raised before the register reset has ended
+     - served once it ends
    * - any access in the first cycle after either reset ends
      - accepted as usual
    * - counter write in the cycle that the counter advances

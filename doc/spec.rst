@@ -47,7 +47,8 @@ frame n is sampled at edge T(n) + c, and T(n+1) = T(n) + 8. The frame counter
 holds the slot number (0 to 7) and a 9-bit frame number that advances when the
 slot wraps from 7 to 0.
 
-After a core reset the frame counter is *unlocked*. The first valid sample
+After a core reset the frame counter is *unlocked*, and its first edge has
+slot 0. The first valid sample
 locks it: that sample's slot is set equal to its tag, and the frame number
 continues from its current value. The locking sample itself is not written. While unlocked the counter keeps running, no
 sample is written and every output slot is invalid.
