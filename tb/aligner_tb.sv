@@ -357,7 +357,6 @@ module aligner_tb;
     if (write_update_active && write_update_settled && edge_count >= write_update_settle_edge + RING)
       write_update_active = 0;
     slot = frames.step(in_ch_valid, in_ch_tag);
-    if (slot.lock_edge && current.freq != 0) phase_ambiguous = 1;
     if (slot.frame_start) frame_start();
     k = edge_count & (RING - 1);
     ring_expect[k] = slot_output(slot, int'(current.delay), current.mu, current_cos, current_sin);
@@ -437,9 +436,15 @@ module aligner_tb;
                loop_state.tau, loop_state.rho, loop_state.phi, loop_state.omega);
   endfunction
 
+  // A start sampled at the edge that loads the estimate word is still inside the pulse, so it is
+  // counted in that word's skipped field before the word is checked.
   function automatic void estimator_step();
     bit busy_at_edge;
     busy_at_edge = busy;
+    if (in_pulse && busy_at_edge) begin
+      if (ignored_count != 16'hFFFF) ignored_count++;
+      if (skipped < 15) skipped++;
+    end
     if (out_est_valid) begin
       estimate_arrived();
     end else if (busy && window_closed && edge_count - window_close >= ESTIMATE_LIMIT) begin
@@ -448,14 +453,7 @@ module aligner_tb;
       window_closed = 0;
     end
     if (in_pulse && out_est_valid) start_on_estimate = 1;
-    if (in_pulse) begin
-      if (busy_at_edge) begin
-        if (ignored_count != 16'hFFFF) ignored_count++;
-        if (busy && skipped < 15) skipped++;
-      end else begin
-        accept_pulse();
-      end
-    end
+    if (in_pulse && !busy_at_edge) accept_pulse();
     if (busy && !window_closed && edge_count >= window_first) begin
       correlation.add(edge_count - window_first, in_ref_valid, in_ref_data);
       if (edge_count == window_close) begin
@@ -631,8 +629,12 @@ module aligner_tb;
     end
     if (rdata != '0) fail($sformatf("write of %s acknowledged with read data %h", access_name, rdata));
     if (access_core_reset) begin
-      // Performed after the core reset unless acknowledged while the core was still held
-      if (!core_running() || release_edges < 3) return;
+      // Acknowledged while the core is still held, the write was performed before the reset, and only
+      // the code memory keeps it. Otherwise it is performed again after the reset.
+      if (!core_running() || release_edges < 3) begin
+        if (registers.is_code(access_addr)) registers.write(access_addr, access_data);
+        return;
+      end
       if (registers.is_trigger(access_addr)) stimulus_fail("update trigger write across a core reset");
       else if (registers.is_counter(access_addr)) clear_counter(access_addr);
       else registers.write(access_addr, access_data);
