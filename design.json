@@ -63,7 +63,8 @@
       "+test=tracking",
       "+test=stream_errors",
       "+test=code",
-      "+test=registers"
+      "+test=registers",
+      "+test=relock"
     ]
   },
   "spec": "doc/spec.rst",

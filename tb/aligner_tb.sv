@@ -1927,6 +1927,93 @@ module aligner_tb;
     if (checked_samples == valid_before_stop) fail("no valid output checked after the stopped-clock reset");
   endtask
 
+  // Relocks
+
+  // Output of the sample written at the latest edge, rotated by the given phase
+  function automatic logic [31:0] latest_output(logic [31:0] phase);
+    int n;
+    int c;
+    int delay;
+    int cosine;
+    int sine;
+    n = frames.frame;
+    c = frames.slot;
+    delay = int'(current.delay);
+    nco_cos_sin(phase, cosine, sine);
+    return resample(buffer[c][(n - delay + 1) & 511], buffer[c][(n - delay) & 511],
+                    buffer[c][(n - delay - 1) & 511], buffer[c][(n - delay - 2) & 511], current.mu, cosine, sine);
+  endfunction
+
+  // Eight wrong tags, the eighth at the given running slot, then a lock on the given tag at the next
+  // edge, as a tag slip in a continuous stream gives. Returns the edge of the last written sample.
+  int          slip_frame = 0;
+  logic [31:0] slip_phase = '0;
+  logic [31:0] slip_own_frame = '0;
+  logic [31:0] slip_frame_before = '0;
+
+  task automatic slip_stream(input int slot, input int tag, output int last_written);
+    while ((stream_tag + tag_offset) % 8 != (slot + 1) % 8) @(cycle_event);
+    last_written = edge_count;
+    slip_frame = frames.frame;
+    slip_phase = current_phase;
+    slip_own_frame = latest_output(current_phase);
+    slip_frame_before = latest_output(current_phase - current.freq);
+    if (!ring_expect[last_written & (RING - 1)][35])
+      stimulus_fail($sformatf("the sample at edge %0d before the wrong tags is no valid output", last_written));
+    corrupt_left = 8;
+    cycles(8);
+    tag_offset = (tag + 8 - stream_tag) % 8;
+  endtask
+
+  task automatic relock_pairs(input string label);
+    int    last_written;
+    int    errors_before;
+    int    wrong;
+    string pairs;
+    wrong = 0;
+    pairs = "";
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int tag = 0; tag < 8; tag++) begin
+        errors_before = error_count;
+        slip_stream(slot, tag, last_written);
+        cycles(8 * 8);
+        if (!frames.locked) stimulus_fail("stream not locked again after a slip");
+        if (error_count != errors_before) begin
+          wrong++;
+          pairs = {pairs, $sformatf(" %0d/%0d", slot, tag)};
+        end
+      end
+    end
+    $display("relocks at %s: %0d of 64 pairs of running slot and locking tag gave a wrong east output%0s%0s",
+             label, wrong, wrong > 0 ? ", slot/tag:" : "", pairs);
+  endtask
+
+  task automatic run_relock();
+    int          last_written;
+    logic [35:0] expected;
+    start_run();
+    start_stream();
+    write_reg(REG_MANUAL_DELAY, manual_delay_word(2, 0));
+    write_reg(REG_MANUAL_FREQ, 32'h2000_0000);
+    wait_settled();
+    cycles(8 * 8);
+
+    // Unlock at running slot 0 and relock on tag 6
+    slip_stream(0, 6, last_written);
+    expected = ring_expect[last_written & (RING - 1)];
+    wait_edge(last_written + PATH_CYCLES);
+    $display("slot 0 of frame %0d (edge %0d, p(n) %h): east data %h with e_ch_valid %0d, expected %h; rotated by p(n) %h, by p(n - 1) %h",
+             slip_frame, last_written, slip_phase, out_ch_data, out_ch_valid, expected[31:0], slip_own_frame,
+             slip_frame_before);
+    cycles(8 * 8);
+
+    relock_pairs("MANUAL_FREQ 2000_0000");
+    write_reg(REG_MANUAL_FREQ, 32'h0);
+    wait_settled();
+    cycles(8 * 8);
+    relock_pairs("MANUAL_FREQ 0");
+  endtask
+
   // Run selection and watchdog
 
   string test_name = "";
@@ -1968,6 +2055,7 @@ module aligner_tb;
       "workload", "resets", "updates", "delay_limits", "estimates", "tracking": watchdog_us = 400.0;
       "stream_errors", "registers": watchdog_us = 200.0;
       "code": watchdog_us = 800.0;
+      "relock": watchdog_us = 400.0;
       default: begin
         fail({"unknown run ", test_name});
         watchdog_us = 1.0;
@@ -2021,6 +2109,11 @@ module aligner_tb;
 
   initial if (run_is("registers")) begin
     run_registers();
+    finish_run();
+  end
+
+  initial if (run_is("relock")) begin
+    run_relock();
     finish_run();
   end
 
