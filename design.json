@@ -64,7 +64,8 @@
       "+test=stream_errors",
       "+test=code",
       "+test=registers",
-      "+test=relock"
+      "+test=relock",
+      "+test=handshake_reset"
     ]
   },
   "spec": "doc/spec.rst",

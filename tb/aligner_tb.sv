@@ -503,6 +503,11 @@ module aligner_tb;
   logic [31:0] access_rdata = '0;
   int          access_ack_edge = 0;
 
+  // A further value that a read of one address may return, for a write the specification leaves open
+  bit          read_also_on = 0;
+  logic [9:0]  read_also_addr = '0;
+  logic [31:0] read_also_value = '0;
+
   function automatic string register_name(logic [9:0] addr);
     if (registers.is_code(addr)) return $sformatf("CODE[%0d]", addr[7:0]);
     case (addr)
@@ -564,6 +569,7 @@ module aligner_tb;
     logic [31:0] value;
     value = model_read(access_addr);
     add_read_value(value);
+    if (read_also_on && access_addr == read_also_addr) add_read_value(read_also_value);
     if (access_addr == REG_STATUS) begin
       if (update_open() || edge_count - applied_edge < 16) add_read_value(value ^ 32'h8);
     end
@@ -927,11 +933,16 @@ module aligner_tb;
   int          master_timeout = 64;
   int          master_outcome = ACCESS_DONE;
   string       access_name = "";
+  bit          master_back_to_back = 0;
+  realtime     master_free_time = -1.0;
 
+  // Back to back, a request follows at once when the acknowledge of the one before was seen low
   task automatic run_access();
     int waited;
-    @(posedge clk_reg);
-    #1.0;
+    if (!master_back_to_back || $realtime != master_free_time) begin
+      @(posedge clk_reg);
+      #1.0;
+    end
     n_reg_addr = master_addr;
     n_reg_write = master_write;
     n_reg_wdata = master_data;
@@ -974,6 +985,7 @@ module aligner_tb;
         break;
       end
     end
+    master_free_time = $realtime;
   endtask
 
   initial begin
@@ -2014,6 +2026,131 @@ module aligner_tb;
     relock_pairs("MANUAL_FREQ 0");
   endtask
 
+  // Register handshake across core resets
+
+  localparam logic [9:0] CODE_FIRST = 10'h1A0;
+  localparam logic [9:0] CODE_SECOND = 10'h1A1;
+
+  register_file reset_registers = new();
+  register_file written_registers = new();
+  int           free_cycles_min = 1000;
+  int           free_cycles_max = 0;
+  int           crossed_writes = 0;
+  int           crossed_stood = 0;
+
+  // The request level and the done level each cross a two-flop synchronizer, so an acknowledge that
+  // answers the request cannot rise before the third clk_reg edge after it.
+  task automatic chain_access(input bit write, input logic [9:0] addr, input logic [31:0] data, output bit crossed);
+    int outcome;
+    reg_access(write, addr, data, 40, outcome);
+    crossed = access_core_reset;
+    if (outcome == ACCESS_DONE && access_cycles < 3)
+      fail($sformatf("%0s of %s acknowledged %0d clk_reg cycles after the request, sooner than a request and its done can cross",
+                     write ? "write" : "read", access_name, access_cycles));
+    if (outcome == ACCESS_DONE && !crossed) begin
+      if (access_cycles < free_cycles_min) free_cycles_min = access_cycles;
+      if (access_cycles > free_cycles_max) free_cycles_max = access_cycles;
+    end
+  endtask
+
+  // Read-back of a written word. A register write whose handshake a core reset crossed may or may not
+  // stand, and the model takes whichever the design shows. A code write must stand.
+  task automatic read_back(input logic [9:0] addr, input logic [31:0] data, input bit write_crossed);
+    bit          crossed;
+    logic [31:0] written;
+    written_registers.write(addr, data);
+    written = written_registers.read(addr);
+    if (write_crossed && !registers.is_code(addr)) begin
+      crossed_writes++;
+      read_also_on = 1;
+      read_also_addr = addr;
+      read_also_value = registers.read(addr) == written ? reset_registers.read(addr) : written;
+    end
+    chain_access(1'b0, addr, '0, crossed);
+    if (read_also_on) begin
+      if (access_rdata == read_also_value) registers.write(addr, read_also_value);
+      if (access_rdata == written) crossed_stood++;
+      read_also_on = 0;
+    end
+  endtask
+
+  // Back-to-back chain: a read of ID, the first write with the core reset the given time after its
+  // request, then a known code read and a second write in either order, a second code read, and both
+  // written words read back.
+  task automatic handshake_try(input logic [9:0] first_addr, input logic [31:0] first_data,
+                               input logic [9:0] second_addr, input logic [31:0] second_data,
+                               input bit write_next, input real reset_delay, input real reset_length,
+                               output bit clean);
+    bit first_crossed;
+    bit second_crossed;
+    bit crossed;
+    int errors_before;
+    errors_before = error_count;
+    master_back_to_back = 1;
+    fork
+      begin
+        chain_access(1'b0, REG_ID, '0, crossed);
+        chain_access(1'b1, first_addr, first_data, first_crossed);
+        if (!write_next) chain_access(1'b0, CODE_FIRST, '0, crossed);
+        chain_access(1'b1, second_addr, second_data, second_crossed);
+        if (write_next) begin
+          read_back(second_addr, second_data, second_crossed);
+          chain_access(1'b0, CODE_FIRST, '0, crossed);
+        end
+        chain_access(1'b0, CODE_SECOND, '0, crossed);
+        read_back(first_addr, first_data, first_crossed);
+        if (!write_next) read_back(second_addr, second_data, second_crossed);
+      end
+      begin
+        do @(posedge n_reg_req); while (!n_reg_write);
+        #(reset_delay);
+        rst_core_n = 1'b0;
+        #(reset_length);
+        rst_core_n = 1'b1;
+      end
+    join
+    master_back_to_back = 0;
+    clean = error_count == errors_before;
+  endtask
+
+  task automatic run_handshake_reset();
+    bit          clean;
+    int          failed;
+    logic [9:0]  first_addr;
+    logic [9:0]  second_addr;
+    real         reset_delay;
+    int          reset_cycles;
+    start_run();
+    write_reg(CODE_FIRST, 32'h0000_68D1);
+    write_reg(CODE_SECOND, 32'h0000_93A5);
+
+    // Reset 83 ns into a write of PEAK_THRESHOLD for 45 ns, at four phases of the core clock
+    for (int k = 0; k < 4; k++) begin
+      repeat (k + 1) @(posedge clk_reg);
+      handshake_try(REG_PEAK_THRESHOLD, 32'h4802_4AB6, REG_LOOP_GAINS, 32'h0102_0304, 0, 83.0, 45.0, clean);
+      if (!clean) $display("core reset 83 ns into the write for 45 ns, phase %0d: failed", k);
+    end
+
+    // Sweep of reset times and lengths
+    failed = 0;
+    for (int k = 0; k < 72; k++) begin
+      reset_delay = 40.0 + 10.9 * (k % 12);
+      reset_cycles = 1 + k / 12;
+      first_addr = (k % 2 == 0) ? REG_PEAK_THRESHOLD : CODE_FIRST + 10'(2 + k % 14);
+      second_addr = (k % 4 < 2) ? REG_LOOP_GAINS : CODE_FIRST + 10'(16 + k % 14);
+      repeat (1 + k % 3) @(posedge clk_reg);
+      handshake_try(first_addr, next_random(), second_addr, next_random(), 1'(k / 2), reset_delay,
+                    8.5 * reset_cycles, clean);
+      if (!clean) begin
+        failed++;
+        $display("handshake try %0d failed: reset %0.1f ns after the write's request for %0d core cycles, %0s next",
+                 k, reset_delay, reset_cycles, k / 2 % 2 ? "write" : "read");
+      end
+    end
+    $display("handshake sweep: %0d of 72 tries failed; %0d register writes were crossed by a core reset, %0d of them stood; accesses outside a reset took %0d to %0d clk_reg cycles",
+             failed, crossed_writes, crossed_stood, free_cycles_min, free_cycles_max);
+  endtask
+
   // Run selection and watchdog
 
   string test_name = "";
@@ -2055,7 +2192,7 @@ module aligner_tb;
       "workload", "resets", "updates", "delay_limits", "estimates", "tracking": watchdog_us = 400.0;
       "stream_errors", "registers": watchdog_us = 200.0;
       "code": watchdog_us = 800.0;
-      "relock": watchdog_us = 400.0;
+      "relock", "handshake_reset": watchdog_us = 400.0;
       default: begin
         fail({"unknown run ", test_name});
         watchdog_us = 1.0;
@@ -2114,6 +2251,11 @@ module aligner_tb;
 
   initial if (run_is("relock")) begin
     run_relock();
+    finish_run();
+  end
+
+  initial if (run_is("handshake_reset")) begin
+    run_handshake_reset();
     finish_run();
   end
 
