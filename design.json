@@ -65,7 +65,8 @@
       "+test=code",
       "+test=registers",
       "+test=relock",
-      "+test=handshake_reset"
+      "+test=handshake_reset",
+      "+test=estimate_edge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2151,6 +2151,72 @@ module aligner_tb;
              failed, crossed_writes, crossed_stood, free_cycles_min, free_cycles_max);
   endtask
 
+  // Pulse starts around the estimate edge
+
+  // A pulse flagged low, and one more start sampled offset edges after the edge at which an
+  // undisturbed pulse loads its estimate word (window close plus latency). Every start that is not
+  // accepted must move tau on by one more rho.
+  task automatic start_near_estimate(input int latency, input int offset, input logic [15:0] ignored_before);
+    logic [31:0] tau;
+    logic [31:0] rho;
+    logic [31:0] tau_after;
+    int          start_edge;
+    read_reg(REG_LOOP_DELAY, tau);
+    read_reg(REG_LOOP_DELAY_RATE, rho);
+    cycles(10);
+    send_pulse(1, 6.6, 3000.0, 0.2);
+    cycles(2);
+    start_edge = window_close + latency + offset;
+    wait_edge(start_edge - 1);
+    send_pulse(0, 0.0, 0.0, 0.0);
+    wait_idle();
+    cycles(20);
+    read_reg(REG_LOOP_DELAY, tau_after);
+    $display("start at edge %0d, %0d from the estimate edge of an undisturbed pulse: word at edge %0d, skipped field %0d, LOOP_DELAY %h to %h with rho %h",
+             start_edge, offset, window_close + estimate_latency_last, last_estimate_word[13:10], tau, tau_after, rho);
+    if (last_estimate_word[13:10] != 4'd1)
+      fail($sformatf("start %0d edges from the estimate edge: skipped field %0d, expected 1", offset,
+                     last_estimate_word[13:10]));
+    if (tau_after != tau + 2 * rho)
+      fail($sformatf("start %0d edges from the estimate edge: LOOP_DELAY %h, expected %h (two rho on from %h)", offset,
+                     tau_after, tau + 2 * rho, tau));
+    expect_reg(REG_IGNORED_PULSES, {16'd0, ignored_before + 16'd1});
+    cycles(100);
+  endtask
+
+  task automatic run_estimate_edge();
+    int latency;
+    start_run();
+    start_stream();
+    make_code(63);
+    load_code(63);
+    set_window(8, 63);
+    write_reg(REG_LOOP_GAINS, 32'h0302_0302);
+    write_reg(REG_CONTROL, 32'h1);
+    wait_settled();
+
+    // Three measured pulses give the loop a delay rate
+    for (int k = 0; k < 3; k++) begin
+      send_pulse(1, 5.4 + 0.7 * k, 3000.0, 0.25);
+      wait_idle();
+      cycles(100);
+    end
+    check_reg(REG_LOOP_DELAY_RATE);
+
+    // Every later pulse is flagged low, so tau moves by (1 + s) rho
+    write_reg(REG_PEAK_THRESHOLD, 32'hFFFF_FFFF);
+    send_pulse(1, 6.6, 3000.0, 0.2);
+    wait_idle();
+    latency = estimate_latency_last;
+    cycles(100);
+
+    // One edge before the estimate edge, then at it. The second is last, because a start lost from
+    // the loop leaves tau and every later update off.
+    start_near_estimate(latency, -1, 16'd0);
+    start_near_estimate(latency, 0, 16'd1);
+    expect_reg(REG_PULSE_COUNT, 32'd6);
+  endtask
+
   // Run selection and watchdog
 
   string test_name = "";
@@ -2190,7 +2256,7 @@ module aligner_tb;
     trace_estimates = $test$plusargs("trace");
     case (test_name)
       "workload", "resets", "updates", "delay_limits", "estimates", "tracking": watchdog_us = 400.0;
-      "stream_errors", "registers": watchdog_us = 200.0;
+      "stream_errors", "registers", "estimate_edge": watchdog_us = 200.0;
       "code": watchdog_us = 800.0;
       "relock", "handshake_reset": watchdog_us = 400.0;
       default: begin
@@ -2256,6 +2322,11 @@ module aligner_tb;
 
   initial if (run_is("handshake_reset")) begin
     run_handshake_reset();
+    finish_run();
+  end
+
+  initial if (run_is("estimate_edge")) begin
+    run_estimate_edge();
     finish_run();
   end
 
