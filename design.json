@@ -63,7 +63,10 @@
       "+test=tracking",
       "+test=stream_errors",
       "+test=code",
-      "+test=registers"
+      "+test=registers",
+      "+test=relock",
+      "+test=handshake_reset",
+      "+test=estimate_edge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -357,7 +357,6 @@ module aligner_tb;
     if (write_update_active && write_update_settled && edge_count >= write_update_settle_edge + RING)
       write_update_active = 0;
     slot = frames.step(in_ch_valid, in_ch_tag);
-    if (slot.lock_edge && current.freq != 0) phase_ambiguous = 1;
     if (slot.frame_start) frame_start();
     k = edge_count & (RING - 1);
     ring_expect[k] = slot_output(slot, int'(current.delay), current.mu, current_cos, current_sin);
@@ -437,9 +436,15 @@ module aligner_tb;
                loop_state.tau, loop_state.rho, loop_state.phi, loop_state.omega);
   endfunction
 
+  // A start sampled at the edge that loads the estimate word is still inside the pulse, so it is
+  // counted in that word's skipped field before the word is checked.
   function automatic void estimator_step();
     bit busy_at_edge;
     busy_at_edge = busy;
+    if (in_pulse && busy_at_edge) begin
+      if (ignored_count != 16'hFFFF) ignored_count++;
+      if (skipped < 15) skipped++;
+    end
     if (out_est_valid) begin
       estimate_arrived();
     end else if (busy && window_closed && edge_count - window_close >= ESTIMATE_LIMIT) begin
@@ -448,14 +453,7 @@ module aligner_tb;
       window_closed = 0;
     end
     if (in_pulse && out_est_valid) start_on_estimate = 1;
-    if (in_pulse) begin
-      if (busy_at_edge) begin
-        if (ignored_count != 16'hFFFF) ignored_count++;
-        if (busy && skipped < 15) skipped++;
-      end else begin
-        accept_pulse();
-      end
-    end
+    if (in_pulse && !busy_at_edge) accept_pulse();
     if (busy && !window_closed && edge_count >= window_first) begin
       correlation.add(edge_count - window_first, in_ref_valid, in_ref_data);
       if (edge_count == window_close) begin
@@ -504,6 +502,11 @@ module aligner_tb;
   int          access_cycles = 0;
   logic [31:0] access_rdata = '0;
   int          access_ack_edge = 0;
+
+  // A further value that a read of one address may return, for a write the specification leaves open
+  bit          read_also_on = 0;
+  logic [9:0]  read_also_addr = '0;
+  logic [31:0] read_also_value = '0;
 
   function automatic string register_name(logic [9:0] addr);
     if (registers.is_code(addr)) return $sformatf("CODE[%0d]", addr[7:0]);
@@ -566,6 +569,7 @@ module aligner_tb;
     logic [31:0] value;
     value = model_read(access_addr);
     add_read_value(value);
+    if (read_also_on && access_addr == read_also_addr) add_read_value(read_also_value);
     if (access_addr == REG_STATUS) begin
       if (update_open() || edge_count - applied_edge < 16) add_read_value(value ^ 32'h8);
     end
@@ -631,8 +635,12 @@ module aligner_tb;
     end
     if (rdata != '0) fail($sformatf("write of %s acknowledged with read data %h", access_name, rdata));
     if (access_core_reset) begin
-      // Performed after the core reset unless acknowledged while the core was still held
-      if (!core_running() || release_edges < 3) return;
+      // Acknowledged while the core is still held, the write was performed before the reset, and only
+      // the code memory keeps it. Otherwise it is performed again after the reset.
+      if (!core_running() || release_edges < 3) begin
+        if (registers.is_code(access_addr)) registers.write(access_addr, access_data);
+        return;
+      end
       if (registers.is_trigger(access_addr)) stimulus_fail("update trigger write across a core reset");
       else if (registers.is_counter(access_addr)) clear_counter(access_addr);
       else registers.write(access_addr, access_data);
@@ -925,11 +933,16 @@ module aligner_tb;
   int          master_timeout = 64;
   int          master_outcome = ACCESS_DONE;
   string       access_name = "";
+  bit          master_back_to_back = 0;
+  realtime     master_free_time = -1.0;
 
+  // Back to back, a request follows at once when the acknowledge of the one before was seen low
   task automatic run_access();
     int waited;
-    @(posedge clk_reg);
-    #1.0;
+    if (!master_back_to_back || $realtime != master_free_time) begin
+      @(posedge clk_reg);
+      #1.0;
+    end
     n_reg_addr = master_addr;
     n_reg_write = master_write;
     n_reg_wdata = master_data;
@@ -972,6 +985,7 @@ module aligner_tb;
         break;
       end
     end
+    master_free_time = $realtime;
   endtask
 
   initial begin
@@ -1925,6 +1939,284 @@ module aligner_tb;
     if (checked_samples == valid_before_stop) fail("no valid output checked after the stopped-clock reset");
   endtask
 
+  // Relocks
+
+  // Output of the sample written at the latest edge, rotated by the given phase
+  function automatic logic [31:0] latest_output(logic [31:0] phase);
+    int n;
+    int c;
+    int delay;
+    int cosine;
+    int sine;
+    n = frames.frame;
+    c = frames.slot;
+    delay = int'(current.delay);
+    nco_cos_sin(phase, cosine, sine);
+    return resample(buffer[c][(n - delay + 1) & 511], buffer[c][(n - delay) & 511],
+                    buffer[c][(n - delay - 1) & 511], buffer[c][(n - delay - 2) & 511], current.mu, cosine, sine);
+  endfunction
+
+  // Eight wrong tags, the eighth at the given running slot, then a lock on the given tag at the next
+  // edge, as a tag slip in a continuous stream gives. Returns the edge of the last written sample.
+  int          slip_frame = 0;
+  logic [31:0] slip_phase = '0;
+  logic [31:0] slip_own_frame = '0;
+  logic [31:0] slip_frame_before = '0;
+
+  task automatic slip_stream(input int slot, input int tag, output int last_written);
+    while ((stream_tag + tag_offset) % 8 != (slot + 1) % 8) @(cycle_event);
+    last_written = edge_count;
+    slip_frame = frames.frame;
+    slip_phase = current_phase;
+    slip_own_frame = latest_output(current_phase);
+    slip_frame_before = latest_output(current_phase - current.freq);
+    if (!ring_expect[last_written & (RING - 1)][35])
+      stimulus_fail($sformatf("the sample at edge %0d before the wrong tags is no valid output", last_written));
+    corrupt_left = 8;
+    cycles(8);
+    tag_offset = (tag + 8 - stream_tag) % 8;
+  endtask
+
+  task automatic relock_pairs(input string label);
+    int    last_written;
+    int    errors_before;
+    int    wrong;
+    string pairs;
+    wrong = 0;
+    pairs = "";
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int tag = 0; tag < 8; tag++) begin
+        errors_before = error_count;
+        slip_stream(slot, tag, last_written);
+        cycles(8 * 8);
+        if (!frames.locked) stimulus_fail("stream not locked again after a slip");
+        if (error_count != errors_before) begin
+          wrong++;
+          pairs = {pairs, $sformatf(" %0d/%0d", slot, tag)};
+        end
+      end
+    end
+    $display("relocks at %s: %0d of 64 pairs of running slot and locking tag gave a wrong east output%0s%0s",
+             label, wrong, wrong > 0 ? ", slot/tag:" : "", pairs);
+  endtask
+
+  task automatic run_relock();
+    int          last_written;
+    logic [35:0] expected;
+    start_run();
+    start_stream();
+    write_reg(REG_MANUAL_DELAY, manual_delay_word(2, 0));
+    write_reg(REG_MANUAL_FREQ, 32'h2000_0000);
+    wait_settled();
+    cycles(8 * 8);
+
+    // Unlock at running slot 0 and relock on tag 6
+    slip_stream(0, 6, last_written);
+    expected = ring_expect[last_written & (RING - 1)];
+    wait_edge(last_written + PATH_CYCLES);
+    $display("slot 0 of frame %0d (edge %0d, p(n) %h): east data %h with e_ch_valid %0d, expected %h; rotated by p(n) %h, by p(n - 1) %h",
+             slip_frame, last_written, slip_phase, out_ch_data, out_ch_valid, expected[31:0], slip_own_frame,
+             slip_frame_before);
+    cycles(8 * 8);
+
+    relock_pairs("MANUAL_FREQ 2000_0000");
+    write_reg(REG_MANUAL_FREQ, 32'h0);
+    wait_settled();
+    cycles(8 * 8);
+    relock_pairs("MANUAL_FREQ 0");
+  endtask
+
+  // Register handshake across core resets
+
+  localparam logic [9:0] CODE_FIRST = 10'h1A0;
+  localparam logic [9:0] CODE_SECOND = 10'h1A1;
+
+  register_file reset_registers = new();
+  register_file written_registers = new();
+  int           free_cycles_min = 1000;
+  int           free_cycles_max = 0;
+  int           crossed_writes = 0;
+  int           crossed_stood = 0;
+
+  // The request level and the done level each cross a two-flop synchronizer, so an acknowledge that
+  // answers the request cannot rise before the third clk_reg edge after it.
+  task automatic chain_access(input bit write, input logic [9:0] addr, input logic [31:0] data, output bit crossed);
+    int outcome;
+    reg_access(write, addr, data, 40, outcome);
+    crossed = access_core_reset;
+    if (outcome == ACCESS_DONE && access_cycles < 3)
+      fail($sformatf("%0s of %s acknowledged %0d clk_reg cycles after the request, sooner than a request and its done can cross",
+                     write ? "write" : "read", access_name, access_cycles));
+    if (outcome == ACCESS_DONE && !crossed) begin
+      if (access_cycles < free_cycles_min) free_cycles_min = access_cycles;
+      if (access_cycles > free_cycles_max) free_cycles_max = access_cycles;
+    end
+  endtask
+
+  // Read-back of a written word. A register write whose handshake a core reset crossed may or may not
+  // stand, and the model takes whichever the design shows. A code write must stand.
+  task automatic read_back(input logic [9:0] addr, input logic [31:0] data, input bit write_crossed);
+    bit          crossed;
+    logic [31:0] written;
+    written_registers.write(addr, data);
+    written = written_registers.read(addr);
+    if (write_crossed && !registers.is_code(addr)) begin
+      crossed_writes++;
+      read_also_on = 1;
+      read_also_addr = addr;
+      read_also_value = registers.read(addr) == written ? reset_registers.read(addr) : written;
+    end
+    chain_access(1'b0, addr, '0, crossed);
+    if (read_also_on) begin
+      if (access_rdata == read_also_value) registers.write(addr, read_also_value);
+      if (access_rdata == written) crossed_stood++;
+      read_also_on = 0;
+    end
+  endtask
+
+  // Back-to-back chain: a read of ID, the first write with the core reset the given time after its
+  // request, then a known code read and a second write in either order, a second code read, and both
+  // written words read back.
+  task automatic handshake_try(input logic [9:0] first_addr, input logic [31:0] first_data,
+                               input logic [9:0] second_addr, input logic [31:0] second_data,
+                               input bit write_next, input real reset_delay, input real reset_length,
+                               output bit clean);
+    bit first_crossed;
+    bit second_crossed;
+    bit crossed;
+    int errors_before;
+    errors_before = error_count;
+    master_back_to_back = 1;
+    fork
+      begin
+        chain_access(1'b0, REG_ID, '0, crossed);
+        chain_access(1'b1, first_addr, first_data, first_crossed);
+        if (!write_next) chain_access(1'b0, CODE_FIRST, '0, crossed);
+        chain_access(1'b1, second_addr, second_data, second_crossed);
+        if (write_next) begin
+          read_back(second_addr, second_data, second_crossed);
+          chain_access(1'b0, CODE_FIRST, '0, crossed);
+        end
+        chain_access(1'b0, CODE_SECOND, '0, crossed);
+        read_back(first_addr, first_data, first_crossed);
+        if (!write_next) read_back(second_addr, second_data, second_crossed);
+      end
+      begin
+        do @(posedge n_reg_req); while (!n_reg_write);
+        #(reset_delay);
+        rst_core_n = 1'b0;
+        #(reset_length);
+        rst_core_n = 1'b1;
+      end
+    join
+    master_back_to_back = 0;
+    clean = error_count == errors_before;
+  endtask
+
+  task automatic run_handshake_reset();
+    bit          clean;
+    int          failed;
+    logic [9:0]  first_addr;
+    logic [9:0]  second_addr;
+    real         reset_delay;
+    int          reset_cycles;
+    start_run();
+    write_reg(CODE_FIRST, 32'h0000_68D1);
+    write_reg(CODE_SECOND, 32'h0000_93A5);
+
+    // Reset 83 ns into a write of PEAK_THRESHOLD for 45 ns, at four phases of the core clock
+    for (int k = 0; k < 4; k++) begin
+      repeat (k + 1) @(posedge clk_reg);
+      handshake_try(REG_PEAK_THRESHOLD, 32'h4802_4AB6, REG_LOOP_GAINS, 32'h0102_0304, 0, 83.0, 45.0, clean);
+      if (!clean) $display("core reset 83 ns into the write for 45 ns, phase %0d: failed", k);
+    end
+
+    // Sweep of reset times and lengths
+    failed = 0;
+    for (int k = 0; k < 72; k++) begin
+      reset_delay = 40.0 + 10.9 * (k % 12);
+      reset_cycles = 1 + k / 12;
+      first_addr = (k % 2 == 0) ? REG_PEAK_THRESHOLD : CODE_FIRST + 10'(2 + k % 14);
+      second_addr = (k % 4 < 2) ? REG_LOOP_GAINS : CODE_FIRST + 10'(16 + k % 14);
+      repeat (1 + k % 3) @(posedge clk_reg);
+      handshake_try(first_addr, next_random(), second_addr, next_random(), 1'(k / 2), reset_delay,
+                    8.5 * reset_cycles, clean);
+      if (!clean) begin
+        failed++;
+        $display("handshake try %0d failed: reset %0.1f ns after the write's request for %0d core cycles, %0s next",
+                 k, reset_delay, reset_cycles, k / 2 % 2 ? "write" : "read");
+      end
+    end
+    $display("handshake sweep: %0d of 72 tries failed; %0d register writes were crossed by a core reset, %0d of them stood; accesses outside a reset took %0d to %0d clk_reg cycles",
+             failed, crossed_writes, crossed_stood, free_cycles_min, free_cycles_max);
+  endtask
+
+  // Pulse starts around the estimate edge
+
+  // A pulse flagged low, and one more start sampled offset edges after the edge at which an
+  // undisturbed pulse loads its estimate word (window close plus latency). Every start that is not
+  // accepted must move tau on by one more rho.
+  task automatic start_near_estimate(input int latency, input int offset, input logic [15:0] ignored_before);
+    logic [31:0] tau;
+    logic [31:0] rho;
+    logic [31:0] tau_after;
+    int          start_edge;
+    read_reg(REG_LOOP_DELAY, tau);
+    read_reg(REG_LOOP_DELAY_RATE, rho);
+    cycles(10);
+    send_pulse(1, 6.6, 3000.0, 0.2);
+    cycles(2);
+    start_edge = window_close + latency + offset;
+    wait_edge(start_edge - 1);
+    send_pulse(0, 0.0, 0.0, 0.0);
+    wait_idle();
+    cycles(20);
+    read_reg(REG_LOOP_DELAY, tau_after);
+    $display("start at edge %0d, %0d from the estimate edge of an undisturbed pulse: word at edge %0d, skipped field %0d, LOOP_DELAY %h to %h with rho %h",
+             start_edge, offset, window_close + estimate_latency_last, last_estimate_word[13:10], tau, tau_after, rho);
+    if (last_estimate_word[13:10] != 4'd1)
+      fail($sformatf("start %0d edges from the estimate edge: skipped field %0d, expected 1", offset,
+                     last_estimate_word[13:10]));
+    if (tau_after != tau + 2 * rho)
+      fail($sformatf("start %0d edges from the estimate edge: LOOP_DELAY %h, expected %h (two rho on from %h)", offset,
+                     tau_after, tau + 2 * rho, tau));
+    expect_reg(REG_IGNORED_PULSES, {16'd0, ignored_before + 16'd1});
+    cycles(100);
+  endtask
+
+  task automatic run_estimate_edge();
+    int latency;
+    start_run();
+    start_stream();
+    make_code(63);
+    load_code(63);
+    set_window(8, 63);
+    write_reg(REG_LOOP_GAINS, 32'h0302_0302);
+    write_reg(REG_CONTROL, 32'h1);
+    wait_settled();
+
+    // Three measured pulses give the loop a delay rate
+    for (int k = 0; k < 3; k++) begin
+      send_pulse(1, 5.4 + 0.7 * k, 3000.0, 0.25);
+      wait_idle();
+      cycles(100);
+    end
+    check_reg(REG_LOOP_DELAY_RATE);
+
+    // Every later pulse is flagged low, so tau moves by (1 + s) rho
+    write_reg(REG_PEAK_THRESHOLD, 32'hFFFF_FFFF);
+    send_pulse(1, 6.6, 3000.0, 0.2);
+    wait_idle();
+    latency = estimate_latency_last;
+    cycles(100);
+
+    // One edge before the estimate edge, then at it. The second is last, because a start lost from
+    // the loop leaves tau and every later update off.
+    start_near_estimate(latency, -1, 16'd0);
+    start_near_estimate(latency, 0, 16'd1);
+    expect_reg(REG_PULSE_COUNT, 32'd6);
+  endtask
+
   // Run selection and watchdog
 
   string test_name = "";
@@ -1964,8 +2256,9 @@ module aligner_tb;
     trace_estimates = $test$plusargs("trace");
     case (test_name)
       "workload", "resets", "updates", "delay_limits", "estimates", "tracking": watchdog_us = 400.0;
-      "stream_errors", "registers": watchdog_us = 200.0;
+      "stream_errors", "registers", "estimate_edge": watchdog_us = 200.0;
       "code": watchdog_us = 800.0;
+      "relock", "handshake_reset": watchdog_us = 400.0;
       default: begin
         fail({"unknown run ", test_name});
         watchdog_us = 1.0;
@@ -2019,6 +2312,21 @@ module aligner_tb;
 
   initial if (run_is("registers")) begin
     run_registers();
+    finish_run();
+  end
+
+  initial if (run_is("relock")) begin
+    run_relock();
+    finish_run();
+  end
+
+  initial if (run_is("handshake_reset")) begin
+    run_handshake_reset();
+    finish_run();
+  end
+
+  initial if (run_is("estimate_edge")) begin
+    run_estimate_edge();
     finish_run();
   end
 
