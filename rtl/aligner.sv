@@ -294,6 +294,7 @@ module aligner #(
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .pulse_start     (n_pulse_start),
     .accept          (accept),
     .ignored         (ignored),
     .control         (control),

@@ -8,6 +8,7 @@ module tracking_loop (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  input  logic        pulse_start,
   input  logic        accept,
   input  logic        ignored,
   input  logic [1:0]  control,
@@ -60,8 +61,17 @@ module tracking_loop (
   // Skipped pulse starts of the current pulse
   logic [3:0] skip_count;
   logic [3:0] skip_next;
+  logic last_skip;
+  logic [3:0] skip_word;
 
   assign skip_next = (ignored && skip_count != 4'd15) ? skip_count + 4'd1 : skip_count;
+
+  // A start sampled at the commit edge shows on ignored one edge too late, so
+  // the raw pin adds it to the word and to the advances at the commit. This is
+  // the only path from the pin that is not registered first. The commit comes
+  // only while busy, so the pin alone marks a skipped start.
+  assign last_skip = pulse_start && skip_next != 4'd15;
+  assign skip_word = last_skip ? skip_next + 4'd1 : skip_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,9 +83,9 @@ module tracking_loop (
     end
   end
 
-  // Loop update sequencing. The commit waits until every skipped start has
-  // its advance, and while a trigger is still forming the clamped flag, so
-  // that the commit always sees the flag of the latest trigger.
+  // Loop update sequencing. The commit waits until every start skipped before
+  // the commit edge has its advance, and while a trigger is still forming the
+  // clamped flag, so that the commit always sees the flag of the latest trigger.
   // Every clock gate also opens while the reset is asserted, so that the gated
   // flops are reset even in a simulation that starts with the reset low.
   logic update_clk;
@@ -251,10 +261,16 @@ module tracking_loop (
   logic [16:0] free_low_sum;
   logic [16:0] held_low_sum;
   logic [16:0] phase_low_sum;
+  logic [15:0] free_high_sum;
+  logic [15:0] held_high_sum;
+  logic [15:0] phase_high_sum;
 
   assign free_low_sum = {1'b0, free_low} + {1'b0, rate_free[15:0]};
   assign held_low_sum = {1'b0, held_low} + {1'b0, rho[15:0]};
   assign phase_low_sum = {1'b0, phase_low} + {1'b0, omega_work[15:0]};
+  assign free_high_sum = free_high + rate_free[31:16] + {15'd0, free_carry};
+  assign held_high_sum = held_high + rho[31:16] + {15'd0, held_carry};
+  assign phase_high_sum = phase_high + omega_work[31:16] + {15'd0, phase_carry};
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,13 +295,13 @@ module tracking_loop (
       phase_carry <= 1'b0;
     end else if (advance) begin
       free_low <= free_low_sum[15:0];
-      free_high <= free_high + rate_free[31:16] + {15'd0, free_carry};
+      free_high <= free_high_sum;
       free_carry <= free_low_sum[16];
       held_low <= held_low_sum[15:0];
-      held_high <= held_high + rho[31:16] + {15'd0, held_carry};
+      held_high <= held_high_sum;
       held_carry <= held_low_sum[16];
       phase_low <= phase_low_sum[15:0];
-      phase_high <= phase_high + omega_work[31:16] + {15'd0, phase_carry};
+      phase_high <= phase_high_sum;
       phase_carry <= phase_low_sum[16];
     end
   end
@@ -297,6 +313,12 @@ module tracking_loop (
   logic [31:0] tau_held_final;
   logic [31:0] phi_final;
   logic [31:0] omega_final;
+  logic [15:0] free_high_carried;
+  logic [15:0] held_high_carried;
+  logic [15:0] phase_high_carried;
+  logic [31:0] tau_free_skip;
+  logic [31:0] tau_held_skip;
+  logic [31:0] phi_skip;
 
   clock_gate u_state_gate (
     .clk       (clk),
@@ -310,6 +332,15 @@ module tracking_loop (
   assign phi_final = phase_enable ? {phase_high + {15'd0, phase_carry}, phase_low} : 32'd0;
   assign omega_final = phase_enable ? omega_work : 32'sd0;
 
+  // One more advance for a start sampled at the commit edge. The high half is
+  // formed for both values of the low carry, so no carry runs through 32 bits.
+  assign free_high_carried = free_high + rate_free[31:16] + {14'd0, free_carry, !free_carry};
+  assign held_high_carried = held_high + rho[31:16] + {14'd0, held_carry, !held_carry};
+  assign phase_high_carried = phase_high + omega_work[31:16] + {14'd0, phase_carry, !phase_carry};
+  assign tau_free_skip = {free_low_sum[16] ? free_high_carried : free_high_sum, free_low_sum[15:0]};
+  assign tau_held_skip = {held_low_sum[16] ? held_high_carried : held_high_sum, held_low_sum[15:0]};
+  assign phi_skip = phase_enable ? {phase_low_sum[16] ? phase_high_carried : phase_high_sum, phase_low_sum[15:0]} : 32'd0;
+
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       tau <= 32'sd0;
@@ -321,12 +352,12 @@ module tracking_loop (
         tau <= 32'sd0;
         rho <= 32'sd0;
       end else if (delay_clamped) begin
-        tau <= tau_held_final;
+        tau <= last_skip ? tau_held_skip : tau_held_final;
       end else begin
-        tau <= tau_free_final;
+        tau <= last_skip ? tau_free_skip : tau_free_final;
         rho <= rate_free;
       end
-      phi <= phi_final;
+      phi <= last_skip ? phi_skip : phi_final;
       omega <= omega_final;
     end
   end
@@ -351,7 +382,7 @@ module tracking_loop (
     end else begin
       e_est_valid <= 1'b1;
       e_est_data <= {measured_delay, omega_final[31:16], measured_phase,
-                     end_flag, low_flag, skip_next, peak_magnitude};
+                     end_flag, low_flag, skip_word, peak_magnitude};
     end
   end
 
