@@ -326,10 +326,12 @@ module aligner #(
 
   // Register port
   logic         request;
+  logic         access_sequence;
   logic         held_write;
   logic [9:0]   held_address;
   logic [31:0]  held_write_data;
   logic         done;
+  logic         done_sequence;
   logic [31:0]  read_data;
 
   reg_port u_reg_port (
@@ -342,10 +344,12 @@ module aligner #(
     .n_reg_ack       (n_reg_ack),
     .n_reg_rdata     (n_reg_rdata),
     .request         (request),
+    .access_sequence (access_sequence),
     .held_write      (held_write),
     .held_address    (held_address),
     .held_write_data (held_write_data),
     .done            (done),
+    .done_sequence   (done_sequence),
     .read_data       (read_data)
   );
 
@@ -354,10 +358,12 @@ module aligner #(
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .request         (request),
+    .access_sequence (access_sequence),
     .held_write      (held_write),
     .held_address    (held_address),
     .held_write_data (held_write_data),
     .done            (done),
+    .done_sequence   (done_sequence),
     .read_data       (read_data),
     .stream_locked   (stream_locked),
     .mismatch_pulse  (mismatch_pulse),

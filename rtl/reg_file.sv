@@ -1,18 +1,21 @@
 // Register file and code memory access, clk_core side of the register port.
 // The request level arrives through a synchronizer, and in idle a high level
-// starts one access: the held address and data are copied, the access is
-// performed, and done is raised. Done falls only after the request has fallen,
-// and a code memory access waits while the correlator owns the memory.
+// starts one access: the held address, data and sequence bit are copied, the
+// access is performed, and done is raised with the sequence bit beside it. Done
+// falls only after the request has fallen, and a code memory access waits while
+// the correlator owns the memory.
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
   input  logic        request,
+  input  logic        access_sequence,
   input  logic        held_write,
   input  logic [9:0]  held_address,
   input  logic [31:0] held_write_data,
   output logic        done,
+  output logic        done_sequence,
   output logic [31:0] read_data,
 
   input  logic        stream_locked,
@@ -168,6 +171,14 @@ module reg_file (
       write_q <= held_write;
       address_q <= held_address;
       write_data_q <= held_write_data;
+    end
+  end
+
+  // The sequence bit has no reset, so that a core reset cannot change it while
+  // the register clock may be sampling it beside a done from before the reset
+  always_ff @(posedge copy_clk) begin
+    if (state == ST_IDLE && request_sync) begin
+      done_sequence <= access_sequence;
     end
   end
 

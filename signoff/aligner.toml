@@ -123,18 +123,18 @@ reason = "test_mode bypasses the reset synchronizers during scan, so the raw res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_reg", "done_reg"]
-reason = "the request and done levels of the four-phase register handshake, each into its own two-flop synchronizer"
+from = ["request_reg", "done_reg", "done_sequence_reg"]
+reason = "the request and done levels of the four-phase register handshake, and the sequence bit that the core returns beside done, each into its own two-flop synchronizer; the core changes the sequence bit only while done is low, never in a cycle where done changes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["held_write_reg", "held_address*", "held_write_data*"]
-reason = "address, write flag and data stay in clk_reg flops while the request is high, and the core copies them only after the synchronized request has risen"
+from = ["held_write_reg", "held_address*", "held_write_data*", "access_sequence_reg"]
+reason = "address, write flag, data and sequence bit stay in clk_reg flops while the request is high, and the core copies them only after the synchronized request has risen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["read_data*"]
-reason = "the core holds its read data while done is high, and reg_port loads it only on the edge where the synchronized done rises"
+reason = "the core holds its read data while done is high, and reg_port loads it only when the synchronized done, with a matching sequence bit, raises n_reg_ack"
 
 [power]
 mode = "func"
