@@ -157,10 +157,12 @@ is low. ``n_reg_rdata`` is loaded at the ``clk_reg`` edge that raises
 ``n_reg_ack``: with the read data for a read and with zero for a write. It then
 holds until the next acknowledge. No register has a read side effect.
 
-An access takes about four ``clk_reg`` cycles from request to acknowledge when
-the target is free. An access to the code memory waits while the memory
-belongs to the correlator (from an accepted pulse start to its window close),
-up to about 35 us for a 4,096-chip code.
+When the target is free, ``n_reg_ack`` rises at the third or fourth
+``clk_reg`` edge after the first edge that samples ``n_reg_req`` high, a code
+read always at the fourth. A master that raises ``n_reg_req`` just after an
+edge thus sees the acknowledge four or five cycles later. An access to the
+code memory waits while the memory belongs to the correlator (from an accepted
+pulse start to its window close), up to about 35 us for a 4,096-chip code.
 
 Registers
 ---------
@@ -307,7 +309,18 @@ Requests that meet
    * - core reset while an access is in the core
      - the access may be lost; ``n_reg_ack`` stays low or falls through its synchronizer, never in the middle of a ``clk_reg`` cycle
    * - core reset after the access completed, before the acknowledge
-     - the acknowledge may still rise; the reset clears what the write set
+     - the acknowledge may still rise. A write stands after the reset when
+       ``rst_core_n`` rises at least four ``clk_core`` cycles before the
+       ``clk_reg`` edge that first samples ``n_reg_req`` low, because the core
+       then sees the request still high and performs the write again. When
+       ``rst_core_n`` rises less than two ``clk_core`` cycles before that edge,
+       or after it, the register keeps its reset value. In between, either
+       outcome can occur
+   * - next request raised while the core performs the previous access again
+       after a core reset
+     - the repeated access does not answer it. The new access is performed and
+       then acknowledged with its own read data, up to three ``clk_reg``
+       cycles later than a free access
    * - request held high across the end of a core reset
      - performed once after the reset, then acknowledged
    * - any access in the first cycle after either reset ends

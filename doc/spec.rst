@@ -429,6 +429,19 @@ through a two-flop synchronizer, and ``reg_port`` loads the read data into a
 (and returns to idle) only after it sees the request fall, and only then
 accepts another rising edge.
 
+A core reset returns the core to idle, and a request that is still high is
+then performed again. To keep such a repeated access from answering the next
+one, ``reg_port`` inverts a sequence bit for every access and holds it beside
+the address. The core copies it with the access and returns it beside done
+through a third two-flop synchronizer, and ``n_reg_ack`` rises only for a done
+whose bit matches the current access. The core's copy has no reset and changes
+only while done is low, never at an edge where done changes, so the two
+synchronized bits always form a pair that the core has held. Between accesses
+the request stays low for at least two ``clk_reg`` cycles (80 ns). The core
+needs at most eight ``clk_core`` cycles (68 ns) to finish a repeated code read
+and see the request low: three for the request synchronizer, four for the
+read and one in the done state.
+
 The core reset reaches about 7,600 reset pins, and the flow distributes it
 as a planned tree rather than leaving it to the resizer. After global
 placement the buffers that the placer put behind the synchronizer's
