@@ -356,7 +356,7 @@ Requests that meet
    * - pulse start while busy
      - counted in ``IGNORED_PULSES``, skipped count of the pulse advances
    * - pulse start at the edge the estimate word is loaded
-     - ignored (still busy)
+     - ignored (still busy), and counted in that word's skipped count
    * - second update trigger P' before the first update frame U
      - with P' <= T(U) - 8 the newer settings replace the pending ones and take their own frame, otherwise both apply, each at its own frame
    * - update trigger against a frame
