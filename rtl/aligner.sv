@@ -158,6 +158,7 @@ module aligner #(
     .stream_locked (stream_locked),
     .sample_slot   (sample_slot),
     .frame_wrap    (frame_wrap),
+    .resampled_tag (resampled_tag),
     .update_take   (update_take),
     .pending_phase (pending_phase),
     .stage_valid   (stage_valid),

@@ -3,9 +3,9 @@
 // either the pending update's phase or the previous phase plus the frequency. We prepare the
 // CORDIC start state of both candidates beforehand, and at that edge one of two engines starts
 // from the chosen one with iterations 0 to 2 already done. It runs one iteration a cycle up to
-// iteration 15, and at T(n)+10 the result is clamped into the output registers, which the
-// rotator uses for the eight samples of frame n. The engines alternate because one run spans
-// fourteen cycles.
+// iteration 15, and at T(n)+10, as slot 7 of frame n - 1 enters the rotator, the result is
+// clamped into the output registers, which the rotator uses for the eight samples of frame n.
+// The engines alternate because one run spans fourteen cycles.
 module nco (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +13,7 @@ module nco (
   input  logic        stream_locked,
   input  logic [2:0]  sample_slot,
   input  logic        frame_wrap,
+  input  logic [2:0]  resampled_tag,
   input  logic        update_take,
   input  logic [31:0] pending_phase,
   input  logic        stage_valid,
@@ -225,7 +226,7 @@ module nco (
   end
 
   // Rounding, clamp and sign
-  // At slot 1 the engine that finished is the one that starts next.
+  // When slot 7 enters the rotator, the engine that finished is the one that starts next.
   logic signed [19:0] x_final;
   logic signed [19:0] y_final;
   logic               negate_final;
@@ -242,11 +243,17 @@ module nco (
   assign x_clamp = x_round > 18'sd32768 ? 17'sd32768 : x_round < -18'sd32768 ? -17'sd32768 : 17'(x_round);
   assign y_clamp = y_round > 18'sd32768 ? 17'sd32768 : y_round < -18'sd32768 ? -17'sd32768 : 17'(y_round);
 
+  // The output load follows the tag of the sample entering the rotator, not the frame counter.
+  // A lock moves the counter's slot while samples written before the unlock are still on their
+  // way, and those must keep their own frame's cosine and sine.
+  logic output_load;
   logic output_clk;
+
+  assign output_load = resampled_tag == 3'd7;
 
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (sample_slot == 3'd1 || !rst_n),
+    .enable    (output_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
@@ -255,7 +262,7 @@ module nco (
     if (!rst_n) begin
       nco_cos <= '0;
       nco_sin <= '0;
-    end else if (sample_slot == 3'd1) begin
+    end else if (output_load) begin
       nco_cos <= negate_final ? -x_clamp : x_clamp;
       nco_sin <= negate_final ? -y_clamp : y_clamp;
     end
