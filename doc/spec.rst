@@ -235,12 +235,23 @@ freq.
 A newer trigger P' replaces a pending update for frame U when P' <= T(U) - 8,
 and then takes effect at its own update frame. A trigger later than that
 leaves the pending update to take effect at U and is applied at its own
-frame after it. A lock
-of the frame counter while an update is on its way can split that update
-between channels. Their outputs are invalid at that time anyway, because every
-written-sample count restarts at a lock. After a
-core reset the settings are D = 10, mu = 0, phase 0 and frequency 0 until the
-first update.
+frame after it. After a core reset the settings are D = 10, mu = 0, phase 0
+and frequency 0 until the first update.
+
+A lock of the frame counter while an update is on its way moves the rest of
+the update to the counter's new phase. Take T(U) in the phase before the
+lock. If the locking sample is
+sampled before edge T(U) - 4, the update takes effect as a whole at its update
+frame counted in the new phase. If it is sampled at T(U) - 4 or later, channel
+0 has taken the update already, and every later tap read uses the new D. A
+channel can then change D one frame early, at frame U - 1 (channels 5 to 7,
+whose first tap read of that frame can follow the lock), or one frame late,
+at U + 1 (when the lock skips its first tap read of frame U). mu changes at
+frame U in both cases. The cosine and sine of the locking sample's frame and
+of the frame after it can be wrong, and from the next frame on the phase
+follows p(U + k) = phase + k * freq. All of these frames have invalid outputs,
+because every written-sample count restarts at the lock. Samples written
+before the unlock keep their own frame's D, mu and phase to the east port.
 
 Correlator
 ----------
@@ -475,7 +486,7 @@ as well:
      - the slot is 2, or the frame counter is unlocked
    * - ``u_nco.u_output_gate``
      - cosine and sine
-     - the slot is 1
+     - the sample entering the rotation has slot 7
    * - ``u_correlator.u_window_gate``
      - window start and the window's end positions
      - a pulse start is accepted
