@@ -37,6 +37,12 @@ sign-off passed the same function checks, the gate-level simulations and
 the ``rtl`` equivalence of the final netlist with the RTL on release 1.1's
 RTL.
 
+Rows F1 to F4 are faults found in release 1.1's RTL by running cases
+through it at the ports and by reading it. Each row's test failed on that
+RTL, and the results are those of the sign-off function checks on the
+repaired RTL (commit 9e761b0), with the three bench runs added for F1 to F3
+and the own check added for F4.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -369,6 +375,59 @@ RTL.
      - Sign-off ``structure``, ``equiv``, ``crossings`` and ``rtl`` on the
        placed netlist with the spares, and the ``--early`` checks, before
        routing, then the whole run: passed before routing in run 18, and ``structure``, ``equiv``, ``crossings`` and ``rtl`` passed in runs 19 and 20, whose only failures (the record in run 19; slack, routing and drc in run 20) involve no spare
+   * - F1
+     - The frame counter unlocks and a sample locks it again on the next
+       edge. The NCO loaded its cosine and sine at the live counter's slot 1,
+       so the lock's slot jump skipped or moved that load, and a sample
+       written before the unlock was rotated with the cosine and sine of
+       another frame (14 of the 64 pairs of running slot and locking tag).
+     - high
+     - The NCO's output registers load when slot 7 enters the rotator, by
+       the tag that travels with the samples. mu and D are taken two edges
+       after a sample and need no change, because a written sample is at
+       least nine edges older than the lock.
+     - ``test=relock`` (the case of the finding, then all 64 pairs at an
+       eighth of a turn a frame and at zero frequency, every east output
+       against the model): failed on the RTL of release 1.1 and passes
+   * - F2
+     - A core reset meets a register write after the core has performed it.
+       The core repeats the still-high request after the reset, and its
+       done answered the master's next access, a read, with the data of the
+       read before the write.
+     - high
+     - A sequence bit is held with the request and returned beside done, and
+       only a done with the access's own bit raises ``n_reg_ack``. The request
+       stays low for two ``clk_reg`` cycles between accesses, so the core
+       always ends a repeated access.
+     - ``test=handshake_reset`` (the case of the finding at four clock
+       phases, then 72 resets 40 to 160 ns after a write's request and 1 to
+       6 core cycles long, with back-to-back requests and every written word
+       read back): failed on the RTL of release 1.1 and passes
+   * - F3
+     - A pulse start is sampled at the edge that loads the estimate word.
+       The start was counted as ignored, but the word's skipped count and the
+       loop's advance did not include it, so the next pulse was measured
+       against a prediction one pulse interval behind.
+     - medium
+     - The tracking loop adds a start seen on the pin at the commit edge to
+       the word's skipped count and to its 1 + s advances.
+     - ``test=estimate_edge`` (a start one edge before and one at the
+       estimate edge, with every pulse flagged, checking the skipped field,
+       ``IGNORED_PULSES`` and two rate steps of ``LOOP_DELAY``) and the
+       same case inside ``test=estimates``: failed on the RTL of release 1.1
+       and pass
+   * - F4
+     - A core reset reaches the code memory's address, write data and write
+       flag through other leaves of the reset tree than its enable. Falling
+       just before a write edge, it could clear the address while the macro
+       still saw a write enabled, and write the word to row 0.
+     - medium
+     - Only the memory's enable register keeps the reset. The registers
+       that it qualifies have none.
+     - ``make check-code-memory-reset`` (every register behind a code memory
+       pin but the clock and the enable has no reset), with its bad case in
+       ``make rtl-checks``: failed on the RTL of release 1.1 and passes. A
+       zero-delay simulation cannot show the case.
 
 .. list-table:: Frames with a valid output for each case, ``make check-buffer-reads`` on the RTL of commit 7892ccc
    :header-rows: 1
