@@ -103,8 +103,11 @@ repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -max_passes $::en
 # worst setup to +0.001 ns.
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) \
   -skip_buffering -skip_buffer_removal
+# Hold repair keeps the setup margin too. With none, it put a 0.77 ns delay
+# cell on the input buffer of n_pulse_start, whose other loads reach the
+# tracking loop's state, and took that path from +0.207 ns to -0.003 ns.
 set hold_buffers [hold_buffer_count]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(GROUTE_SETUP_MARGIN)
 summary groute "Hold buffers: [expr {[hold_buffer_count] - $hold_buffers}] more at global route, [hold_buffer_count] in all"
 
 # Hold buffers went in beside the drivers, so some of them drive wires of a
@@ -153,7 +156,7 @@ unset_case_analysis $test_ports
 if {[sta::worst_slack_scene [sta::find_scene fast] min] < 0} {
   global_route -start_incremental
   set hold_buffers [hold_buffer_count]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(GROUTE_SETUP_MARGIN)
   summary groute "Hold buffers: [expr {[hold_buffer_count] - $hold_buffers}] more after the antenna pass"
   detailed_placement
   optimize_mirroring
