@@ -730,6 +730,41 @@ foreach net [$block getNets] {
 }
 summary eco "Clock trunk nets with fixed wires for the route: [llength $kept_clocks]"
 
+# Trunk wires at their real width
+# The router also reads a FIXED wire of a non-default rule at the layer's
+# default width, so it would route a new wire at default spacing from the
+# centre line of a double-width trunk and break the spacing rule beside it
+# without counting a violation. For the route, every kept trunk segment wider
+# than its layer's default width is also covered by an obstruction of its
+# real extent, and the obstructions are removed before the database is written.
+proc trunk_obstructions {kept} {
+  set block [ord::get_db_block]
+  set obstructions {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach entry $kept {
+    $paths begin [[lindex $entry 0] getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [$shape getTechLayer]
+        if {min([$shape getDX], [$shape getDY]) <= [$layer getWidth]} {
+          continue
+        }
+        lappend obstructions [odb::dbObstruction_create $block $layer \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $obstructions
+}
+set trunk_obstructions [trunk_obstructions $kept_clocks]
+summary eco "Obstructions over wide trunk segments for the route: [llength $trunk_obstructions]"
+
 # Antenna repair around the trunks
 # The global router's antenna repair reroutes more nets than those it gives
 # diodes, and it removed the wire of the trunk net clknet_tree_1837, whose
@@ -784,6 +819,9 @@ if {[catch {route_around_trunks $kept_clocks $build/reports/eco_drc.rpt $build/r
   }
   destroy_wires $others
   route_around_trunks $kept_clocks $build/reports/eco_drc.rpt $build/reports/eco_antenna.rpt
+}
+foreach obstruction $trunk_obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 set antennas [ant::antenna_violation_count]
 set violations [drt::detailed_route_num_drvs]
