@@ -30,6 +30,12 @@ stage ended with no router or antenna violation (2,127 s). The eco stage's
 final reading agreed with sign-off's within 1.8 ps on port paths and 0.0 ps
 on the rest at every corner of both modes (``make eco-signoff-compare``).
 
+``signoff run signoff/aligner.toml --release -j 4`` on the same build, with
+the run's own ``runs/signoff.csv``, gave SIGNOFF PASS (30 passed, record 19
+of 19), from 05:42 to 05:58. Release 1.2 is therefore commit 86ae837 with
+this run's ``runs/signoff.csv``, which is kept as ``runs/r22_signoff.csv``
+since the next release's run writes ``runs/signoff.csv``.
+
 Stage times: synthesis 67 s, placement 498 s, clock tree 431 s, global
 route 321 s, detailed route 2,127 s, eco 167 s, views about 6 minutes,
 sign-off 32 minutes (drc 1,895 s), own checks about 20 minutes.
