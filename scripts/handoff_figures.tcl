@@ -902,7 +902,11 @@ foreach clock {clk_core clk_reg} {
 out
 foreach net_name {VDD VSS} {
   lassign $ir($net_name) percent limit millivolts instance x y
+  # Sign-off names the instance without the database's escapes of bus brackets
   set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+  }
   if {$inst eq "NULL"} {
     fail_report "IR drop's worst instance $instance is not in the database"
   }
