@@ -41,7 +41,11 @@ Rows F1 to F4 are faults found in release 1.1's RTL by running cases
 through it at the ports and by reading it. Each row's test failed on that
 RTL, and the results are those of the sign-off function checks on the
 repaired RTL (commit 9e761b0), with the three bench runs added for F1 to F3
-and the own check added for F4.
+and the own check added for F4. Run 24 (commit c898ece, release 1.3)
+passed them again inside its sign-off: the twelve bench runs on the RTL and
+as gate-level simulations of both netlists, coverage, mutants, and
+``make check-code-memory-reset`` with its bad case among the own checks.
+The spare cell rows SP1 to SP6 passed in the same way in runs 22 and 24.
 
 .. list-table::
    :header-rows: 1

@@ -208,6 +208,33 @@ standard cells without macros (665,886 um2 of macros in every run).
      - 0
      - 0 router
      - not recorded
+   * - 22
+     - 86ae837, 12 (release 1.2)
+     - GDS and sign-off from a clean checkout, one invocation: SIGNOFF PASS, every own check passed, ``--release`` passed
+     - +0.082 (sign-off; +0.169 at global route after repair)
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 1,040,551 (sign-off)
+   * - 23
+     - 9e761b0, 12 (release 1.2 with the four RTL repairs)
+     - detailed route (stopped)
+     - -0.003 (global route after repair; +0.207 after the setup repair, before the hold repair)
+     - -0.003
+     - +0.058 (global route)
+     - 0
+     - not reached
+     - not recorded
+   * - 24
+     - c898ece, 12 (release 1.3: the RTL repairs, hold repair at global route within the setup margin, eco route around the trunks)
+     - GDS and sign-off from a clean checkout, one invocation: SIGNOFF PASS, every own check passed
+     - +0.208 (sign-off; +0.176 at global route after repair)
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 1,054,589 (sign-off)
 
 Global route against extraction, slow corner, the same build's global-route
 stage and its routed database's extraction (the eco stage's first reading).
@@ -249,14 +276,26 @@ clean rebuild of ac38d08 to global route at 8 threads, which repeated run
      - 7 setup buffers, 2 design-rule buffers, 11 resized, 110 hold buffers
      - +0.082
      - -0.087
+   * - 22
+     - refit, margin 0.2
+     - -0.113 / +0.169
+     - 7 setup buffers, 2 design-rule buffers, 11 resized, 110 hold buffers (stage log)
+     - +0.082
+     - -0.087
+   * - 24
+     - refit, margin 0.2, also for the hold repair
+     - -0.054 / +0.176
+     - 8 setup buffers, 1 design-rule buffer, 6 resized, 121 hold buffers (stage log)
+     - +0.208
+     - +0.032
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_place_without_timing_repair`,
 :doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`, :doc:`r09_clean_checkout`, :doc:`r10_closure_trials`, :doc:`r11_clean_checkout_77db514`, :doc:`r12_clean_checkout_fcba6a6`, :doc:`r13_clean_checkout_333c74d`, :doc:`r14_clean_checkout_f904e21`, :doc:`views_readback`, :doc:`r15_clock_tree_power`, :doc:`r16_reset_tree`,
-:doc:`r17_clean_checkout_ac38d08`, :doc:`r18_spares_before_routing`, :doc:`r19_reference_47c7fdd`, :doc:`r20_clean_checkout_7ddfa1e`, :doc:`global_route_correlation`. The routed picture ``route.png`` is run
-17's ``final.png``, written by ``flow/image_final.py``, and ``place.png`` its
-placement picture, written by ``flow/image.py``. ``spares.png`` is run 20's placement picture with
+:doc:`r17_clean_checkout_ac38d08`, :doc:`r18_spares_before_routing`, :doc:`r19_reference_47c7fdd`, :doc:`r20_clean_checkout_7ddfa1e`, :doc:`r22_clean_checkout_86ae837`, :doc:`r23_groute_hold_margin_9e761b0`, :doc:`r24_clean_checkout_c898ece`, :doc:`global_route_correlation`. The routed picture ``route.png`` is run
+24's ``final.png``, written by ``flow/image_final.py``, and ``place.png`` its
+placement picture, written by ``flow/image.py``. ``spares.png`` is run 24's placement picture with
 the 36 spare clusters marked (``spares.png`` of its build, written by
 ``flow/image.py`` from ``reports/spare_clusters.txt``). ``signoff.csv`` is written by
 ``make signoff RECORD=1`` (the sign-off command's ``--record``), from run
-17. Run 11's sign-off was run twice on the
+24, and ``r22_signoff.csv`` is run 22's. Run 11's sign-off was run twice on the
 same databases (at 77db514 and at 40e1616), and its row gives both.
