@@ -14,12 +14,10 @@ pulse start sampled at the estimate edge counts in that word's skipped count,
 and the code memory's pins other than its enable have no reset. What the
 repairs change at the ports is described in :doc:`interface`.
 
-The figures on this page come from run 22, ``make signoff RECORD=1
-THREADS=8`` in a clean clone of commit 86ae837 with an empty build folder.
-Run 22 is release 1.2's build. It has this layout and release 1.1's RTL,
-without the four repairs. ``make handoff-figures`` read the figures from the
-run's final database, its extracted parasitics and its sign-off report and
-wrote them to ``build/aligner/reports/handoff_figures.txt``. The spare
+The figures on this page come from run 24, the release build of commit
+c898ece (``make signoff RECORD=1``). ``make handoff-figures`` read them from
+the run's final database, its extracted parasitics and its sign-off report
+and wrote them to ``build/aligner/reports/handoff_figures.txt``. The spare
 clusters come from ``reports/spare_clusters.txt`` of the same build, and a
 figure given with another command is that command's result on the same
 build.
@@ -62,14 +60,41 @@ positions below are pin centres from the die's lower left corner.
      - Metal3
      - y = 656.68 to 754.12
 
-Every ``e_*`` output leaves its flop through one ``sg13g2_buf_1``. The 33
-``n_reg_*`` outputs leave their flops through hold delay cells
-(``sg13g2_dlygate4sd3_1``) and an output buffer, four delay cells in front of
-the buffer on 28 of them, and three in front of it and one more at the pin on
-the other five. Seven ``scan_out`` pins have a flop and a buffer, and one has
-two delay cells, an ``sg13g2_buf_8`` and a buffer. Routed signal wires inside
-the block use Metal2 to Metal5 (3,360,444 um with no router violation,
-sign-off ``routing``), and Metal1 carries only the cells and the row rails.
+Every output is driven from a flop. The cells between the flop and the pin
+are listed below, where a delay cell is the hold delay cell
+``sg13g2_dlygate4sd3_1``.
+
+.. list-table:: Cells from the output flop to the pin
+   :header-rows: 1
+
+   * - outputs
+     - pins
+     - cells in order
+   * - ``e_*``
+     - 117
+     - ``sg13g2_buf_1``
+   * - ``n_reg_*``
+     - 19
+     - four delay cells, ``sg13g2_buf_1``
+   * - ``n_reg_*``
+     - 11
+     - three delay cells, ``sg13g2_buf_1``, one delay cell
+   * - ``n_reg_*``
+     - 2
+     - four delay cells, ``sg13g2_buf_1``, one delay cell
+   * - ``n_reg_*``
+     - 1
+     - three delay cells, ``sg13g2_buf_1``
+   * - ``scan_out``
+     - 7
+     - ``sg13g2_buf_1``
+   * - ``scan_out``
+     - 1
+     - one delay cell, ``sg13g2_buf_8``, one delay cell, ``sg13g2_buf_1``
+
+Routed signal wires inside the block use Metal2 to Metal5 (3,357,542 um with
+no router violation, sign-off ``routing``), and Metal1 carries only the cells
+and the row rails.
 
 Supplies
 --------
@@ -104,18 +129,18 @@ The LEF gives each strap's position.
      - none
      - final database
    * - power on the bench workload (typical corner, 8.5 ns)
-     - 45.34 mW (6.68 mW clock, 3.03 mW memories, 0.015 mW leakage)
+     - 45.29 mW (6.66 mW clock, 3.03 mW memories, 0.015 mW leakage)
      - sign-off ``power``
    * - the same, with the memories' accesses counted
-     - 52.94 mW (10.00 mW memories)
+     - 52.98 mW (10.00 mW memories)
      - ``make check-power`` inside the run
    * - static IR drop, ``VDD``
-     - 0.048% (0.57 mV), worst at the ``clk_core`` root buffer
+     - 0.091% (1.10 mV), worst at the ``clk_core`` root buffer
        ``clkbuf_tree_433`` in the north notch
      - sign-off ``ir``
    * - static IR drop, ``VSS``
-     - 0.037% (0.45 mV), worst at the clock buffer ``clkbuf_tree_427``, 97%
-       across and 49% up the die
+     - 0.041% (0.49 mV), worst at the port flop ``e_ch_tag[0]_reg`` on the
+       east edge, 99% across and 50% up the die
      - sign-off ``ir``
 
 The drop is computed with ideal supplies on the 44 TopMetal1 pin shapes of
@@ -126,7 +151,7 @@ power, because the activity comes from a simulation without cell delays.
 Sign-off weighs the memories' enables as if they were independent, which
 reads the memories' power low. Counted by their accesses on the workload
 (``make check-power``, the power estimate on the final database), the nine
-memories draw 10.00 mW and not 3.03 mW, and the block 52.94 mW. Budget the
+memories draw 10.00 mW and not 3.03 mW, and the block 52.98 mW. Budget the
 block's supply with the counted figure.
 
 Clocks
@@ -139,17 +164,17 @@ flow's clock tree stage just below the clock pins in the north notch: two
 ``sg13g2_buf_16`` roots for ``clk_core`` and one ``sg13g2_buf_2`` root for
 ``clk_reg``. No clock net drives more than eight loads, six antenna diodes
 on ``clk_core`` nets aside, and the inner clock nets are routed on Metal4 and
-Metal5 (96% of their 103,442 um).
+Metal5 (96% of their 100,262 um).
 
-The ``clk_core`` tree holds 45 ``sg13g2_buf_16``, 420 ``sg13g2_buf_8``, 387
-``sg13g2_buf_4``, 457 ``sg13g2_buf_2`` and 41 clock gates
-(``sg13g2_slgcp_1``). It reaches 7,680 flops, the 34 spare flops among them,
-and the nine memories, each six cells below its root (the root, a clock gate
-where there is one, and buffers). Below ``clkbuf_tree_433`` sit 1,588 gated
-flops, and below ``clkbuf_tree_1`` sit 3,576 gated flops, 2,516 ungated flops
-and the memories. The ``clk_reg`` tree has 16 buffers (9 ``sg13g2_buf_2``, 3
-``sg13g2_buf_4`` and 4 ``sg13g2_buf_8``) and reaches its 83 flops, the two
-spare flops among them, four cells below the root.
+The ``clk_core`` tree holds 46 ``sg13g2_buf_16``, 406 ``sg13g2_buf_8``, 379
+``sg13g2_buf_4``, 477 ``sg13g2_buf_2`` and 41 clock gates
+(``sg13g2_slgcp_1``). It reaches 7,681 flops, the 34 spare flops among them,
+and the nine memories. Below ``clkbuf_tree_433`` sit 1,588 gated flops, five
+cells from the root (the root, a clock gate and buffers). Below
+``clkbuf_tree_1`` sit 3,577 gated flops, 2,516 ungated flops and the
+memories, each six cells from the root. The ``clk_reg`` tree has 16 buffers
+(7 ``sg13g2_buf_2``, 5 ``sg13g2_buf_4`` and 4 ``sg13g2_buf_8``) and reaches
+its 87 flops, the two spare flops among them, four cells below the root.
 
 The chip sees the insertion delays below between the clock pin and the
 block's registers. To balance the chip's clock to the block, use the mean
@@ -168,44 +193,44 @@ every corner.
      - mean
      - skew
    * - ``clk_core``
-     - 7,680
+     - 7,681
      - slow
-     - 1.216 to 1.619
-     - 1.447
-     - 0.403
+     - 1.226 to 1.638
+     - 1.464
+     - 0.412
    * - ``clk_core``
-     - 7,680
+     - 7,681
      - typical
-     - 0.800 to 1.067
-     - 0.954
-     - 0.267
+     - 0.806 to 1.104
+     - 0.978
+     - 0.298
    * - ``clk_core``
-     - 7,680
+     - 7,681
      - fast
-     - 0.558 to 0.753
-     - 0.665
-     - 0.195
+     - 0.563 to 0.788
+     - 0.687
+     - 0.226
    * - ``clk_reg``
-     - 83
+     - 87
      - slow
-     - 0.666 to 0.778
-     - 0.731
-     - 0.112
+     - 0.668 to 0.805
+     - 0.747
+     - 0.137
    * - ``clk_reg``
-     - 83
+     - 87
      - typical
-     - 0.406 to 0.475
-     - 0.446
-     - 0.069
+     - 0.408 to 0.492
+     - 0.456
+     - 0.084
    * - ``clk_reg``
-     - 83
+     - 87
      - fast
-     - 0.262 to 0.305
-     - 0.286
-     - 0.043
+     - 0.262 to 0.315
+     - 0.292
+     - 0.054
 
 Each memory's clock pin has a tree buffer of its own beside it. At the slow
-corner the memories are clocked between 0.105 ns before and 0.023 ns after
+corner the memories are clocked between 0.048 ns before and 0.098 ns after
 the mean of the flops.
 
 .. list-table:: Clock arrival at the memories' clock pins (ns)
@@ -216,54 +241,54 @@ the mean of the flops.
      - typical
      - fast
    * - ``u_buffer.g_channel[0].u_ram.u_macro``
-     - 1.470
-     - 0.977
-     - 0.691
+     - 1.532
+     - 1.040
+     - 0.748
    * - ``u_buffer.g_channel[1].u_ram.u_macro``
-     - 1.391
-     - 0.930
-     - 0.661
+     - 1.562
+     - 1.056
+     - 0.756
    * - ``u_buffer.g_channel[2].u_ram.u_macro``
-     - 1.370
-     - 0.907
-     - 0.639
+     - 1.521
+     - 1.027
+     - 0.731
    * - ``u_buffer.g_channel[3].u_ram.u_macro``
-     - 1.375
-     - 0.918
-     - 0.654
+     - 1.435
+     - 0.973
+     - 0.701
    * - ``u_buffer.g_channel[4].u_ram.u_macro``
-     - 1.456
-     - 0.963
-     - 0.676
+     - 1.548
+     - 1.047
+     - 0.747
    * - ``u_buffer.g_channel[5].u_ram.u_macro``
-     - 1.357
-     - 0.894
-     - 0.628
+     - 1.439
+     - 0.967
+     - 0.690
    * - ``u_buffer.g_channel[6].u_ram.u_macro``
-     - 1.373
-     - 0.906
-     - 0.636
+     - 1.432
+     - 0.963
+     - 0.689
    * - ``u_buffer.g_channel[7].u_ram.u_macro``
-     - 1.342
-     - 0.893
-     - 0.634
+     - 1.416
+     - 0.955
+     - 0.685
    * - ``u_correlator.u_code_ram.u_macro``
-     - 1.450
-     - 0.953
-     - 0.666
+     - 1.534
+     - 1.027
+     - 0.730
 
 Sign-off reports the slow-corner ``clk_core`` figures as ``clock_latency_ns``
-(1.447) and ``clock_skew_ns`` (0.403). The 214 ``clk_core`` port registers
-lie within 0.104 ns of the mean and the 77 ``clk_reg`` port registers within
-0.065 ns at the slow corner (sign-off ``clocks``), against the
+(1.464) and ``clock_skew_ns`` (0.412). The 276 ``clk_core`` port registers
+lie within 0.148 ns of the mean and the 79 ``clk_reg`` port registers within
+0.078 ns at the slow corner (sign-off ``clocks``), against the
 specification's 0.5 and 1.2 ns. The clock slew at the flops is at most
-164.0 ps at the slow corner, 104.6 ps at the typical and 67.3 ps at the fast
+156.8 ps at the slow corner, 99.3 ps at the typical and 63.9 ps at the fast
 corner, and sign-off holds it to 150 ps at the typical corner. The clock
-tree stage's own estimate from the placement read 1.257 to 1.669 ns for
-``clk_core`` at the slow corner (skew 0.412 ns), but the extracted figures
+tree stage's own estimate from the placement read 1.264 to 1.669 ns for
+``clk_core`` at the slow corner (skew 0.405 ns), but the extracted figures
 above are the ones to balance to. The tree's leaves take eight flops each
 and its gated branches are balanced coarsely, which leaves the ``clk_core``
-skew at 0.403 ns. The block's own timing closes with it.
+skew at 0.412 ns. The block's own timing closes with it.
 
 Resets
 ------
@@ -308,7 +333,7 @@ be too fast for removal, because the register clock's hold uncertainty of
 1.0 ns applies to removal as well. The placement therefore puts delay cells
 between its mux and the tree until removal at the fast corner keeps 0.2 ns
 on the placement estimate. The figures below are ``make reset-tree-report``
-on run 22's final database, with the placement estimate of the parasitics
+on run 24's final database, with the placement estimate of the parasitics
 and propagated clocks.
 
 .. list-table:: Reset trees
@@ -321,31 +346,31 @@ and propagated clocks.
      - ``sg13g2_o21ai_1``
      - ``sg13g2_mux2_1``
    * - reset pins
-     - 7,612 (and 18 other pins)
-     - 36
+     - 7,587 (and 18 other pins)
+     - 40
    * - levels from the mux to a reset pin
      - 5
      - 6
    * - buffers
-     - 1,195 (199 ``sg13g2_buf_1``, 975 ``sg13g2_buf_2``, 16
+     - 1,195 (219 ``sg13g2_buf_1``, 953 ``sg13g2_buf_2``, 18
        ``sg13g2_buf_4``, 4 ``sg13g2_buf_8``, 1 ``sg13g2_buf_16``)
-     - 10 (3 ``sg13g2_buf_1``, 3 ``sg13g2_buf_2``, 4
+     - 10 (1 ``sg13g2_buf_1``, 5 ``sg13g2_buf_2``, 4
        ``sg13g2_dlygate4sd3_1``)
    * - buffer area
-     - 10,661 um2
-     - 114 um2
+     - 10,636 um2
+     - 118 um2
    * - slew at the reset pins, slow corner
-     - 0.310 ns
-     - 0.324 ns
+     - 0.304 ns
+     - 0.179 ns
    * - worst slew on the whole tree, slow corner
-     - 0.774 ns
-     - 0.324 ns
+     - 0.670 ns
+     - 0.294 ns
    * - recovery slack, slow corner
-     - +4.542 ns
-     - +34.767 ns
+     - +4.604 ns
+     - +35.056 ns
    * - removal slack, fast corner
-     - +0.930 ns
-     - +0.469 ns
+     - +0.959 ns
+     - +0.392 ns
 
 Port timing
 -----------
@@ -390,7 +415,8 @@ designed crossings, each bounded by 8.5 ns.
 The slacks below are what the block leaves inside those budgets, the worst
 of sign-off's endpoint lines whose path starts or ends at a group's ports.
 Timing every path of each group again in functional mode gave the same
-figures at all three corners.
+figures at all three corners, except setup on ``w_*`` at the slow corner,
+which read 1 ps less (+0.533 ns).
 
 .. list-table:: Worst port slack, functional mode (ns)
    :header-rows: 1
@@ -403,58 +429,58 @@ figures at all three corners.
      - hold, typical
      - hold, fast
    * - ``w_*``
-     - +0.979
-     - +2.690
-     - +3.634
-     - +0.642
-     - +0.346
-     - +0.190
+     - +0.534
+     - +2.429
+     - +3.482
+     - +0.528
+     - +0.276
+     - +0.140
    * - ``n_pulse_start``
-     - +2.768
-     - +3.251
-     - +3.515
-     - +0.515
-     - +0.250
-     - +0.115
+     - +0.646
+     - +1.903
+     - +2.632
+     - +0.839
+     - +0.497
+     - +0.298
    * - ``e_*``
-     - +3.961
-     - +4.322
-     - +4.524
-     - +0.391
-     - +0.218
-     - +0.120
+     - +4.027
+     - +4.342
+     - +4.515
+     - +0.386
+     - +0.215
+     - +0.122
    * - ``n_reg_*`` inputs
-     - +12.082
-     - +14.763
-     - +16.233
-     - +1.698
-     - +0.677
-     - +0.128
+     - +11.728
+     - +14.498
+     - +16.057
+     - +1.716
+     - +0.685
+     - +0.129
    * - ``n_reg_*`` outputs
-     - +15.074
-     - +16.603
-     - +17.426
-     - +2.007
-     - +0.863
-     - +0.239
+     - +14.748
+     - +16.389
+     - +17.275
+     - +1.771
+     - +0.698
+     - +0.110
    * - ``scan_in``
-     - +3.713
-     - +4.301
-     - +4.625
-     - +0.376
-     - +0.147
-     - +0.042
+     - +3.499
+     - +4.207
+     - +4.575
+     - +0.580
+     - +0.296
+     - +0.145
    * - ``scan_out``
-     - +3.489
-     - +4.053
-     - +4.375
-     - +0.636
-     - +0.379
-     - +0.101
+     - +3.611
+     - +4.125
+     - +4.417
+     - +0.654
+     - +0.371
+     - +0.200
    * - ``rst_*`` (recovery)
-     - +7.672
-     - +8.025
-     - +8.214
+     - +7.500
+     - +7.925
+     - +8.159
      - none
      - none
      - none
@@ -470,68 +496,69 @@ figures at all three corners.
      - hold, typical
      - hold, fast
    * - ``w_*``
-     - +32.479
-     - +34.190
-     - +35.134
-     - +0.642
-     - +0.346
-     - +0.190
+     - +32.033
+     - +33.929
+     - +34.982
+     - +0.528
+     - +0.276
+     - +0.140
    * - ``n_pulse_start``
-     - +34.268
-     - +34.751
-     - +35.015
-     - +0.515
-     - +0.250
-     - +0.115
+     - +32.146
+     - +33.403
+     - +34.132
+     - +0.839
+     - +0.497
+     - +0.298
    * - ``e_*``
-     - +35.461
-     - +35.821
-     - +36.024
-     - +0.391
-     - +0.218
-     - +0.120
+     - +35.527
+     - +35.842
+     - +36.015
+     - +0.386
+     - +0.215
+     - +0.122
    * - ``n_reg_*`` inputs
-     - +12.082
-     - +14.763
-     - +16.233
-     - +1.698
-     - +0.677
-     - +0.128
+     - +11.728
+     - +14.498
+     - +16.057
+     - +1.716
+     - +0.685
+     - +0.129
    * - ``n_reg_*`` outputs
-     - +15.074
-     - +16.603
-     - +17.426
-     - +2.007
-     - +0.863
-     - +0.239
+     - +14.747
+     - +16.390
+     - +17.275
+     - +1.771
+     - +0.698
+     - +0.110
    * - ``scan_in``
-     - +25.583
-     - +26.927
-     - +27.649
-     - +0.376
-     - +0.147
-     - +0.042
+     - +25.492
+     - +26.874
+     - +27.612
+     - +0.580
+     - +0.296
+     - +0.145
    * - ``scan_out``
-     - +25.777
-     - +27.046
-     - +27.756
-     - +0.635
-     - +0.379
-     - +0.101
+     - +25.356
+     - +26.815
+     - +27.626
+     - +0.654
+     - +0.371
+     - +0.200
    * - ``rst_*`` (recovery)
-     - +2.979
-     - +5.216
-     - +6.475
+     - +3.563
+     - +5.548
+     - +6.675
      - none
      - none
      - none
 
 The tightest port path is ``w_ch_valid`` into ``sample_frame[8]_reg`` at the
 slow corner, which runs from the west edge through the port's input buffer
-and the frame counter's logic. The smallest hold slack at a port is from
-``scan_in[0]`` into the scan input of ``u_buffer.channel_taps[452]_reg`` at
-the fast corner, in both modes. The reset pins have no hold or removal
-check, because the raw resets are released through synchronizers.
+and the frame counter's logic. At the typical and fast corners it is
+``n_pulse_start`` into the tracking loop's ``loop_delay[31]_reg``. The
+smallest hold slack at a port is at the output ``n_reg_rdata[7]`` at the fast
+corner, in both modes. The reset pins have no hold or removal check, because
+the raw resets are released through synchronizers.
 
 Software start-up
 -----------------
@@ -557,15 +584,15 @@ clocks, and each chain must be shifted on its own clock.
    * - chains
      - clock
      - flops per chain
-   * - 0, 1, 2, 4, 5
+   * - 0, 1, 3, 5
      - ``clk_core``
      - 1,092
-   * - 3, 6
+   * - 2, 4, 6
      - ``clk_core``
      - 1,093
    * - 7
      - ``clk_reg``
-     - 81
+     - 85
 
 No chain ends on a synchronizer's first stage. The flow writes the order of
 the flops on each chain to ``scan_chains.txt`` next to the netlist. A flush
@@ -755,12 +782,47 @@ cluster's lower left corner from the die's lower left corner.
 Fill and density
 ----------------
 
-The rows are closed with the kit's filler cells (119,597 of them). The block
+The rows are closed with the kit's filler cells (119,206 of them). The block
 has no metal or active fill, and sign-off does not check density. ``make
-density-report`` (the kit's density deck on the final GDS) has not been run
-on run 22's GDS. Fill is the chip's, so its fill run must cover the block's
-area together with the chip, and the chip's density check then judges the
-filled block.
+density-report`` ran the kit's density deck on run 24's GDS. Activ and every
+metal lie below the kit's global minimum, and 15 of the 800 x 800 um windows
+miss the 25% window minimum on each of Metal2 to Metal5 (2 on Metal1). Fill
+is therefore the chip's. Its fill run must cover the block's area together
+with the chip, and the chip's density check then judges the filled block.
+
+.. list-table:: Density of the block's GDS (``make density-report``)
+   :header-rows: 1
+
+   * - layer
+     - density
+     - global minimum
+   * - Activ
+     - 31.98%
+     - 35%
+   * - GatPoly
+     - 22.27%
+     - 15%
+   * - Metal1
+     - 26.21%
+     - 35%
+   * - Metal2
+     - 13.92%
+     - 35%
+   * - Metal3
+     - 17.06%
+     - 35%
+   * - Metal4
+     - 14.50%
+     - 35%
+   * - Metal5
+     - 17.21%
+     - 35%
+   * - TopMetal1
+     - 15.03%
+     - 25%
+   * - TopMetal2
+     - 0.00%
+     - 25%
 
 Hand-off views
 --------------
@@ -807,7 +869,7 @@ the constraints and no hold.
 
 ``make views`` compares every port figure of each model with the block's own
 timing and fails when one reads more than 20 ps easier than the block. In
-run 22 all 560 port figures of each corner were within 20 ps of the block's
+run 24 all 560 port figures of each corner were within 20 ps of the block's
 or on the safe side. The abstract read back beside the final database
 matched it, and each mode's constraints gave the same 3,384 port arrivals
 and required times as the session that wrote them. ``make views-bad`` showed
@@ -817,11 +879,11 @@ been read back under an empty top on this build (``make views-readback``).
 Sign-off state
 --------------
 
-Run 22 met setup and hold at every corner of both modes. Sign-off reads
+Run 24 met setup and hold at every corner of both modes. Sign-off reads
 recovery and removal with setup and hold, and reports the worse of setup and
 recovery in each row below.
 
-.. list-table:: Worst slack in run 22's sign-off (ns)
+.. list-table:: Worst slack in run 24's sign-off (ns)
    :header-rows: 1
 
    * - mode
@@ -830,40 +892,38 @@ recovery in each row below.
      - hold
    * - ``func``
      - slow
-     - +0.082
-     - +0.286
+     - +0.208
+     - +0.288
    * - ``func``
      - typical
-     - +2.690
-     - +0.130
+     - +1.903
+     - +0.154
    * - ``func``
      - fast
-     - +3.515
-     - +0.037
+     - +2.632
+     - +0.065
    * - ``shift``
      - slow
-     - +2.979
-     - +0.287
+     - +3.563
+     - +0.288
    * - ``shift``
      - typical
-     - +5.216
-     - +0.130
+     - +5.548
+     - +0.154
    * - ``shift``
      - fast
-     - +6.475
-     - +0.037
+     - +6.675
+     - +0.065
 
-The worst setup path in functional mode runs inside the NCO, from
-``u_nco.next_engine_reg`` to ``nco_sin[14]_reg`` at the slow corner. At the
-typical corner it is the port path from ``w_ch_valid`` to
-``sample_frame[8]_reg``, and at the fast corner the one from
-``n_pulse_start`` to ``u_correlator.pulse_q_reg``. In shift mode it is the
-path from ``rst_core_n`` (which the test mode's bypass joins to the reset
-logic directly) to the enable of the tracking loop's clock gate
-``u_loop.u_update_gate``. The worst hold path is
-``u_correlator.g_lag[0].low_q[0]_reg`` to the scan input of
-``u_correlator.stage_pos_q[17]_reg`` at the fast corner. Sign-off ended with
-this line:
+The worst setup path in functional mode runs inside the resampler, from
+``u_resampler.g_lane[0].step3_carry[2]_reg`` to
+``u_resampler.g_lane[1].h2[23]_reg`` at the slow corner. At the typical and
+fast corners it is the port path from ``n_pulse_start`` to
+``loop_delay[31]_reg``. In shift mode it is the path from ``rst_core_n``
+(which the test mode's bypass joins to the reset logic directly) to the
+enable of the tracking loop's clock gate ``u_loop.u_update_gate``. The worst
+hold path is ``e_est_data[15]_reg`` to the scan input of
+``u_rotator.tag[10]_reg`` at the fast corner. Sign-off ended with this line:
 
 .. code-block:: text
 
@@ -891,9 +951,9 @@ the same run. Sign-off leaves the items below open, in whole or in part.
    * - equivalence with the RTL
      - compared with ``scan_en`` = 0 and ``test_mode`` = 0 only, and without
        the ``scan_out`` ports. Sign-off ``rtl`` proved 150 of 150 outputs,
-       7,781 of 7,782 registers' next states and 1,338 of 1,338 memory inputs
+       7,786 of 7,787 registers' next states and 1,338 of 1,338 memory inputs
        equal to the RTL. The one remaining compare point
-       (``u_resampler.g_lane[1].b3[16]``) rests on 64 random runs of 20,000
+       (``u_resampler.g_lane[0].b3[16]``) rests on 64 random runs of 20,000
        cycles, which found no difference.
    * - crossings
      - checked for structure only. Gray coding, pulse widths and data
