@@ -943,9 +943,10 @@ the same run. Sign-off leaves the items below open, in whole or in part.
      - Sign-off's antenna check finds no net that breaks an antenna rule.
        Detailed routing is held to a cumulative ratio of 194 against the
        kit's 200, with the memory inputs' gate areas scaled for the macro's
-       inner wiring. **Gap, to be filled:** ``make antenna-report`` (the
-       kit's antenna deck with the ratios summed from Metal1 and only a diode
-       counted as protection) on the release GDS.
+       inner wiring. ``make antenna-report`` (the kit's antenna deck with the
+       ratios summed from Metal1 and only a diode counted as protection)
+       finds no gate over the kit's limit on run 24's GDS. The deck lists
+       only gates over the limit, so the worst ratio below it is not known.
    * - memories
      - black boxes in DRC and LVS (the kit's macros)
    * - equivalence with the RTL
