@@ -106,13 +106,13 @@ The straps of a net are 50 um apart, and each ``VSS`` strap lies 25 um from
 its ``VDD`` neighbour. The grid has no ring, and TopMetal2 holds no supply
 shape and no signal wire of the block.
 
-The chip's grid lands on the block from TopMetal2. Its straps run
-east-west over the block and drop a via onto every TopMetal1 strap of their
-own net that they cross, so a chip strap that spans the block's width lands
-on all 44 straps of its net. Inside the block the straps of a net are joined
-only through the Metal5 straps and the rails, and sign-off's IR figures take
-every TopMetal1 strap as fed, so the chip's grid must land on each of them.
-The LEF gives each strap's position.
+The chip's grid lands on the block from TopMetal2. Its straps run east-west
+over the block and drop a via onto every TopMetal1 strap of their own net that
+they cross, so a chip strap that spans the block's width lands on all 44
+straps of its net. Inside the block the straps of a net are joined only
+through the Metal5 straps and the rails, and sign-off's IR figures take every
+TopMetal1 strap as fed, so the chip's grid must land on each of them. The LEF
+gives each strap's position.
 
 .. list-table:: Supply figures
    :header-rows: 1
@@ -144,15 +144,15 @@ The LEF gives each strap's position.
      - sign-off ``ir``
 
 The drop is computed with ideal supplies on the 44 TopMetal1 pin shapes of
-each net. The specification's 3% limit applies to the block alone, so
-the chip must budget its own drop down to TopMetal1 on top of it, the drop
-along each strap between its own vias included. The power leaves out glitch
-power, because the activity comes from a simulation without cell delays.
-Sign-off weighs the memories' enables as if they were independent, which
-reads the memories' power low. Counted by their accesses on the workload
-(``make check-power``, the power estimate on the final database), the nine
-memories draw 10.00 mW and not 3.03 mW, and the block 52.98 mW. Budget the
-block's supply with the counted figure.
+each net. The specification's 3% limit applies to the block alone, so the chip
+must budget its own drop down to TopMetal1 on top of it, the drop along each
+strap between its own vias included. The power leaves out glitch power,
+because the activity comes from a simulation without cell delays. Sign-off
+weighs the memories' enables as if they were independent, which reads the
+memories' power low. Counted by their accesses on the workload (``make
+check-power``, the power estimate on the final database), the nine memories
+draw 10.00 mW and not 3.03 mW, and the block 52.98 mW. Budget the block's
+supply with the counted figure.
 
 Clocks
 ------
@@ -918,12 +918,12 @@ recovery in each row below.
 The worst setup path in functional mode runs inside the resampler, from
 ``u_resampler.g_lane[0].step3_carry[2]_reg`` to
 ``u_resampler.g_lane[1].h2[23]_reg`` at the slow corner. At the typical and
-fast corners it is the port path from ``n_pulse_start`` to
-``loop_delay[31]_reg``. In shift mode it is the path from ``rst_core_n``
-(which the test mode's bypass joins to the reset logic directly) to the
-enable of the tracking loop's clock gate ``u_loop.u_update_gate``. The worst
-hold path is ``e_est_data[15]_reg`` to the scan input of
-``u_rotator.tag[10]_reg`` at the fast corner. Sign-off ended with this line:
+fast corners it is the ``n_pulse_start`` port path named in Port timing. In
+shift mode it is the path from ``rst_core_n`` (which the test mode's bypass
+joins to the reset logic directly) to the enable of the tracking loop's clock
+gate ``u_loop.u_update_gate``. The worst hold path is ``e_est_data[15]_reg``
+to the scan input of ``u_rotator.tag[10]_reg`` at the fast corner. Sign-off
+ended with this line:
 
 .. code-block:: text
 
