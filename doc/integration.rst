@@ -15,9 +15,11 @@ and the code memory's pins other than its enable have no reset. What the
 repairs change at the ports is described in :doc:`interface`.
 
 The figures on this page come from run 24, the release build of commit
-c898ece (``make signoff RECORD=1``). ``make handoff-figures`` read them from
-the run's final database, its extracted parasitics and its sign-off report
-and wrote them to ``build/aligner/reports/handoff_figures.txt``. The spare
+c898ece (``make signoff RECORD=1 THREADS=8`` in a clean clone with an empty
+build folder, one invocation). ``make handoff-figures``, with the report
+script of commit 0e7f8d5, read them from the run's final database, its
+extracted parasitics and its sign-off report and wrote them to
+``build/aligner/reports/handoff_figures.txt``. The spare
 clusters come from ``reports/spare_clusters.txt`` of the same build, and a
 figure given with another command is that command's result on the same
 build.

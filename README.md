@@ -11,50 +11,53 @@ channel path at the next pulse. The core clock is 117.6 MHz (8.5 ns), the
 register port runs at 25 MHz, and the block holds nine SRAM macros (eight
 512x32 delay buffers and a 256x16 code memory).
 
-![Routed layout, run 17](runs/route.png)
+![Routed layout, run 24](runs/route.png)
 
-The design is **signed off**. Release 1.1 is commit ac38d08: `make
-signoff RECORD=1 THREADS=8` from a clean checkout, in one invocation (run
-17), built the block from RTL to GDS and its hand-off views, and the sign-off
+The design is **signed off**. Release 1.3 is commit c898ece: `make signoff
+RECORD=1 THREADS=8` from a clean checkout, in one invocation (run 24),
+built the block from RTL to GDS and its hand-off views, and the sign-off
 command gave SIGNOFF PASS at the slow, typical and fast corners of both
-modes, with the project's power goal. Every own check passed on the final
+modes, with the project's power goal. All 20 own checks passed on the final
 database inside the same run, and `signoff run signoff/aligner.toml
---release` on that build gave SIGNOFF PASS. Release 1.1 draws 45.23 mW on
-the bench workload (release 1.0: 77.79 mW), with the outline, pins, clocks,
-port budgets, function, latencies and throughput of release 1.0. The
-sections "Release" and "Open items" below give the details and what stays
-open. Main carries the changes of release 1.2 (spare cells and the flow
-items that release 1.1 left open), which no build has yet signed off.
+--release` on that build gave SIGNOFF PASS (30 passed, record 19 of 19). Release 1.3
+carries release 1.2's spare cells and flow changes, four RTL repairs (the
+NCO across a relock, the register handshake across a core reset, a pulse
+start at the estimate edge, the code memory's pins at a core reset) and two
+flow fixes. It draws 45.29 mW on the bench workload (release 1.0: 77.79
+mW), with the outline, pins, clocks, port budgets, latencies and throughput
+of release 1.0. Release 1.2 (commit 86ae837, run 22) is signed off as well.
+The sections "Release" and "Open items" below give the details and what
+stays open.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
-"Sign-off" figures come from run 17, `make signoff RECORD=1 THREADS=8` in a
-clean checkout at commit ac38d08 (release 1.1), at every corner of both
+"Sign-off" figures come from run 24, `make signoff RECORD=1 THREADS=8` in a
+clean checkout at commit c898ece (release 1.3), at every corner of both
 modes.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | +0.313 ns (func), +3.836 ns (shift) | run 17, sign-off |
-| setup at typical and fast corners | WNS >= 0 | +2.405 ns and +3.457 ns (func) | run 17, sign-off |
-| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.253 (slow), +0.147 (typ), +0.075 ns (fast), both modes | run 17, sign-off |
-| clock tree | built, fanout at most 8 | clk_core insertion 1.233 to 1.732 ns and skew 0.499 ns at the slow corner (tree stage), 1.201 to 1.695 ns and 0.494 ns (sign-off); sign-off `clocks` and fanout pass | run 17, tree stage and sign-off |
-| port register clock spread | 2% of the period or 300 ps | 203 clk_core port registers within -0.207 to +0.013 ns of the clock mean at the slow corner, 77 clk_reg port registers within -0.064 to +0.067 ns; passes | run 17, `make check-port-clocks` |
-| channel path latency less 8 D | exactly 18 cycles | 18 | run 17, sign-off `bench` |
-| channel throughput | 100 samples per 100 cycles | 100 | run 17, sign-off `bench` |
-| estimate latency after window close | at most 256 cycles | 70 | run 17, sign-off `bench` |
-| size | planned about 33,000 logic cells; corrected after the first synthesis to about 55,000 at 12 lags (ten full multipliers in the channel path) | 54,809 logic cells at 12 lags (7,727 flops), 114,230 with synthesis buffers | run 1 for the correction; run 17, sign-off `size` |
-| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 17, sign-off `placement` |
-| utilization | 53% at the floorplan | 53.16% at the floorplan; 1,038,300 um2 of cells routed (56.67%) | run 17 |
-| signal layers | Metal1 to Metal5 | 3,332,441 um of wire on Metal2 to Metal5, 0 router violations | run 17, sign-off `routing` |
-| supply layers | Metal5 and TopMetal1 | straps on Metal5 and TopMetal1, the ring only as two TopMetal1 straps beside the west and east core edges | run 17, `make handoff-figures` |
-| power | 66.0 mW (the project's goal for release 1.1) | 45.23 mW at 8.5 ns on the bench workload (release 1.0: 77.79 mW); 52.81 mW with the memories' accesses counted | run 17, sign-off `power` and `make check-power` |
-| static IR drop | at most 3% per rail | 0.051% (VDD), 0.031% (VSS) | run 17, sign-off `ir` |
-| DRC | clean | clean (density not checked by sign-off; see open items) | run 17, sign-off `drc` |
-| LVS | clean | clean (memories as black boxes) | run 17, sign-off `lvs` |
-| scan | full scan, chains by clock domain | 7 chains of 1,092 to 1,093 core flops, 1 chain of 81 register-port flops; flush passes | run 17, `make check-scan` and `make check-floorplan` on its final database |
-| coverage | 90% of lines and branches | 100% of lines (1,288 of 1,288), 98.5% of branches (457 of 464) | run 17, sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 in control; the survivor is answered by `make check-buffer-reads` | run 17, sign-off `mutants` |
+| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | +0.208 ns (func), +3.563 ns (shift) | run 24, sign-off |
+| setup at typical and fast corners | WNS >= 0 | +1.903 ns and +2.632 ns (func) | run 24, sign-off |
+| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.288 (slow), +0.154 (typ), +0.065 ns (fast), both modes | run 24, sign-off |
+| clock tree | built, fanout at most 8 | clk_core insertion 1.264 to 1.669 ns and skew 0.405 ns at the slow corner (tree stage), mean 1.464 ns and skew 0.412 ns (sign-off); sign-off `clocks` and fanout pass | run 24, tree stage and sign-off |
+| port register clock spread | 2% of the period or 300 ps | 267 clk_core port registers within -0.037 to +0.202 ns of the clock mean at the slow corner, 78 clk_reg port registers within -0.082 to +0.060 ns; passes | run 24, `make check-port-clocks` on the final database |
+| channel path latency less 8 D | exactly 18 cycles | 18 | run 24, sign-off `bench` |
+| channel throughput | 100 samples per 100 cycles | 100 | run 24, sign-off `bench` |
+| estimate latency after window close | at most 256 cycles | 70 | run 24, sign-off `bench` |
+| size | planned about 33,000 logic cells; corrected after the first synthesis to about 55,000 at 12 lags (ten full multipliers in the channel path) | 55,249 logic cells at 12 lags (7,732 flops), 115,116 with synthesis buffers | run 1 for the correction; run 24, sign-off `size` |
+| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 24, sign-off `placement` |
+| utilization | 53% at the floorplan | 53.65% at the floorplan (53.35% without the spare cells); 1,054,589 um2 of cells routed (57.21%) | run 24, `make check-utilization` |
+| signal layers | Metal1 to Metal5 | 3,357,542 um of wire on Metal2 to Metal5, 0 router violations | run 24, sign-off `routing` |
+| supply layers | Metal5 and TopMetal1 | straps on Metal5 and TopMetal1, no ring; the block's supply pins are its 44 VDD and 44 VSS TopMetal1 straps | run 24, `make handoff-figures` |
+| power | 66.0 mW (the project's goal from release 1.1) | 45.29 mW at 8.5 ns on the bench workload (release 1.0: 77.79 mW); 52.98 mW with the memories' accesses counted | run 24, sign-off `power` and `make check-power` |
+| static IR drop | at most 3% per rail | 0.091% (VDD), 0.041% (VSS) | run 24, sign-off `ir` |
+| DRC | clean | clean (density not checked by sign-off; see open items) | run 24, sign-off `drc` |
+| LVS | clean | clean (memories as black boxes) | run 24, sign-off `lvs` |
+| scan | full scan, chains by clock domain | 7 chains of 1,092 to 1,093 core flops, 1 chain of 85 register-port flops; flush passes | run 24, `make check-scan` and `make check-floorplan` on its final database |
+| coverage | 90% of lines and branches | 100% of lines (1,302 of 1,302), 98.3% of branches (475 of 483) | run 24, sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 in control (the survivors in Open items) | run 24, sign-off `mutants` |
 
 The first plan estimated about 33,000 cells. The first synthesis (run 1)
 showed that one sample a cycle through the bit-exact Farrow interpolator and
@@ -82,7 +85,9 @@ changes, so the RTL changes were withdrawn. They remain in the history
 Release 1.1 changes the RTL of the delay buffer, input stage, NCO,
 correlator and register file to recover power, each change with its reason
 and gain in the power page (`doc/power.rst`) and its failing cases in the
-design review (rows B1 to B5 and G1 to G7).
+design review (rows B1 to B5 and G1 to G7). Release 1.3 repairs four faults
+of that RTL in the NCO, register port, register file, tracking loop and
+correlator (design review rows F1 to F4, and "Release" below).
 
 The outline was frozen with the RTL (run 8 and run 9, sign-off's placement
 figures), and utilization at the floorplan is measured against it:
@@ -111,8 +116,8 @@ coverage and mutants), the flow from RTL to placement, the floorplan and scan
 check with its bad cases, the withdrawn-memory check, the memory abstracts'
 gate area check, `signoff run --early`
 on the placed database, and the four-state reset and capture-gate checks and
-the buffer read check with their bad cases (`make rtl-checks`). `.ci/run`
-calls it.
+the buffer read and code memory reset checks with their bad cases (`make
+rtl-checks`). `.ci/run` calls it.
 
 ```
 make signoff
@@ -193,7 +198,7 @@ diffusion stay the kit's.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `aligner` |
 | `model/` | bit-exact reference model (SystemVerilog package) |
-| `tb/` | self-checking top-level testbench, nine runs |
+| `tb/` | self-checking top-level testbench, twelve runs |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks |
@@ -218,12 +223,13 @@ was seen to fail on the bad input named beside it.
 | `make check-reset-x` | no unknown control or data output after both resets, in Icarus | east valid register without reset (`check-reset-x-bad`) |
 | `make check-utilization` | 53% at the floorplan, placed value reported | shrunk core, raised target (`check-utilization-bad`) |
 | `make check-capture-gate` | each delay-buffer channel's capture gate opens only in the cycle after a macro read, and the taps hold otherwise, in Icarus | every capture gate held open (`check-capture-gate-bad`) |
-| `make check-buffer-reads` | over the nine sign-off bench runs in Verilator, the delay buffer's outputs in every cycle and each channel's taps in every frame equal those of release 1.0's four-read buffer (`rtl/delay_buffer.sv` of f5d1c49, kept as `tests/reads/delay_buffer_four_reads.sv`), and the macro reads of each run | taps kept without the written-sample count, channel 7's newest-tap read held at 1 (`check-buffer-reads-bad`) |
+| `make check-buffer-reads` | over every sign-off bench run in Verilator, the delay buffer's outputs in every cycle and each channel's taps in every frame equal those of release 1.0's four-read buffer (`rtl/delay_buffer.sv` of f5d1c49, kept as `tests/reads/delay_buffer_four_reads.sv`), and the macro reads of each run | taps kept without the written-sample count, channel 7's newest-tap read held at 1 (`check-buffer-reads-bad`) |
+| `make check-code-memory-reset` | no register behind a pin of the code memory other than its clock and enable has a reset, on the RTL as Yosys elaborates it | the address register's reset put back in a copy of the correlator (`check-code-memory-reset-bad`) |
 | `make check-power` | the power estimate of the final database on the bench workload, with the memories' accesses counted, within the power goal of `signoff/aligner.toml` | the same estimate 20 mW higher (`check-power-bad`) |
 | `make eco-signoff-compare` | the eco stage's worst slack by corner, mode, check and path group (`reports/eco_timing.tsv`) against sign-off's timing tables of the same build (`ECO_SIGNOFF`, by default `signoff/full`): paths without a port within 1 ps, larger differences on port paths listed | eco table short of a row, a sign-off table missing or cut short, a slack of a path without a port moved by 10 ps (`eco-signoff-compare-bad`) |
 
-`make own-checks` runs the scan flush, reset, capture-gate and utilization
-checks. `make signoff` runs on the final database the views' bad cases and
+`make own-checks` runs the scan flush, reset, capture-gate, utilization and
+code memory reset checks. `make signoff` runs on the final database the views' bad cases and
 every check above with its bad case, except the floorplan check's bad cases,
 the pdn stage's grid check with its bad case and the memory list and gate
 area checks, which `make ci` runs. The eco comparison runs there after the
@@ -240,63 +246,118 @@ copy with four delay cells in front of one port register's clock
 
 ## Release
 
-| item | 1.0 | 1.0.1 | 1.1 |
-|---|---|---|---|
-| commit | 333c74d | f904e21 | ac38d08 |
-| run | run 13, 16:58 to 19:07 on 2026-12-21 | run 14, 22:02 on 2026-12-21 to 00:33 on 2026-12-22 | run 17, 03:20 to 05:24 on 2026-12-22 |
-| how | `make signoff RECORD=1 THREADS=8` in a fresh clone with an empty build folder, one invocation | the same | the same |
-| verdict | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed, power goal included |
-| own checks | all 12 passed | all 12 passed | all 16 passed |
-| `signoff run signoff/aligner.toml --release` | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) |
-| power on the workload | 77.79 mW | 77.79 mW | 45.23 mW |
+| item | 1.0 | 1.0.1 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|---|
+| commit | 333c74d | f904e21 | ac38d08 | 86ae837 | c898ece |
+| run | run 13, 16:58 to 19:07 on 2026-12-21 | run 14, 22:02 on 2026-12-21 to 00:33 on 2026-12-22 | run 17, 03:20 to 05:24 on 2026-12-22 | run 22, 03:48 to 05:40 on 2026-12-23 | run 24, 04:51 to 07:02 on 2026-12-23 |
+| how | `make signoff RECORD=1 THREADS=8` in a fresh clone with an empty build folder, one invocation | the same | the same | the same | the same |
+| verdict | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed, power goal included | SIGNOFF PASS, 29 checks passed, power goal included | SIGNOFF PASS, 29 checks passed, power goal included |
+| own checks | all 12 passed | all 12 passed | all 16 passed | all 18 passed | all 20 passed |
+| `signoff run signoff/aligner.toml --release` | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19; its drc left the kit's extra rules out, which the run's own drc included) |
+| power on the workload | 77.79 mW | 77.79 mW | 45.23 mW | 45.34 mW | 45.29 mW |
 
 In every run frozen, rebuilt, levels, faults and record were not applicable
 (no frozen list, no rebuilt view, no hardened block, no fault listed; the
 record written, not compared). The own checks of 1.0 and 1.0.1 are
 views-bad, check-floorplan, check-scan, check-utilization,
 check-port-clocks, check-reset-x and check-capture-gate, each with its bad
-case; release 1.1 adds check-buffer-reads and check-power with theirs.
+case; release 1.1 adds check-buffer-reads and check-power with theirs,
+release 1.2 eco-signoff-compare and release 1.3 check-code-memory-reset.
+Each release's `runs/signoff.csv` was written by its run; release 1.2's is
+kept as `runs/r22_signoff.csv`.
 
-### Release 1.2, not yet signed off
+### Release 1.3
 
-Main carries release 1.2's changes, but no build of them has passed every
-check yet. Release 1.2 rebuilds release 1.1's RTL and constraints with spare
-cells in the base layers, so that a functional fix after the masks needs metal only,
-and closes the flow items that release 1.1 left open. Its outline, pins,
-clocks, port budgets, macro places, function, latencies and throughput are
-release 1.1's, and utilization at the floorplan is 53.45% with the spares
-(53.16% without, `make check-utilization`). Against release 1.1:
+Release 1.3 is release 1.2's layout flow with four RTL repairs and two
+flow fixes that the repairs' first build brought out. Outline, pins,
+clocks, port budgets, macro places, latencies and throughput are those of
+releases 1.1 and 1.2. Utilization at the floorplan is 53.65% with the
+spares and 53.35% without (`make check-utilization`). Each repair has a
+design review row (F1 to F4) and a test that failed on release 1.2's RTL:
+
+- The NCO's cosine and sine load when slot 7 enters the rotator, by the tag
+  that travels with the samples (`rtl/nco.sv`). A relock on the edge after an
+  unlock used to rotate samples written before the unlock with another
+  frame's cosine and sine (bench run `test=relock`).
+- The register handshake carries a sequence bit with the request and back
+  with done, and the request stays low two `clk_reg` cycles between
+  accesses (`rtl/reg_port.sv`, `rtl/reg_file.sv`). A core reset that met a
+  write used to let the repeated write's done answer the next access, so a
+  read returned the data of the read before (`test=handshake_reset`).
+- A pulse start sampled at the edge that loads the estimate word counts in
+  that word's skipped count and in the loop's 1 + s advances
+  (`rtl/tracking_loop.sv`, `test=estimate_edge`).
+- The code memory's address, write data and write flag have no reset, so a
+  core reset just before a write edge can no longer write the word to
+  another row (`rtl/correlator.sv`, `make check-code-memory-reset`).
+- The global-route stage's hold repair keeps the stage's setup margin
+  (af4a477). In run 23 it had put a 0.77 ns delay cell on the
+  `n_pulse_start` input buffer, which now also feeds the tracking loop, and
+  spent the margin (`runs/r23_groute_hold_margin_9e761b0.rst`).
+- The eco stage covers the kept clock trunks' wide segments with
+  obstructions of their real extent for its incremental route (9cc127a),
+  since the router reads those FIXED wires at default width. On a planted
+  case the stage without them left two Metal4 spacing violations that
+  sign-off found, and with them sign-off's routing check passed
+  (`runs/eco_qualification/results_trunk_width.rst`). Run 24's eco stage
+  repaired hold to its margin with 257 cells and routed them
+  around the obstructions.
+
+Run 24 read +0.208 ns of setup and +0.065 ns of hold at sign-off and 45.29
+mW on the workload (52.98 mW with the memories' accesses counted). Run 23
+(9e761b0, the repairs without the two flow fixes) was stopped in detailed
+routing (`runs/r23_groute_hold_margin_9e761b0.rst`). The bench has three
+new runs (`test=relock`, `test=handshake_reset`, `test=estimate_edge`), and
+its scoreboard now rotates every sample of frame n by -p(n) across a relock,
+counts a start at the estimate edge in that word's skipped count, and keeps
+a code write that is acknowledged across a core reset. The specification,
+the interface page and the integration notes describe the repaired
+behaviour. The commits on main after c898ece change documents, records
+and the hand-off figure report (`scripts/handoff_figures.tcl`, 0e7f8d5, so
+that it finds an instance name with bus brackets), none of which the flow or
+`make signoff` reads.
+
+### Release 1.2
+
+Release 1.2 rebuilds release 1.1's RTL and constraints with spare cells in
+the base layers, so that a functional fix after the masks needs metal only,
+and closes the flow items that release 1.1 left open. Against release 1.1:
 
 - 36 clusters of 19 spare cells (a scan flop with reset, NAND, NOR, AND,
-  OR, AOI, OAI, XOR, mux, inverters, a buffer and their own tie cells) are
-  placed and fixed at the floorplan (`flow/spares.tcl`), 20 on a grid over
-  the standard-cell area and 16 over the control logic. The specification's
-  floorplan section gives the plan, and each build lists its clusters in
-  `reports/spare_clusters.txt` (the integration notes still describe
-  release 1.1). The floorplan, scan flush and utilization checks know
-  the spares (three bad cases in `tests/cases/`), and sign-off's structure,
+  OR, AOI, OAI, XOR, mux, inverters, a buffer and their own tie cells, 8,883
+  um2 in all) are placed and fixed at the floorplan (`flow/spares.tcl`), 20
+  on a grid over the standard-cell area and 16 over the control logic. The
+  specification's floorplan section gives the plan, each build lists its
+  clusters in `reports/spare_clusters.txt`, and the integration notes give
+  the table. The floorplan, scan flush and utilization checks know the
+  spares (three bad cases in `tests/cases/`), and sign-off's structure,
   equiv, crossings and rtl checks passed on the placed netlist before
-  routing (run 18). `runs/spares.png` marks the clusters.
+  routing (run 18). `runs/spares.png` marks the clusters. Utilization at the
+  floorplan is 53.45% with them and 53.16% without.
 - The eco stage reads the functional constraints again over each
-  extraction, so the port budgets take their reference register from the
-  extracted clock, and writes its final worst slack by corner, mode, check
-  and path group to `reports/eco_timing.tsv`. In run 20 its final reading agreed with sign-off's within 1 ps at every corner and mode, port paths included (`make eco-signoff-compare`, which `make signoff` now runs).
+  extraction and writes its final worst slack by corner, mode, check and
+  path group to `reports/eco_timing.tsv`. In run 22 its reading agreed with
+  sign-off's within 1.8 ps on port paths and 0.0 ps on the rest
+  (`make eco-signoff-compare`, which `make signoff` runs).
 - The setup stage writes copies of the memory abstracts whose input gate
   areas leave room for the macro's inner wiring, and detailed routing works
-  to an antenna ratio of 194 (see Antennas). Run 20's route stage put in 41 diodes at that ratio and ended clean.
-- The power grid asks for no ring and the pdn stage checks the grid's
-  shapes against its request (`check-grid-shapes-bad`). Run 20's sign-off read a worst static drop of 0.048% on the new grid.
+  to an antenna ratio of 194 (see Antennas).
+- The power grid asks for no ring, and the pdn stage checks the grid's
+  shapes against its request (`check-grid-shapes-bad`).
 - The register-port reset is a planned tree built by `flow/trees.tcl` like
   the core reset's, with delay cells above it until removal keeps 0.2 ns.
-  In run 20 it is six levels to 36 reset pins (four delay cells, six buffers), slew 0.307 ns, recovery +34.740 ns and removal +0.439 ns at global route.
-- The global-route estimate is refit against extraction, and the stage
-  repairs hold once more after its antenna pass when that pass leaves a
-  miss. Its setup repair keeps 0.2 ns in hand (`GROUTE_SETUP_MARGIN`), because the refit estimate is right to about 0.1 ns either way (run table). The power estimate's session has only the typical scene, so the refit's corner values are set only where a session has the corner (4a2a597): without that, `check-power` stopped in run 20.
-
-Run 20 (7ddfa1e) failed sign-off on 3 ps of setup at the slow corner and on three Metal4 spacing violations next to clock trunk wires that its eco stage kept (see Open items), and its `check-power` stopped on the script defect above; every other sign-off and own check passed, with 45.41 mW on the workload (`runs/r20_clean_checkout_7ddfa1e.rst`). Run 21 (14f6c30, the margin) read +0.082 ns of setup extracted, its eco stage had nothing to repair, and when the session had to end, its sign-off had passed 25 checks (slack, routing, electrical, power and ir among them) with drc, lvs, rtl and mutants still running; the run was stopped there and its own checks did not run. The next release run starts from main, whose check-power fix came after 14f6c30.
+- The global-route estimate is refit against extraction, the stage repairs
+  hold once more after its antenna pass when that pass leaves a miss, and
+  its setup repair keeps 0.2 ns in hand (`GROUTE_SETUP_MARGIN`).
 - The clock tree and port clock reports share one prologue
   (`scripts/clock_session.tcl`).
 
+Run 22 read +0.082 ns of setup and +0.037 ns of hold at sign-off and 45.34
+mW on the workload (52.94 mW with the memories' accesses counted). Runs 19
+to 21 were earlier builds of 1.2 that failed or were stopped
+(`runs/runs.rst`).
+
+### Releases 1.0 to 1.1
 
 Release 1.1 recovers power on the same outline, pins, clocks, port budgets
 and function. The delay buffer reads one tap a frame while D holds and keeps
@@ -305,16 +366,8 @@ three in its capture registers (8.12 macro reads a frame instead of 32;
 NCO, correlator and register file (3c01a92, 2bf09af, 01df874, 93a4096), the
 clock tree's leaves take eight flops and its buffers are sized by slew and
 stage delay (403791e), and the core reset is distributed by a planned tree
-of five buffer levels (c5a73e7, cbbef41, 41844a5). It also carries the eco
-stage's fixed incremental route (ac38d08), which run 17's eco stage used to
-repair one hold miss (below). Sign-off reads 45.23 mW against 77.79 mW
-(-42%), and the estimate with the memories' accesses counted 52.81 mW
-against 87.69 mW (-40%); the power page gives each change's share. Release
-1.0 stays buildable from its commit. `runs/signoff.csv` holds run 17's
-figures and `runs/route.png` is its routed layout. The commits on main
-after ac38d08 add documents, records and the two layout report targets
-(`make density-report`, `make antenna-report`), none of which the flow or
-`make signoff` reads.
+of five buffer levels (c5a73e7, cbbef41, 41844a5). Sign-off read 45.23 mW
+against 77.79 mW (-42%); the power page gives each change's share.
 
 Release 1.0.1 changes only how the timing models of the views are written.
 `write_timing_model` leaves the block's on-chip variation out and times the
@@ -324,66 +377,88 @@ has a model for max analysis (`aligner_CORNER.lib`) and one for min analysis
 (`aligner_CORNER_min.lib`) whose setup, hold and clock-to-output arcs are
 moved onto the block's own port timing, and `make views` fails when any port
 of a model reads more than 20 ps easier than the block (the views-bad check
-shows it failing on the raw model). Its layout is release 1.0's: run 14's
-routed database is byte for byte run 13's, and its final DEF, netlist and
-scan chains are equal. `make handoff-figures` writes every figure of the
-integration notes from a build folder.
+shows it failing on the raw model). `make handoff-figures` writes every
+figure of the integration notes from a build folder.
 
 Views: GDS, LEF abstract, a max and a min Liberty model for each of three
 corners, netlists with and without supply pins, SPEF for three corners, and
 SDC for both modes (`make views`).
 
-Run 11, at 77db514 with the same RTL, had passed every check as well (its
-first invocation failed only a stale pending row, its second, at 40e1616,
-gave SIGNOFF PASS). Commit 40e1616 is part of main's history for that
-reason, and its merge commit's message calls it the release commit, which it
-did not stay.
+Every release rebuilds from its own commit. Release 1.1's layout no longer
+rebuilds from later commits, whose eco stage reads run 17's routed database
+differently; a clean build of ac38d08 to global route at 8 threads repeated
+run 17's figures exactly. Run 11, at 77db514 with release 1.0's RTL, had
+passed every check as well; commit 40e1616 is part of main's history for
+that reason, and its merge commit's message calls it the release commit,
+which it did not stay.
 
 ## Open items
 
-- The eco stage keeps the clock trunk nets' wires FIXED through its
-  incremental route, and the router reads a FIXED wire of a non-default rule
-  at the layer's default width. A signal wire that the stage routes again
-  beside a double-width trunk can therefore break the spacing rule while the
-  router counts no violation: run 20's sign-off failed `routing` on three
-  Metal4 spacing violations of that kind (`runs/r20_clean_checkout_7ddfa1e.rst`).
-  A build whose eco stage has nothing to repair, as in run 21, does not route again and is not exposed. The fix (the trunk wires given to the router at their real width,
-  or blockages over them for the route) is not made.
 - The eco stage takes one reference register for the port budgets at all
   three corners, where sign-off takes one for each corner in a session of its
-  own, so port paths can read differently in the two. In run 20 the port rows differed by at most 0.9 ps and the others by 0.0 ps. The stage's
-  guard accepts a result that still misses setup when it misses by less than
-  before, which let run 20 end 3 ps short.
-- Global route against extraction: the refit estimate read setup at the slow
-  corner 0.106 ns below the extraction of run 19's routed netlist and 0.103
-  ns above that of run 20's (`runs/global_route_correlation.rst`, the run
-  table). Both are within the aim of 0.15 ns (run 17: 0.641 ns). With the repair at global route working to 0.2 ns, run 21 read +0.169 ns there and +0.082 ns extracted. Vias stay at 2 ohm in the estimate, where the extraction
-  reads about 20.
-- The `clk_core` skew is 0.403 ns at the slow corner in run 19 (release 1.1: 0.494 ns), since the tree's leaves take eight flops each and the gated branches are balanced coarsely. The port registers stay within 0.101 ns of the mean (limit 0.5 ns).
+  own, so port paths can read differently in the two: in run 24 the port
+  rows differed by at most 0.6 ps and the others by 0.0 ps.
+  The stage's setup guard accepts a result that still misses setup when it
+  misses by less than before (run 20 ended 3 ps short that way).
+- The eco stage's trunk obstructions were qualified on one planted case,
+  where sign-off's routing check was run; its slack and drc checks were not,
+  because the stage's setup guard rejected that result. Run 24's repaired
+  result passed every sign-off check.
+- Global route against extraction at the slow corner: +0.176 ns after repair
+  against +0.208 ns extracted in run 24, +0.169 against +0.082 in run 22
+  (run table; run 17: 0.641 ns apart). Vias stay at 2 ohm in the estimate,
+  where the extraction reads about 20.
+- The `clk_core` skew is 0.412 ns at the slow corner at sign-off in run 24
+  (release 1.1: 0.494 ns), since the tree's leaves take eight flops each and
+  the gated branches are balanced coarsely. The port registers stay within
+  0.202 ns of the mean (limit 0.3 ns).
+- The tracking loop now takes `n_pulse_start` through logic at the estimate
+  edge (repair F3), so the loop's state registers are port registers of that
+  pin: sign-off counts 276 `clk_core` port registers in run 24 against 214 in
+  run 22. Run 24 met their budget and clock spread, with the global-route
+  hold repair held to the setup margin (run 23 shows what happens without
+  it).
 - The block has no fill, and sign-off does not check density. `make
-  density-report` on run 17's GDS: every metal and Activ lie below the
-  kit's global minimum (Metal2 13.9% against 35%, TopMetal1 16.3% against
-  25%), so the chip's fill must cover the block's area. It was not run on
-  release 1.2's GDS.
-- `make antenna-report` (the kit's antenna deck with the ratios summed from Metal1 and only a diode counted as protection) found two gates over the ratio of 200 on run 17's GDS (203.7 at `hold20513`, 201.6 inside delay buffer memory 3) and one on run 19's (200.6 at `place17908`, built without the antenna limits). A full build of ad45e82 with the limits had none over 200. On run 20's GDS, built with them, it found no gate over 200. The deck lists only gates over the limit, so the worst ratio below 200 is not known.
+  density-report` on run 24's GDS: every metal and Activ lie below the kit's
+  global minimum (Metal2 13.92% against 35%, TopMetal1 15.03% against 25%,
+  Activ 31.98% against 35%), as on run 17's, so the chip's fill must cover
+  the block's area.
+- `make antenna-report` (the kit's antenna deck with the ratios summed from
+  Metal1 and only a diode counted as protection) found no gate over the
+  ratio of 200 on run 24's GDS, as on runs 20 and earlier builds with the
+  antenna limits (run 17 had two, at 203.7 and 201.6). The deck lists only
+  gates over the limit, so the worst ratio below 200 is not known.
 - Sign-off's power check weighs the memories' enables as if they were
-  independent, which reads their power low: 3.03 mW in runs 17 and 19, where counting the accesses of the bench workload gives 10.00 mW. `make check-power`
-  holds the counted figure to the goal beside sign-off.
-- At `w_ch_valid` the views' hold requirement was up to 0.54 ns larger than
-  the figure taken from sign-off in run 17's read-back, whose only hold line
-  at that port is not the port's worst path; the models agree with the
-  block's own timing of every path, so they err on the safe side
-  (`runs/views_readback.rst`). `make views-readback` was not run on release
-  1.2.
-- One mutant survives the sign-off bench (channel 7's newest-tap read held
-  at 1). It reads the macro in every cycle without changing a port, so the
-  sign-off bench cannot see it; `make check-buffer-reads` fails on it.
-- Release 1.1's layout no longer rebuilds from main, whose eco stage reads
-  run 17's routed database differently; it rebuilds from its own commit
-  (ac38d08). A clean build of ac38d08 to global route at 8 threads repeated
-  run 17's figures exactly (-0.669 and -0.329 ns, 52 hold buffers).
+  independent, which reads their power low: 3.03 mW in run 24, where counting
+  the accesses of the bench workload gives 10.00 mW. `make
+  check-power` holds the counted figure to the goal beside sign-off.
+- Two mutants survive the sign-off bench. Channel 7's newest-tap read held at
+  1 reads the macro in every cycle without changing a port, and `make
+  check-buffer-reads` fails on it. The correlator's clear of the code memory
+  return flag on its own reads (`ram_port_q`), with its condition stuck at 0,
+  leaves the flag set after a register code access, so later correlator
+  reads also pulse the register side's read valid; the register file takes
+  that valid only while it waits for its own read, which it starts only after
+  setting the flag itself, so we know of no input that shows the mutant at a
+  port, and no test answers it.
+- By reading, not by a test: a core reset that meets a register read just
+  before its acknowledge clears the core's read data register while
+  `reg_port` may be loading it, and the repeated read then loads it again, so
+  that read can return a mixed value. The repair of the handshake (F2) does
+  not change this, and the interface's table of requests that meet does not
+  state it.
+- The specification's account of an update on its way at a lock (Parameter
+  updates) rests on 2,048 simulated locks of the repaired RTL, not on a
+  proof. `test=relock` relocks with no update on its way.
+- The example values of the faults' first descriptions (for F1 an east sample
+  of 0xBE96_0DAA, for F3 a delay rate of 0x0002_DE23) come from stimulus data
+  that the descriptions do not give, so the bench runs check the same cases
+  against the model and the specification's rules instead of those values.
+- `make views-readback` was not run on releases 1.2 and 1.3. At `w_ch_valid`
+  the views' hold requirement was up to 0.54 ns larger than sign-off's figure
+  in run 17's read-back, on the safe side (`runs/views_readback.rst`).
 - The eco stage's repair path was qualified on planted late changes
-  (`runs/eco_qualification/`): it repaired setup and hold on weakened
-  cells and removed hold buffers with all trunk nets kept, and stopped with
-  its setup guard's message on a chain that no sizing can win. Those
-  qualification runs predate the spare cells and the antenna limits.
+  (`runs/eco_qualification/`). Those runs, except the trunk obstruction case,
+  predate the spare cells and the antenna limits.
+- The Makefile's bad-case recipes repeat one pattern (build the case, run the
+  check, expect its failure line) in each target.
