@@ -66,7 +66,8 @@
       "+test=registers",
       "+test=relock",
       "+test=handshake_reset",
-      "+test=estimate_edge"
+      "+test=estimate_edge",
+      "+test=read_reset"
     ]
   },
   "spec": "doc/spec.rst",

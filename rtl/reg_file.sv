@@ -3,7 +3,8 @@
 // starts one access: the held address, data and sequence bit are copied, the
 // access is performed, and done is raised with the sequence bit beside it. Done
 // falls only after the request has fallen, and a code memory access waits while
-// the correlator owns the memory.
+// the correlator owns the memory. A read also waits for 16 cycles after a core
+// reset, while the register side may still hold a done from before the reset.
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
@@ -88,6 +89,8 @@ module reg_file (
 
   state_t state;
   logic request_sync;
+  logic [3:0] settle_count;
+  logic read_wait;
   logic write_q;
   logic [9:0] address_q;
   logic [31:0] write_data_q;
@@ -105,12 +108,29 @@ module reg_file (
     .data_out (request_sync)
   );
 
+  // Reads after a core reset
+  // The register side's done synchronizer can hold a done from before a core
+  // reset for two clk_reg cycles (80 ns) after the reset begins, and an
+  // acknowledge raised from it loads the read data. A read that the core
+  // performs again must not change that data so soon, so no read is performed
+  // in the first 16 cycles (136 ns) after the reset ends. A read that waits is
+  // cancelled when the request falls, so that the core is idle in the gap
+  // before the next request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 4'd0;
+    end else if (settle_count != 4'd15) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
   // Access sequencing
   assign is_code = (address_q[9:8] == 2'b01);
+  assign read_wait = !write_q && (settle_count != 4'd15);
   assign write_strobe = (state == ST_ACCESS) && write_q && !is_code;
-  assign read_strobe = (state == ST_ACCESS) && !write_q && !is_code;
-  assign code_request = (state == ST_ACCESS) && is_code && !code_owned;
-  assign cancel = (state == ST_ACCESS) && is_code && code_owned && !request_sync;
+  assign read_strobe = (state == ST_ACCESS) && !write_q && !is_code && !read_wait;
+  assign code_request = (state == ST_ACCESS) && is_code && !code_owned && !read_wait;
+  assign cancel = (state == ST_ACCESS) && !request_sync && ((is_code && code_owned) || read_wait);
   assign code_read_strobe = (state == ST_CODE) && code_read_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,6 +147,8 @@ module reg_file (
         ST_ACCESS: begin
           if (cancel) begin
             state <= ST_IDLE;
+          end else if (read_wait) begin
+            state <= ST_ACCESS;
           end else if (code_request && !write_q) begin
             state <= ST_CODE;
           end else if (!is_code || code_request) begin

@@ -134,7 +134,7 @@ reason = "address, write flag, data and sequence bit stay in clk_reg flops while
 [[crossing]]
 scheme = "qualified"
 from = ["read_data*"]
-reason = "the core holds its read data while done is high, and reg_port loads it only when the synchronized done, with a matching sequence bit, raises n_reg_ack"
+reason = "the core loads its read data only at a read, which it performs once the synchronized request has risen and the register side has seen done low, and never in the first 16 clk_core cycles after a core reset ends, later than the two clk_reg cycles for which the done synchronizer can still hold a done from before the reset; reg_port loads it only when the synchronized done, with a matching sequence bit, raises n_reg_ack, so the data has been still for at least the done synchronizer's two clk_reg cycles"
 
 [power]
 mode = "func"

@@ -896,10 +896,14 @@ module aligner_tb;
   // Register port checks
 
   realtime reg_rise_time = -1.0;
+  int      reg_edge_count = 0;
   logic    ack_before = 1'b0;
   logic [31:0] rdata_before = '0;
 
-  always @(posedge clk_reg) reg_rise_time = $realtime;
+  always @(posedge clk_reg) begin
+    reg_rise_time = $realtime;
+    reg_edge_count++;
+  end
 
   always @(n_reg_ack or n_reg_rdata) begin
     if ($realtime > 0.5) begin
@@ -2151,6 +2155,123 @@ module aligner_tb;
              failed, crossed_writes, crossed_stood, free_cycles_min, free_cycles_max);
   endtask
 
+  // Reads across a core reset
+
+  // The core leaves a core reset through its two-flop reset synchronizer and sees a held request
+  // through another two-flop synchronizer, so it cannot perform a read again before the fourth
+  // clk_core edge after rst_core_n rises. Its done then crosses the register side's two-flop
+  // synchronizer ahead of the acknowledge. An acknowledge that carries data the repeated read gave
+  // must therefore come at the third clk_reg edge after that clk_core edge or later; one that comes
+  // sooner answers the read from before the reset and must carry that read's data.
+  int      read_reset_tries = 0;
+  int      read_reset_before = 0;
+  int      read_reset_repeated = 0;
+  int      read_reset_uncrossed = 0;
+
+  task automatic read_reset_try(input logic [9:0] addr, input logic [31:0] data, input real reset_delay,
+                                input real reset_length, output bit clean);
+    logic [31:0] written;
+    logic [31:0] after_reset;
+    logic [31:0] rdata;
+    int          read_earliest_edge;
+    int          ack_reg_edge;
+    bit          crossed;
+    bit          next_crossed;
+    string       name;
+    int          errors_before;
+    errors_before = error_count;
+    written_registers.write(addr, data);
+    written = written_registers.read(addr);
+    after_reset = reset_registers.read(addr);
+    write_reg(addr, data);
+    wait_settled();
+    cycles(4);
+    read_earliest_edge = -1;
+    ack_reg_edge = -1;
+    master_back_to_back = 1;
+    fork
+      begin
+        chain_access(1'b0, addr, '0, crossed);
+        rdata = access_rdata;
+        crossed = access_core_reset;
+        // A second read right behind it, which the core must serve even while the first one
+        // would still wait
+        chain_access(1'b0, REG_ID, '0, next_crossed);
+        if (access_rdata !== 32'h414C_4E01)
+          fail($sformatf("read of ID behind a read across a core reset returned %h", access_rdata));
+      end
+      begin
+        @(posedge n_reg_req);
+        #(reset_delay);
+        rst_core_n = 1'b0;
+        #(reset_length);
+        rst_core_n = 1'b1;
+        repeat (4) @(posedge clk_core);
+        read_earliest_edge = reg_edge_count;
+      end
+      begin
+        @(posedge n_reg_ack);
+        ack_reg_edge = reg_edge_count;
+      end
+    join
+    master_back_to_back = 0;
+    name = register_name(addr);
+    read_reset_tries++;
+    if (!crossed) begin
+      read_reset_uncrossed++;
+      if (rdata !== written) fail($sformatf("read of %s before the core reset returned %h, expected %h",
+                                            name, rdata, written));
+    end else if (rdata === written) begin
+      read_reset_before++;
+    end else if (rdata === after_reset) begin
+      read_reset_repeated++;
+      if (read_earliest_edge < 0 || ack_reg_edge - read_earliest_edge < 3)
+        fail($sformatf("read of %s across a core reset returned the repeated read's %h at the %0d clk_reg edge after the earliest repeated read, before its done can cross",
+                       name, rdata, read_earliest_edge < 0 ? 0 : ack_reg_edge - read_earliest_edge));
+    end else begin
+      fail($sformatf("read of %s across a core reset returned %h, neither the word before the reset (%h) nor the reset value (%h)",
+                     name, rdata, written, after_reset));
+    end
+    // The reset has cleared the register, and the model with it
+    cycles(8);
+    if (crossed) expect_reg(addr, after_reset);
+    clean = error_count == errors_before;
+  endtask
+
+  task automatic run_read_reset();
+    logic [9:0]  addresses [5];
+    logic [31:0] values [5];
+    bit          clean;
+    int          failed;
+    real         reset_delay;
+    int          reset_cycles;
+    start_run();
+    addresses = '{REG_MANUAL_PHASE, REG_PEAK_THRESHOLD, REG_MANUAL_DELAY, REG_CONTROL, REG_LOOP_GAINS};
+    values = '{32'hF778_720F, 32'h5A3C_96E1, 32'h01FF_FFFF, 32'h0000_0003, 32'h1D1E_1318};
+
+    // The issue's read of MANUAL_PHASE: the core reset 81 ns after the request, for 27 ns
+    read_reset_try(REG_MANUAL_PHASE, 32'hF778_720F, 81.0, 27.0, clean);
+    if (!clean) $display("read of MANUAL_PHASE, core reset 81 ns after the request for 27 ns: failed");
+
+    // Sweep: from before the core performs the read to after the acknowledge, for one to three
+    // core cycles, at three phases of clk_reg against the request
+    failed = 0;
+    for (int k = 0; k < 180; k++) begin
+      reset_delay = 40.0 + 2.3 * (k % 60);
+      reset_cycles = 1 + k % 3;
+      repeat (1 + k % 2) @(posedge clk_reg);
+      read_reset_try(addresses[k % 5], values[k % 5] ^ (next_random() & 32'h0000_0FF0), reset_delay,
+                     8.5 * reset_cycles, clean);
+      if (!clean) begin
+        failed++;
+        $display("read-reset try %0d failed: %s, core reset %0.1f ns after the request for %0d core cycles",
+                 k, register_name(addresses[k % 5]), reset_delay, reset_cycles);
+      end
+    end
+    $display("read-reset sweep: %0d of 180 tries failed; of %0d reads, %0d were not crossed by the reset, %0d returned the word from before it and %0d the repeated read's",
+             failed, read_reset_tries, read_reset_uncrossed, read_reset_before, read_reset_repeated);
+  endtask
+
   // Pulse starts around the estimate edge
 
   // A pulse flagged low, and one more start sampled offset edges after the edge at which an
@@ -2258,7 +2379,7 @@ module aligner_tb;
       "workload", "resets", "updates", "delay_limits", "estimates", "tracking": watchdog_us = 400.0;
       "stream_errors", "registers", "estimate_edge": watchdog_us = 200.0;
       "code": watchdog_us = 800.0;
-      "relock", "handshake_reset": watchdog_us = 400.0;
+      "relock", "handshake_reset", "read_reset": watchdog_us = 400.0;
       default: begin
         fail({"unknown run ", test_name});
         watchdog_us = 1.0;
@@ -2322,6 +2443,11 @@ module aligner_tb;
 
   initial if (run_is("handshake_reset")) begin
     run_handshake_reset();
+    finish_run();
+  end
+
+  initial if (run_is("read_reset")) begin
+    run_read_reset();
     finish_run();
   end
 
