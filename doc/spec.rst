@@ -240,10 +240,17 @@ frame after it. After a core reset the settings are D = 10, mu = 0, phase 0
 and frequency 0 until the first update.
 
 A lock of the frame counter while an update is on its way moves the rest of
-the update to the counter's new phase. Take T(U) in the phase before the
-lock. If the locking sample is
-sampled before edge T(U) - 4, the update takes effect as a whole at its update
-frame counted in the new phase. If it is sampled at T(U) - 4 or later, channel
+the update to the counter's new phase. Take T(U) in the phase before the lock,
+and call the lock edge L. If the locking sample is sampled before edge
+T(U) - 4, the update takes effect as a whole at the first frame n of the new
+phase with T(n) - 3 >= P + 16 and T(n) >= L + 5. The update is taken for a
+frame at edge T(n) - 4, after a cycle in which the counter holds slot 3, and
+the cycle before the lock edge holds the old phase's slot. A frame of the new
+phase that begins within four edges after the lock (locking tag 4 to 7) is
+therefore never an update frame. For example, with P = 8291 and a locking
+sample with tag 4 at L = 8306, the new phase has frames at 8310 and 8318.
+The frame at 8310 meets the first condition, but the update takes effect at
+8318. If the locking sample is sampled at T(U) - 4 or later, channel
 0 has taken the update already, and every later tap read uses the new D. A
 channel can then change D one frame early, at frame U - 1 (channels 5 to 7,
 whose first tap read of that frame can follow the lock), or one frame late,
