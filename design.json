@@ -66,8 +66,7 @@
       "+test=registers",
       "+test=relock",
       "+test=handshake_reset",
-      "+test=estimate_edge",
-      "+test=read_reset"
+      "+test=estimate_edge"
     ]
   },
   "spec": "doc/spec.rst",

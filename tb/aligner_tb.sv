@@ -1753,7 +1753,6 @@ module aligner_tb;
     int          normal_cycles;
     logic [15:0] old_word;
     logic [31:0] value;
-    int          valid_before_stop;
     start_run();
     start_stream();
     make_code(31);
@@ -1896,7 +1895,15 @@ module aligner_tb;
     cycles(100);
     expect_reg(REG_PULSE_COUNT, 32'd2);
 
-    // Core reset with the core clock stopped and test_mode bypassing the synchronizer
+    // Core reset with the core clock stopped and test_mode bypassing the synchronizer, then once
+    // more with the frame counter locked late
+    stopped_clock_reset(0);
+    stopped_clock_reset(1);
+  endtask
+
+  task automatic stopped_clock_reset(input bit late_lock);
+    int          valid_before_stop;
+    logic [31:0] status;
     set_window(16, 31);
     write_reg(REG_MANUAL_PHASE, 32'h2000_0000);
     write_reg(REG_MANUAL_DELAY, manual_delay_word(6, 20000));
@@ -1912,6 +1919,12 @@ module aligner_tb;
     if (!ring_expect[(pulse_edge + 1) & (RING - 1)][35])
       stimulus_fail("no valid slot in the row gather when the core clock stops");
     core_clock_held = 1;
+    if (late_lock) begin
+      // No valid sample until the tenth edge after the clock restarts, and that one has tag 4, so
+      // that the frame counter's first slot 3 after the reset comes after the core's first read
+      gap_left = 10;
+      tag_offset = (4 + 16 - (stream_tag + 10) % 8) % 8;
+    end
     #20.0;
     test_mode = 1'b1;
     #20.0;
@@ -1925,9 +1938,15 @@ module aligner_tb;
     #20.0;
     rst_core_n = 1'b1;
 
-    // STATUS is read within the first few edges, while a stale update would still be pending
+    // STATUS is read as soon as the core serves reads again, 16 edges after the clock restarts.
+    // A stale update is still pending then only when the counter locks late.
     fork
-      expect_reg(REG_STATUS, 32'h1);
+      if (late_lock) begin
+        read_reg(REG_STATUS, status);
+        if (status[3]) fail($sformatf("STATUS reads %h after the stopped-clock reset, with an update pending", status));
+      end else begin
+        expect_reg(REG_STATUS, 32'h1);
+      end
       begin
         #100.0;
         core_clock_held = 0;
@@ -2245,6 +2264,8 @@ module aligner_tb;
     int          failed;
     real         reset_delay;
     int          reset_cycles;
+    int          worst_cycles;
+    logic [31:0] data;
     start_run();
     addresses = '{REG_MANUAL_PHASE, REG_PEAK_THRESHOLD, REG_MANUAL_DELAY, REG_CONTROL, REG_LOOP_GAINS};
     values = '{32'hF778_720F, 32'h5A3C_96E1, 32'h01FF_FFFF, 32'h0000_0003, 32'h1D1E_1318};
@@ -2270,6 +2291,25 @@ module aligner_tb;
     end
     $display("read-reset sweep: %0d of 180 tries failed; of %0d reads, %0d were not crossed by the reset, %0d returned the word from before it and %0d the repeated read's",
              failed, read_reset_tries, read_reset_uncrossed, read_reset_before, read_reset_repeated);
+
+    // Reads raised 0 to 195 ns after a core reset ends wait for the core's 16 cycles, and are
+    // acknowledged at most three cycles later than the fifth cycle of a free target
+    worst_cycles = 0;
+    for (int k = 0; k < 40; k++) begin
+      repeat (2) @(posedge clk_reg);
+      #(3.7 * (k % 11));
+      rst_core_n = 1'b0;
+      #25.5;
+      rst_core_n = 1'b1;
+      #(5.0 * k);
+      read_reg(REG_ID, data);
+      if (access_cycles > worst_cycles) worst_cycles = access_cycles;
+      if (access_cycles > 8)
+        fail($sformatf("read of ID raised %0.1f ns after a core reset ended took %0d clk_reg cycles", 5.0 * k,
+                       access_cycles));
+      cycles(20);
+    end
+    $display("reads raised 0 to 195 ns after a core reset ended took up to %0d clk_reg cycles", worst_cycles);
   endtask
 
   // Pulse starts around the estimate edge
@@ -2379,7 +2419,8 @@ module aligner_tb;
       "workload", "resets", "updates", "delay_limits", "estimates", "tracking": watchdog_us = 400.0;
       "stream_errors", "registers", "estimate_edge": watchdog_us = 200.0;
       "code": watchdog_us = 800.0;
-      "relock", "handshake_reset", "read_reset": watchdog_us = 400.0;
+      "relock": watchdog_us = 400.0;
+      "handshake_reset": watchdog_us = 800.0;
       default: begin
         fail({"unknown run ", test_name});
         watchdog_us = 1.0;
@@ -2443,10 +2484,6 @@ module aligner_tb;
 
   initial if (run_is("handshake_reset")) begin
     run_handshake_reset();
-    finish_run();
-  end
-
-  initial if (run_is("read_reset")) begin
     run_read_reset();
     finish_run();
   end
