@@ -164,7 +164,9 @@ edge thus sees the acknowledge four or five cycles later. An access to the
 code memory waits while the memory belongs to the correlator (from an accepted
 pulse start to its window close), up to W + L + 10 core cycles with the
 block's 12 lags (window start W, code length L). That is 20,489 cycles, about
-174 us, at W = 16,383 and L = 4,096.
+174 us, at W = 16,383 and L = 4,096. A read also waits until 16 ``clk_core``
+cycles after a core reset has ended, so a read raised just as the reset ends
+is acknowledged up to three cycles later than at a free target.
 
 Registers
 ---------
@@ -333,7 +335,10 @@ Requests that meet
    * - core reset while an access is in the core
      - the access may be lost, and no other code memory word changes; ``n_reg_ack`` stays low or falls through its synchronizer, never in the middle of a ``clk_reg`` cycle
    * - core reset after the access completed, before the acknowledge
-     - the acknowledge may still rise. A write stands after the reset when
+     - the acknowledge may still rise. A read then returns the word from
+       before the reset. Otherwise the core performs the read again after
+       the reset, and the acknowledge returns the repeated read's data, the
+       register's reset value where the reset changed it. A write stands after the reset when
        ``rst_core_n`` rises at least four ``clk_core`` cycles before the
        ``clk_reg`` edge that first samples ``n_reg_req`` low, because the core
        then sees the request still high and performs the write again. When

@@ -461,6 +461,18 @@ needs at most eight ``clk_core`` cycles (68 ns) to finish a repeated code read
 and see the request low: three for the request synchronizer, four for the
 read and one in the done state.
 
+A repeated read must also leave the read data alone while the done of the
+read before the reset can still raise ``n_reg_ack``. The done synchronizer
+can show that done for up to two ``clk_reg`` cycles (80 ns) after the reset
+begins. The core therefore performs no read, of a register or of the code
+memory, in the first 16 ``clk_core`` cycles (136 ns) after its reset
+synchronizer releases, and a read that is waiting for that time is dropped
+when the request falls. An acknowledge from the done before the reset then
+carries the word that the first read returned, and a later one carries the
+repeated read's data, whose done has crossed the synchronizer after it was
+loaded. The wait covers a ``clk_reg`` period of up to 70 ns, against the
+specified 40 ns. Writes are not held back.
+
 The core reset reaches about 7,600 reset pins, and the flow distributes it
 as a planned tree rather than leaving it to the resizer. After global
 placement the buffers that the placer put behind the synchronizer's
