@@ -47,6 +47,12 @@ as gate-level simulations of both netlists, coverage, mutants, and
 ``make check-code-memory-reset`` with its bad case among the own checks.
 The spare cell rows SP1 to SP6 passed in the same way in runs 22 and 24.
 
+Row F5 is a fault found by reading release 1.3's RTL, and F6 an error in
+the specification's text. F5's test failed on release 1.3's RTL and
+passes on the repair (commit 739f5e5, with the bench of commit e454f5a),
+in ``make function-check``. F6 changed only the specification, so it has no
+test of its own.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -432,6 +438,36 @@ The spare cell rows SP1 to SP6 passed in the same way in runs 22 and 24.
        pin but the clock and the enable has no reset), with its bad case in
        ``make rtl-checks``: failed on the RTL of release 1.1 and passes. A
        zero-delay simulation cannot show the case.
+   * - F5
+     - A core reset falls after the core has performed a register read and
+       before its acknowledge. The core performs the still-high read again
+       about six ``clk_core`` cycles after the reset and reloads its read
+       data, while the done synchronizer still holds the done from before
+       the reset and raises ``n_reg_ack``, so ``n_reg_rdata`` is loaded
+       1.6 ns after its source changed.
+     - high
+     - The core performs no read in the first 16 ``clk_core`` cycles after
+       a core reset, longer than the 80 ns for which the done synchronizer
+       can hold a done from before it, and a read that waits is dropped when
+       the request falls.
+     - ``test=handshake_reset`` (the case of the finding, then 180 reads of
+       five registers with the core reset 40 to 177 ns after the request,
+       each followed back to back by a read of ``ID``, and reads raised up
+       to 195 ns after a core reset): failed on the RTL of release 1.3 (23
+       of 180 reads and the finding's case) and passes. Without the drop of
+       a waiting read, 48 reads fail with timeouts
+   * - F6
+     - The specification gave the update frame after a lock before T(U) - 4
+       as the first frame of the new phase with T(n) - 3 >= P + 16. With
+       locking tag 4 at L >= P + 15 the frame at L + 4 meets that rule, but
+       the update is taken only after a slot 3 cycle, and the cycle before
+       the lock edge holds the old phase's slot, so it takes effect at
+       L + 12.
+     - low
+     - The specification adds T(n) >= L + 5 to the rule and gives the
+       example. The RTL is unchanged.
+     - none; the text was checked against ``rtl/input_stage.sv``, and no
+       bench run was added
 
 .. list-table:: Frames with a valid output for each case, ``make check-buffer-reads`` on the RTL of commit 7892ccc
    :header-rows: 1

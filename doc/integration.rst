@@ -311,7 +311,8 @@ each reset pin to its synchronizer by 8.5 ns.
        the registers return to their reset values (D = 10, no rotation), and
        the east outputs are zero. West streams and pulse starts are ignored.
        The register port keeps running, and a request still held when the
-       reset ends is performed once after it.
+       reset ends is performed once after it. The core performs no read in
+       the first 16 ``clk_core`` cycles after the release.
      - at the second ``clk_core`` edge after the pin rises; the core acts from
        the third edge
    * - ``rst_reg_n``
