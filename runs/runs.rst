@@ -235,6 +235,24 @@ standard cells without macros (665,886 um2 of macros in every run).
      - 0
      - 0
      - 1,054,589 (sign-off)
+   * - 25
+     - 739f5e5, 12 (the read hold after a core reset, thirteen bench runs)
+     - GDS and sign-off: SIGNOFF FAIL on ``design`` alone (13 bench runs, at most 12)
+     - +0.108 (sign-off; +0.166 at global route after repair)
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 1,051,298 (sign-off)
+   * - 26
+     - 8b9989a, 12 (release 1.4: run 25's RTL and flow, twelve bench runs)
+     - GDS and sign-off from a clean checkout, one invocation: SIGNOFF PASS, every own check passed
+     - +0.108 (sign-off; +0.166 at global route after repair)
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 1,051,298 (sign-off)
 
 Global route against extraction, slow corner, the same build's global-route
 stage and its routed database's extraction (the eco stage's first reading).
@@ -288,14 +306,20 @@ clean rebuild of ac38d08 to global route at 8 threads, which repeated run
      - 8 setup buffers, 1 design-rule buffer, 6 resized, 121 hold buffers (stage log)
      - +0.208
      - +0.032
+   * - 26
+     - refit, margin 0.2, also for the hold repair
+     - -0.118 / +0.166
+     - 126 hold buffers (stage log; setup repairs not counted)
+     - +0.108
+     - -0.058
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_place_without_timing_repair`,
 :doc:`r03_place_with_timing_repair`, :doc:`r04_lags12_placement`, :doc:`r05_bus_ports`, :doc:`r06_clock_tree_global_route`, :doc:`r07_detailed_route`, :doc:`r08_full_pass`, :doc:`r09_clean_checkout`, :doc:`r10_closure_trials`, :doc:`r11_clean_checkout_77db514`, :doc:`r12_clean_checkout_fcba6a6`, :doc:`r13_clean_checkout_333c74d`, :doc:`r14_clean_checkout_f904e21`, :doc:`views_readback`, :doc:`r15_clock_tree_power`, :doc:`r16_reset_tree`,
-:doc:`r17_clean_checkout_ac38d08`, :doc:`r18_spares_before_routing`, :doc:`r19_reference_47c7fdd`, :doc:`r20_clean_checkout_7ddfa1e`, :doc:`r22_clean_checkout_86ae837`, :doc:`r23_groute_hold_margin_9e761b0`, :doc:`r24_clean_checkout_c898ece`, :doc:`global_route_correlation`. The routed picture ``route.png`` is run
-24's ``final.png``, written by ``flow/image_final.py``, and ``place.png`` its
-placement picture, written by ``flow/image.py``. ``spares.png`` is run 24's placement picture with
+:doc:`r17_clean_checkout_ac38d08`, :doc:`r18_spares_before_routing`, :doc:`r19_reference_47c7fdd`, :doc:`r20_clean_checkout_7ddfa1e`, :doc:`r22_clean_checkout_86ae837`, :doc:`r23_groute_hold_margin_9e761b0`, :doc:`r24_clean_checkout_c898ece`, :doc:`r25_reference_739f5e5`, :doc:`r26_clean_checkout_8b9989a`, :doc:`global_route_correlation`. The routed picture ``route.png`` is run
+26's ``final.png``, written by ``flow/image_final.py``, and ``place.png`` the
+placement picture of run 25 (byte for byte run 26's placement), written by ``flow/image.py``. ``spares.png`` is run 25's placement picture with
 the 36 spare clusters marked (``spares.png`` of its build, written by
 ``flow/image.py`` from ``reports/spare_clusters.txt``). ``signoff.csv`` is written by
 ``make signoff RECORD=1`` (the sign-off command's ``--record``), from run
-24, and ``r22_signoff.csv`` is run 22's. Run 11's sign-off was run twice on the
+26, and ``r22_signoff.csv`` is run 22's. Run 11's sign-off was run twice on the
 same databases (at 77db514 and at 40e1616), and its row gives both.
