@@ -11,53 +11,54 @@ channel path at the next pulse. The core clock is 117.6 MHz (8.5 ns), the
 register port runs at 25 MHz, and the block holds nine SRAM macros (eight
 512x32 delay buffers and a 256x16 code memory).
 
-![Routed layout, run 24](runs/route.png)
+![Routed layout, run 26](runs/route.png)
 
-The design is **signed off**. Release 1.3 is commit c898ece: `make signoff
-RECORD=1 THREADS=8` from a clean checkout, in one invocation (run 24),
+The design is **signed off**. Release 1.4 is commit 8b9989a: `make signoff
+RECORD=1 THREADS=8` from a clean checkout, in one invocation (run 26),
 built the block from RTL to GDS and its hand-off views, and the sign-off
 command gave SIGNOFF PASS at the slow, typical and fast corners of both
 modes, with the project's power goal. All 20 own checks passed on the final
 database inside the same run, and `signoff run signoff/aligner.toml
---release` on that build gave SIGNOFF PASS (30 passed, record 19 of 19). Release 1.3
-carries release 1.2's spare cells and flow changes, four RTL repairs (the
-NCO across a relock, the register handshake across a core reset, a pulse
-start at the estimate edge, the code memory's pins at a core reset) and two
-flow fixes. It draws 45.29 mW on the bench workload (release 1.0: 77.79
-mW), with the outline, pins, clocks, port budgets, latencies and throughput
-of release 1.0. Release 1.2 (commit 86ae837, run 22) is signed off as well.
+--release` on that build gave SIGNOFF PASS (30 passed, record 19 of 19).
+Release 1.4 is release 1.3 with one RTL repair: the core performs no
+register read in the first 16 core cycles after a core reset, so a read
+acknowledged across the reset returns a word that was held. It draws 45.48
+mW on the bench workload (release 1.0: 77.79 mW), with the outline, pins,
+clocks, port budgets, latencies and throughput of release 1.0. Releases 1.3
+(commit c898ece, run 24) and 1.2 (commit 86ae837, run 22) are signed off as
+well.
 The sections "Release" and "Open items" below give the details and what
 stays open.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
-"Sign-off" figures come from run 24, `make signoff RECORD=1 THREADS=8` in a
-clean checkout at commit c898ece (release 1.3), at every corner of both
+"Sign-off" figures come from run 26, `make signoff RECORD=1 THREADS=8` in a
+clean checkout at commit 8b9989a (release 1.4), at every corner of both
 modes.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | +0.208 ns (func), +3.563 ns (shift) | run 24, sign-off |
-| setup at typical and fast corners | WNS >= 0 | +1.903 ns and +2.632 ns (func) | run 24, sign-off |
-| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.288 (slow), +0.154 (typ), +0.065 ns (fast), both modes | run 24, sign-off |
-| clock tree | built, fanout at most 8 | clk_core insertion 1.264 to 1.669 ns and skew 0.405 ns at the slow corner (tree stage), mean 1.464 ns and skew 0.412 ns (sign-off); sign-off `clocks` and fanout pass | run 24, tree stage and sign-off |
-| port register clock spread | 2% of the period or 300 ps | 267 clk_core port registers within -0.037 to +0.202 ns of the clock mean at the slow corner, 78 clk_reg port registers within -0.082 to +0.060 ns; passes | run 24, `make check-port-clocks` on the final database |
-| channel path latency less 8 D | exactly 18 cycles | 18 | run 24, sign-off `bench` |
-| channel throughput | 100 samples per 100 cycles | 100 | run 24, sign-off `bench` |
-| estimate latency after window close | at most 256 cycles | 70 | run 24, sign-off `bench` |
-| size | planned about 33,000 logic cells; corrected after the first synthesis to about 55,000 at 12 lags (ten full multipliers in the channel path) | 55,249 logic cells at 12 lags (7,732 flops), 115,116 with synthesis buffers | run 1 for the correction; run 24, sign-off `size` |
-| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 24, sign-off `placement` |
-| utilization | 53% at the floorplan | 53.65% at the floorplan (53.35% without the spare cells); 1,054,589 um2 of cells routed (57.21%) | run 24, `make check-utilization` |
-| signal layers | Metal1 to Metal5 | 3,357,542 um of wire on Metal2 to Metal5, 0 router violations | run 24, sign-off `routing` |
-| supply layers | Metal5 and TopMetal1 | straps on Metal5 and TopMetal1, no ring; the block's supply pins are its 44 VDD and 44 VSS TopMetal1 straps | run 24, `make handoff-figures` |
-| power | 66.0 mW (the project's goal from release 1.1) | 45.29 mW at 8.5 ns on the bench workload (release 1.0: 77.79 mW); 52.98 mW with the memories' accesses counted | run 24, sign-off `power` and `make check-power` |
-| static IR drop | at most 3% per rail | 0.091% (VDD), 0.041% (VSS) | run 24, sign-off `ir` |
-| DRC | clean | clean (density not checked by sign-off; see open items) | run 24, sign-off `drc` |
-| LVS | clean | clean (memories as black boxes) | run 24, sign-off `lvs` |
-| scan | full scan, chains by clock domain | 7 chains of 1,092 to 1,093 core flops, 1 chain of 85 register-port flops; flush passes | run 24, `make check-scan` and `make check-floorplan` on its final database |
-| coverage | 90% of lines and branches | 100% of lines (1,302 of 1,302), 98.3% of branches (475 of 483) | run 24, sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 in control (the survivors in Open items) | run 24, sign-off `mutants` |
+| setup at slow corner (1.08 V, 125 C, 5% OCV, 0.25 ns) | 8.5 ns, WNS >= 0 | +0.108 ns (func), +3.839 ns (shift) | run 26, sign-off |
+| setup at typical and fast corners | WNS >= 0 | +1.813 ns and +2.529 ns (func) | run 26, sign-off |
+| hold at every corner (0.05 ns core, 1.0 ns register clock) | >= 0 | +0.252 (slow), +0.122 (typ), +0.008 ns (fast), both modes | run 26, sign-off |
+| clock tree | built, fanout at most 8 | clk_core insertion 1.312 to 1.698 ns and skew 0.386 ns at the slow corner (tree stage), mean 1.446 ns and skew 0.373 ns (sign-off); sign-off `clocks` and fanout pass | run 26, tree stage and sign-off |
+| port register clock spread | 2% of the period or 300 ps | 267 clk_core port registers within -0.046 to +0.169 ns of the clock mean at the slow corner, 78 clk_reg port registers within -0.050 to +0.021 ns; passes | run 26, `make check-port-clocks` on the final database |
+| channel path latency less 8 D | exactly 18 cycles | 18 | run 26, sign-off `bench` |
+| channel throughput | 100 samples per 100 cycles | 100 | run 26, sign-off `bench` |
+| estimate latency after window close | at most 256 cycles | 70 | run 26, sign-off `bench` |
+| size | planned about 33,000 logic cells; corrected after the first synthesis to about 55,000 at 12 lags (ten full multipliers in the channel path) | 55,294 logic cells at 12 lags (7,736 flops), 115,209 with synthesis buffers | run 1 for the correction; run 26, sign-off `size` |
+| outline | 1.6:1, long side east-west | die 2259.92 x 1410.80 um (1.6019) | run 26, sign-off `placement` |
+| utilization | 53% at the floorplan | 53.64% at the floorplan (53.34% without the spare cells); 1,051,298 um2 of cells routed (57.10%) | run 26, `make check-utilization` |
+| signal layers | Metal1 to Metal5 | 3,407,974 um of wire on Metal2 to Metal5, 0 router violations | run 26, sign-off `routing` |
+| supply layers | Metal5 and TopMetal1 | straps on Metal5 and TopMetal1, no ring; the block's supply pins are its 44 VDD and 44 VSS TopMetal1 straps | run 26, `make handoff-figures` |
+| power | 66.0 mW (the project's goal from release 1.1) | 45.48 mW at 8.5 ns on the bench workload (release 1.0: 77.79 mW); 53.11 mW with the memories' accesses counted | run 26, sign-off `power` and `make check-power` |
+| static IR drop | at most 3% per rail | 0.088% (VDD), 0.035% (VSS) | run 26, sign-off `ir` |
+| DRC | clean | clean (density not checked by sign-off; see open items) | run 26, sign-off `drc` |
+| LVS | clean | clean (memories as black boxes) | run 26, sign-off `lvs` |
+| scan | full scan, chains by clock domain | 7 chains of 1,093 core flops, 1 chain of 85 register-port flops; flush passes | run 26, `make check-scan` and `make check-floorplan` on its final database |
+| coverage | 90% of lines and branches | 100% of lines (1,309 of 1,309), 98.4% of branches (479 of 487) | run 26, sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 in control (the survivors in Open items) | run 26, sign-off `mutants` |
 
 The first plan estimated about 33,000 cells. The first synthesis (run 1)
 showed that one sample a cycle through the bit-exact Farrow interpolator and
@@ -246,15 +247,15 @@ copy with four delay cells in front of one port register's clock
 
 ## Release
 
-| item | 1.0 | 1.0.1 | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|---|
-| commit | 333c74d | f904e21 | ac38d08 | 86ae837 | c898ece |
-| run | run 13, 16:58 to 19:07 on 2026-12-21 | run 14, 22:02 on 2026-12-21 to 00:33 on 2026-12-22 | run 17, 03:20 to 05:24 on 2026-12-22 | run 22, 03:48 to 05:40 on 2026-12-23 | run 24, 04:51 to 07:02 on 2026-12-23 |
-| how | `make signoff RECORD=1 THREADS=8` in a fresh clone with an empty build folder, one invocation | the same | the same | the same | the same |
-| verdict | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed, power goal included | SIGNOFF PASS, 29 checks passed, power goal included | SIGNOFF PASS, 29 checks passed, power goal included |
-| own checks | all 12 passed | all 12 passed | all 16 passed | all 18 passed | all 20 passed |
-| `signoff run signoff/aligner.toml --release` | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19; its drc left the kit's extra rules out, which the run's own drc included) |
-| power on the workload | 77.79 mW | 77.79 mW | 45.23 mW | 45.34 mW | 45.29 mW |
+| item | 1.0 | 1.0.1 | 1.1 | 1.2 | 1.3 | 1.4 |
+|---|---|---|---|---|---|---|
+| commit | 333c74d | f904e21 | ac38d08 | 86ae837 | c898ece | 8b9989a |
+| run | run 13, 16:58 to 19:07 on 2026-12-21 | run 14, 22:02 on 2026-12-21 to 00:33 on 2026-12-22 | run 17, 03:20 to 05:24 on 2026-12-22 | run 22, 03:48 to 05:40 on 2026-12-23 | run 24, 04:51 to 07:02 on 2026-12-23 | run 26, 09:33 to 11:13 on 2026-12-23 |
+| how | `make signoff RECORD=1 THREADS=8` in a fresh clone with an empty build folder, one invocation | the same | the same | the same | the same | the same |
+| verdict | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed, power goal included | SIGNOFF PASS, 29 checks passed, power goal included | SIGNOFF PASS, 29 checks passed, power goal included | SIGNOFF PASS, 29 checks passed, power goal included |
+| own checks | all 12 passed | all 12 passed | all 16 passed | all 18 passed | all 20 passed | all 20 passed |
+| `signoff run signoff/aligner.toml --release` | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19) | SIGNOFF PASS (30 passed, record 19 of 19; its drc left the kit's extra rules out, which the run's own drc included) | SIGNOFF PASS (30 passed, record 19 of 19) |
+| power on the workload | 77.79 mW | 77.79 mW | 45.23 mW | 45.34 mW | 45.29 mW | 45.48 mW |
 
 In every run frozen, rebuilt, levels, faults and record were not applicable
 (no frozen list, no rebuilt view, no hardened block, no fault listed; the
@@ -262,9 +263,59 @@ record written, not compared). The own checks of 1.0 and 1.0.1 are
 views-bad, check-floorplan, check-scan, check-utilization,
 check-port-clocks, check-reset-x and check-capture-gate, each with its bad
 case; release 1.1 adds check-buffer-reads and check-power with theirs,
-release 1.2 eco-signoff-compare and release 1.3 check-code-memory-reset.
+release 1.2 eco-signoff-compare and release 1.3 check-code-memory-reset;
+release 1.4 has release 1.3's.
 Each release's `runs/signoff.csv` was written by its run; release 1.2's is
 kept as `runs/r22_signoff.csv`.
+
+### Release 1.4
+
+Release 1.4 is release 1.3's layout flow, constraints and floorplan with one
+RTL repair (design review row F5). After a core reset the core used to
+perform a read whose request was still high about six core cycles after the
+reset and reload its read data, while the register side's done synchronizer
+could still raise `n_reg_ack` from the done of the read before the reset and
+load `n_reg_rdata` 1.6 ns after its source had changed. The register file
+now performs no read, of a register or of the code memory, in the first 16
+core cycles (136 ns) after a core reset, longer than the 80 ns for which the
+synchronizer can hold a done from before the reset, and a read that waits is
+dropped when the request falls (`rtl/reg_file.sv`, 739f5e5). An acknowledge
+across the reset then returns the word from before it, or the repeated
+read's data once that read's own done has crossed. Writes are not held, so
+their outcomes across a core reset are those of release 1.3. The wait holds
+for a `clk_reg` period up to 70 ns against the specified 40 ns.
+
+`test=handshake_reset` now also runs the read-reset sweep: the case of the
+finding, 180 reads of five registers with the core reset 40 to 177 ns after
+the request and 1 to 3 core cycles long, each followed back to back by a
+read of `ID`, and 40 reads raised up to 195 ns after a core reset. On
+release 1.3's RTL 23 of the 180 reads and the finding's case fail, without
+the drop of a waiting read 48 fail with timeouts, and on release 1.4 all
+pass. Reads raised just after a core reset took up to six `clk_reg` cycles
+against four for a free target. The sweep runs inside an existing run
+because sign-off allows twelve bench runs (run 25 failed its `design` check
+with a thirteenth). The hold of reads moved the stopped-clock reset's STATUS
+read in `test=resets` past the point where a stale update is visible, and
+mutant 108 (`u_loop.update_valid` without its reset), which that read had
+caught in run 24, survived a function check. `test=resets` now repeats the
+stopped-clock reset with the frame counter locked ten edges late, which a
+hand-made copy of that mutant fails, and run 26's draw caught it.
+
+The `read_data*` crossing entry, the specification's Resets and crossings
+section, the interface page (Register port and Requests that meet) and the
+integration notes' reset table state the new rule. The specification's
+Parameter updates section also gives the update frame after a lock before
+T(U) - 4 correctly (design review row F6, text only): the first frame n of
+the new phase with T(n) - 3 >= P + 16 and T(n) >= L + 5, since the lock
+edge L is never a take edge of the new phase.
+
+Run 26 read +0.108 ns of setup and +0.008 ns of hold at sign-off and 45.48
+mW on the workload (53.11 mW with the memories' accesses counted). The
+extraction of the routed block read +0.009 ns of hold, so the eco stage,
+which repairs misses only, had nothing to do, and hold is 57 ps thinner
+than in release 1.3 (`runs/r26_clean_checkout_8b9989a.rst`). No ECO script
+or patch was used, so none is kept for this release. The commits on main
+after 8b9989a change documents and records only.
 
 ### Release 1.3
 
@@ -397,39 +448,45 @@ which it did not stay.
 - The eco stage takes one reference register for the port budgets at all
   three corners, where sign-off takes one for each corner in a session of its
   own, so port paths can read differently in the two: in run 24 the port
-  rows differed by at most 0.6 ps and the others by 0.0 ps.
+  rows differed by at most 0.6 ps and the others by 0.0 ps, and in run 26
+  `make eco-signoff-compare` passed again.
   The stage's setup guard accepts a result that still misses setup when it
   misses by less than before (run 20 ended 3 ps short that way).
 - The eco stage's trunk obstructions were qualified on one planted case,
   where sign-off's routing check was run; its slack and drc checks were not,
   because the stage's setup guard rejected that result. Run 24's repaired
   result passed every sign-off check.
-- Global route against extraction at the slow corner: +0.176 ns after repair
-  against +0.208 ns extracted in run 24, +0.169 against +0.082 in run 22
+- Hold at sign-off is +0.008 ns in run 26 (release 1.3: +0.065), at the
+  fast corner on the functional-mode path from `scan_in[6]`, since the eco
+  stage repairs only a miss and the extraction read +0.009 ns. It meets the
+  bar with 8 ps to spare.
+- Global route against extraction at the slow corner: +0.166 ns after repair
+  against +0.108 ns extracted in run 26, +0.176 against +0.208 in run 24,
+  +0.169 against +0.082 in run 22
   (run table; run 17: 0.641 ns apart). Vias stay at 2 ohm in the estimate,
   where the extraction reads about 20.
-- The `clk_core` skew is 0.412 ns at the slow corner at sign-off in run 24
+- The `clk_core` skew is 0.373 ns at the slow corner at sign-off in run 26
   (release 1.1: 0.494 ns), since the tree's leaves take eight flops each and
   the gated branches are balanced coarsely. The port registers stay within
-  0.202 ns of the mean (limit 0.3 ns).
+  0.169 ns of the mean (limit 0.3 ns).
 - The tracking loop now takes `n_pulse_start` through logic at the estimate
   edge (repair F3), so the loop's state registers are port registers of that
-  pin: sign-off counts 276 `clk_core` port registers in run 24 against 214 in
-  run 22. Run 24 met their budget and clock spread, with the global-route
+  pin: sign-off counts 276 `clk_core` port registers in runs 24 and 26 against 214 in
+  run 22. Runs 24 and 26 met their budget and clock spread, with the global-route
   hold repair held to the setup margin (run 23 shows what happens without
   it).
 - The block has no fill, and sign-off does not check density. `make
-  density-report` on run 24's GDS: every metal and Activ lie below the kit's
+  density-report` was not run on run 26's GDS. On run 24's GDS every metal and Activ lie below the kit's
   global minimum (Metal2 13.92% against 35%, TopMetal1 15.03% against 25%,
   Activ 31.98% against 35%), as on run 17's, so the chip's fill must cover
   the block's area.
 - `make antenna-report` (the kit's antenna deck with the ratios summed from
   Metal1 and only a diode counted as protection) found no gate over the
-  ratio of 200 on run 24's GDS, as on runs 20 and earlier builds with the
+  ratio of 200 on run 24's GDS (not run on run 26's), as on runs 20 and earlier builds with the
   antenna limits (run 17 had two, at 203.7 and 201.6). The deck lists only
   gates over the limit, so the worst ratio below 200 is not known.
 - Sign-off's power check weighs the memories' enables as if they were
-  independent, which reads their power low: 3.03 mW in run 24, where counting
+  independent, which reads their power low: 3.03 mW in run 26, where counting
   the accesses of the bench workload gives 10.00 mW. `make
   check-power` holds the counted figure to the goal beside sign-off.
 - Two mutants survive the sign-off bench. Channel 7's newest-tap read held at
@@ -441,12 +498,15 @@ which it did not stay.
   that valid only while it waits for its own read, which it starts only after
   setting the flag itself, so we know of no input that shows the mutant at a
   port, and no test answers it.
-- By reading, not by a test: a core reset that meets a register read just
-  before its acknowledge clears the core's read data register while
-  `reg_port` may be loading it, and the repeated read then loads it again, so
-  that read can return a mixed value. The repair of the handshake (F2) does
-  not change this, and the interface's table of requests that meet does not
-  state it.
+- The read hold after a core reset (F5) counts core cycles, so it rests on
+  the register clock's period: it covers a `clk_reg` period up to 70 ns, and
+  the register port is specified at 25 MHz. The architecture plan has
+  `rst_core_n` synchronized into the register domain to clear the done
+  synchronizer and `n_reg_ack` there. The RTL does not do that, and our
+  documents do not claim it.
+- Mutant 108 (`u_loop.update_valid` without its reset) is caught only by
+  the stopped-clock reset with the late lock in `test=resets`, because STATUS
+  cannot be read in the 16 core cycles after a core reset.
 - The specification's account of an update on its way at a lock (Parameter
   updates) rests on 2,048 simulated locks of the repaired RTL, not on a
   proof. `test=relock` relocks with no update on its way.
@@ -454,7 +514,10 @@ which it did not stay.
   of 0xBE96_0DAA, for F3 a delay rate of 0x0002_DE23) come from stimulus data
   that the descriptions do not give, so the bench runs check the same cases
   against the model and the specification's rules instead of those values.
-- `make views-readback` was not run on releases 1.2 and 1.3. At `w_ch_valid`
+- `make views-readback` was not run on releases 1.2 to 1.4. Called after
+  run 26 with another THREADS value, or with BUILD given as another path, it
+  rebuilt earlier stages in the build folder (both are stage inputs), and it
+  was stopped. At `w_ch_valid`
   the views' hold requirement was up to 0.54 ns larger than sign-off's figure
   in run 17's read-back, on the safe side (`runs/views_readback.rst`).
 - The eco stage's repair path was qualified on planted late changes
