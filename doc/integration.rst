@@ -4,25 +4,28 @@ Integration notes
 The aligner is delivered as a hard block of 2259.92 x 1410.80 um with pins on
 its west, north and east edges and its own supply grid, whose pins are
 TopMetal1 straps. TopMetal2 is left free for the chip. This page describes
-release 1.3, which keeps the outline, pins, clocks and port budgets of release
+release 1.4, which keeps the outline, pins, clocks and port budgets of release
 1.1. Its layout carries 36 clusters of spare cells, a power grid without a
 ring, a planned tree for the register-port reset like the one for the core
 reset, and detailed routing held to an antenna ratio below the kit's limit.
-Its RTL has four repairs. The NCO loads its cosine and sine by the tag of the
-samples entering the rotator, the register handshake carries a sequence bit, a
-pulse start sampled at the estimate edge counts in that word's skipped count,
-and the code memory's pins other than its enable have no reset. What the
-repairs change at the ports is described in :doc:`interface`.
+Its RTL has five repairs, four of them from release 1.3. The NCO loads its
+cosine and sine by the tag of the samples entering the rotator, the register
+handshake carries a sequence bit, a pulse start sampled at the estimate edge
+counts in that word's skipped count, and the code memory's pins other than its
+enable have no reset. Release 1.4 adds the fifth, in the register file, which
+performs no read in the first 16 ``clk_core`` cycles after a core reset. What
+the repairs change at the ports is described in :doc:`interface`.
 
-The figures on this page come from run 24, the release build of commit
-c898ece (``make signoff RECORD=1 THREADS=8`` in a clean clone with an empty
+The figures on this page come from run 26, the release build of commit
+8b9989a (``make signoff RECORD=1 THREADS=8`` in a clean clone with an empty
 build folder, one invocation). ``make handoff-figures``, with the report
 script of commit 0e7f8d5, read them from the run's final database, its
 extracted parasitics and its sign-off report and wrote them to
-``build/aligner/reports/handoff_figures.txt``. The spare
-clusters come from ``reports/spare_clusters.txt`` of the same build, and a
-figure given with another command is that command's result on the same
-build.
+``build/aligner/reports/handoff_figures.txt``. The reset tree figures and
+the spare clusters come from the stage logs and ``reports/spare_clusters.txt``
+of run 25, which built the same databases as run 26 (md5 compared) up to the
+final database. A figure given with another command is that command's result
+on run 26.
 
 Pins
 ----
@@ -76,25 +79,22 @@ are listed below, where a delay cell is the hold delay cell
      - 117
      - ``sg13g2_buf_1``
    * - ``n_reg_*``
-     - 19
+     - 26
      - four delay cells, ``sg13g2_buf_1``
    * - ``n_reg_*``
-     - 11
-     - three delay cells, ``sg13g2_buf_1``, one delay cell
-   * - ``n_reg_*``
-     - 2
+     - 5
      - four delay cells, ``sg13g2_buf_1``, one delay cell
    * - ``n_reg_*``
-     - 1
-     - three delay cells, ``sg13g2_buf_1``
+     - 2
+     - three delay cells, ``sg13g2_buf_1``, one delay cell
    * - ``scan_out``
      - 7
      - ``sg13g2_buf_1``
    * - ``scan_out``
      - 1
-     - one delay cell, ``sg13g2_buf_8``, one delay cell, ``sg13g2_buf_1``
+     - two delay cells, ``sg13g2_buf_8``, ``sg13g2_buf_1``
 
-Routed signal wires inside the block use Metal2 to Metal5 (3,357,542 um with
+Routed signal wires inside the block use Metal2 to Metal5 (3,407,974 um with
 no router violation, sign-off ``routing``), and Metal1 carries only the cells
 and the row rails.
 
@@ -131,18 +131,18 @@ gives each strap's position.
      - none
      - final database
    * - power on the bench workload (typical corner, 8.5 ns)
-     - 45.29 mW (6.66 mW clock, 3.03 mW memories, 0.015 mW leakage)
+     - 45.48 mW (6.68 mW clock, 3.03 mW memories, 0.015 mW leakage)
      - sign-off ``power``
    * - the same, with the memories' accesses counted
-     - 52.98 mW (10.00 mW memories)
+     - 53.11 mW (10.00 mW memories)
      - ``make check-power`` inside the run
    * - static IR drop, ``VDD``
-     - 0.091% (1.10 mV), worst at the ``clk_core`` root buffer
+     - 0.088% (1.06 mV), worst at the ``clk_core`` root buffer
        ``clkbuf_tree_433`` in the north notch
      - sign-off ``ir``
    * - static IR drop, ``VSS``
-     - 0.041% (0.49 mV), worst at the port flop ``e_ch_tag[0]_reg`` on the
-       east edge, 99% across and 50% up the die
+     - 0.035% (0.42 mV), worst at the ``clk_core`` tree buffer
+       ``clkbuf_tree_430`` on the east edge, 98% across and 50% up the die
      - sign-off ``ir``
 
 The drop is computed with ideal supplies on the 44 TopMetal1 pin shapes of
@@ -153,7 +153,7 @@ because the activity comes from a simulation without cell delays. Sign-off
 weighs the memories' enables as if they were independent, which reads the
 memories' power low. Counted by their accesses on the workload (``make
 check-power``, the power estimate on the final database), the nine memories
-draw 10.00 mW and not 3.03 mW, and the block 52.98 mW. Budget the block's
+draw 10.00 mW and not 3.03 mW, and the block 53.11 mW. Budget the block's
 supply with the counted figure.
 
 Clocks
@@ -164,18 +164,18 @@ independent. No phase relation is assumed, and the chip must not add one by
 constraint. Each clock has its own tree inside the block, built by the
 flow's clock tree stage just below the clock pins in the north notch: two
 ``sg13g2_buf_16`` roots for ``clk_core`` and one ``sg13g2_buf_2`` root for
-``clk_reg``. No clock net drives more than eight loads, six antenna diodes
+``clk_reg``. No clock net drives more than eight loads, five antenna diodes
 on ``clk_core`` nets aside, and the inner clock nets are routed on Metal4 and
-Metal5 (96% of their 100,262 um).
+Metal5 (97% of their 103,445 um).
 
-The ``clk_core`` tree holds 46 ``sg13g2_buf_16``, 406 ``sg13g2_buf_8``, 379
-``sg13g2_buf_4``, 477 ``sg13g2_buf_2`` and 41 clock gates
-(``sg13g2_slgcp_1``). It reaches 7,681 flops, the 34 spare flops among them,
+The ``clk_core`` tree holds 40 ``sg13g2_buf_16``, 428 ``sg13g2_buf_8``, 371
+``sg13g2_buf_4``, 469 ``sg13g2_buf_2`` and 41 clock gates
+(``sg13g2_slgcp_1``). It reaches 7,685 flops, the 34 spare flops among them,
 and the nine memories. Below ``clkbuf_tree_433`` sit 1,588 gated flops, five
 cells from the root (the root, a clock gate and buffers). Below
-``clkbuf_tree_1`` sit 3,577 gated flops, 2,516 ungated flops and the
+``clkbuf_tree_1`` sit 3,577 gated flops, 2,520 ungated flops and the
 memories, each six cells from the root. The ``clk_reg`` tree has 16 buffers
-(7 ``sg13g2_buf_2``, 5 ``sg13g2_buf_4`` and 4 ``sg13g2_buf_8``) and reaches
+(9 ``sg13g2_buf_2``, 2 ``sg13g2_buf_4`` and 5 ``sg13g2_buf_8``) and reaches
 its 87 flops, the two spare flops among them, four cells below the root.
 
 The chip sees the insertion delays below between the clock pin and the
@@ -195,44 +195,44 @@ every corner.
      - mean
      - skew
    * - ``clk_core``
-     - 7,681
+     - 7,685
      - slow
-     - 1.226 to 1.638
-     - 1.464
-     - 0.412
+     - 1.255 to 1.628
+     - 1.446
+     - 0.373
    * - ``clk_core``
-     - 7,681
+     - 7,685
      - typical
-     - 0.806 to 1.104
-     - 0.978
-     - 0.298
+     - 0.825 to 1.094
+     - 0.962
+     - 0.269
    * - ``clk_core``
-     - 7,681
+     - 7,685
      - fast
-     - 0.563 to 0.788
-     - 0.687
-     - 0.226
+     - 0.574 to 0.782
+     - 0.673
+     - 0.208
    * - ``clk_reg``
      - 87
      - slow
-     - 0.668 to 0.805
-     - 0.747
-     - 0.137
+     - 0.649 to 0.731
+     - 0.702
+     - 0.081
    * - ``clk_reg``
      - 87
      - typical
-     - 0.408 to 0.492
-     - 0.456
-     - 0.084
+     - 0.399 to 0.450
+     - 0.431
+     - 0.051
    * - ``clk_reg``
      - 87
      - fast
-     - 0.262 to 0.315
-     - 0.292
-     - 0.054
+     - 0.259 to 0.290
+     - 0.279
+     - 0.032
 
 Each memory's clock pin has a tree buffer of its own beside it. At the slow
-corner the memories are clocked between 0.048 ns before and 0.098 ns after
+corner the memories are clocked between 0.135 ns before and 0.057 ns after
 the mean of the flops.
 
 .. list-table:: Clock arrival at the memories' clock pins (ns)
@@ -243,54 +243,54 @@ the mean of the flops.
      - typical
      - fast
    * - ``u_buffer.g_channel[0].u_ram.u_macro``
-     - 1.532
-     - 1.040
-     - 0.748
+     - 1.503
+     - 1.022
+     - 0.738
    * - ``u_buffer.g_channel[1].u_ram.u_macro``
-     - 1.562
-     - 1.056
-     - 0.756
+     - 1.402
+     - 0.946
+     - 0.680
    * - ``u_buffer.g_channel[2].u_ram.u_macro``
-     - 1.521
-     - 1.027
-     - 0.731
+     - 1.444
+     - 0.960
+     - 0.672
    * - ``u_buffer.g_channel[3].u_ram.u_macro``
-     - 1.435
-     - 0.973
-     - 0.701
+     - 1.399
+     - 0.947
+     - 0.681
    * - ``u_buffer.g_channel[4].u_ram.u_macro``
-     - 1.548
-     - 1.047
-     - 0.747
+     - 1.493
+     - 1.010
+     - 0.722
    * - ``u_buffer.g_channel[5].u_ram.u_macro``
-     - 1.439
-     - 0.967
-     - 0.690
+     - 1.367
+     - 0.914
+     - 0.650
    * - ``u_buffer.g_channel[6].u_ram.u_macro``
-     - 1.432
-     - 0.963
-     - 0.689
+     - 1.311
+     - 0.878
+     - 0.625
    * - ``u_buffer.g_channel[7].u_ram.u_macro``
-     - 1.416
-     - 0.955
-     - 0.685
+     - 1.383
+     - 0.930
+     - 0.665
    * - ``u_correlator.u_code_ram.u_macro``
-     - 1.534
-     - 1.027
-     - 0.730
+     - 1.459
+     - 0.970
+     - 0.685
 
 Sign-off reports the slow-corner ``clk_core`` figures as ``clock_latency_ns``
-(1.464) and ``clock_skew_ns`` (0.412). The 276 ``clk_core`` port registers
-lie within 0.148 ns of the mean and the 79 ``clk_reg`` port registers within
-0.078 ns at the slow corner (sign-off ``clocks``), against the
+(1.446) and ``clock_skew_ns`` (0.373). The 276 ``clk_core`` port registers
+lie within 0.108 ns of the mean and the 79 ``clk_reg`` port registers within
+0.052 ns at the slow corner (sign-off ``clocks``), against the
 specification's 0.5 and 1.2 ns. The clock slew at the flops is at most
-156.8 ps at the slow corner, 99.3 ps at the typical and 63.9 ps at the fast
+157.9 ps at the slow corner, 100.8 ps at the typical and 66.2 ps at the fast
 corner, and sign-off holds it to 150 ps at the typical corner. The clock
-tree stage's own estimate from the placement read 1.264 to 1.669 ns for
-``clk_core`` at the slow corner (skew 0.405 ns), but the extracted figures
+tree stage's own estimate from the placement read 1.312 to 1.698 ns for
+``clk_core`` at the slow corner (skew 0.386 ns), but the extracted figures
 above are the ones to balance to. The tree's leaves take eight flops each
 and its gated branches are balanced coarsely, which leaves the ``clk_core``
-skew at 0.412 ns. The block's own timing closes with it.
+skew at 0.373 ns. The block's own timing closes with it.
 
 Resets
 ------
@@ -335,9 +335,11 @@ pin and at most eight loads a net. The core reset's tree starts at an
 be too fast for removal, because the register clock's hold uncertainty of
 1.0 ns applies to removal as well. The placement therefore puts delay cells
 between its mux and the tree until removal at the fast corner keeps 0.2 ns
-on the placement estimate. The figures below are ``make reset-tree-report``
-on run 24's final database, with the placement estimate of the parasitics
-and propagated clocks.
+on the placement estimate. The figures below are the reset tree lines of run
+25's global route stage (``logs/6_groute.log``), the same build as run 26,
+taken after the stage's repairs with the global route estimate of the
+parasitics and propagated clocks. The reset tree report has not been run on
+run 26's final database.
 
 .. list-table:: Reset trees
    :header-rows: 1
@@ -349,31 +351,30 @@ and propagated clocks.
      - ``sg13g2_o21ai_1``
      - ``sg13g2_mux2_1``
    * - reset pins
-     - 7,587 (and 18 other pins)
+     - 7,591 (and 18 other pins)
      - 40
    * - levels from the mux to a reset pin
      - 5
      - 6
    * - buffers
-     - 1,195 (219 ``sg13g2_buf_1``, 953 ``sg13g2_buf_2``, 18
+     - 1,195 (199 ``sg13g2_buf_1``, 976 ``sg13g2_buf_2``, 15
        ``sg13g2_buf_4``, 4 ``sg13g2_buf_8``, 1 ``sg13g2_buf_16``)
-     - 10 (1 ``sg13g2_buf_1``, 5 ``sg13g2_buf_2``, 4
-       ``sg13g2_dlygate4sd3_1``)
+     - 10 (6 ``sg13g2_buf_2``, 4 ``sg13g2_dlygate4sd3_1``)
    * - buffer area
-     - 10,636 um2
-     - 118 um2
+     - 10,656 um2
+     - 120 um2
    * - slew at the reset pins, slow corner
-     - 0.304 ns
-     - 0.179 ns
+     - 0.311 ns
+     - 0.176 ns
    * - worst slew on the whole tree, slow corner
-     - 0.670 ns
-     - 0.294 ns
+     - 0.352 ns
+     - 0.208 ns
    * - recovery slack, slow corner
-     - +4.604 ns
-     - +35.056 ns
+     - +4.881 ns
+     - +35.090 ns
    * - removal slack, fast corner
-     - +0.959 ns
-     - +0.392 ns
+     - +0.701 ns
+     - +0.381 ns
 
 Port timing
 -----------
@@ -418,8 +419,7 @@ designed crossings, each bounded by 8.5 ns.
 The slacks below are what the block leaves inside those budgets, the worst
 of sign-off's endpoint lines whose path starts or ends at a group's ports.
 Timing every path of each group again in functional mode gave the same
-figures at all three corners, except setup on ``w_*`` at the slow corner,
-which read 1 ps less (+0.533 ns).
+figures at all three corners.
 
 .. list-table:: Worst port slack, functional mode (ns)
    :header-rows: 1
@@ -432,58 +432,58 @@ which read 1 ps less (+0.533 ns).
      - hold, typical
      - hold, fast
    * - ``w_*``
-     - +0.534
-     - +2.429
-     - +3.482
-     - +0.528
-     - +0.276
-     - +0.140
+     - +0.748
+     - +2.558
+     - +3.548
+     - +0.562
+     - +0.290
+     - +0.142
    * - ``n_pulse_start``
-     - +0.646
-     - +1.903
-     - +2.632
-     - +0.839
-     - +0.497
-     - +0.298
+     - +0.553
+     - +1.813
+     - +2.529
+     - +0.403
+     - +0.208
+     - +0.100
    * - ``e_*``
-     - +4.027
-     - +4.342
-     - +4.515
-     - +0.386
-     - +0.215
-     - +0.122
+     - +3.903
+     - +4.287
+     - +4.500
+     - +0.413
+     - +0.232
+     - +0.127
    * - ``n_reg_*`` inputs
-     - +11.728
-     - +14.498
-     - +16.057
-     - +1.716
-     - +0.685
-     - +0.129
+     - +11.148
+     - +14.144
+     - +15.823
+     - +1.740
+     - +0.704
+     - +0.144
    * - ``n_reg_*`` outputs
-     - +14.748
-     - +16.389
-     - +17.275
-     - +1.771
-     - +0.698
-     - +0.110
+     - +14.750
+     - +16.384
+     - +17.270
+     - +1.994
+     - +0.855
+     - +0.237
    * - ``scan_in``
-     - +3.499
-     - +4.207
-     - +4.575
-     - +0.580
-     - +0.296
-     - +0.145
+     - +3.856
+     - +4.416
+     - +4.714
+     - +0.384
+     - +0.138
+     - +0.008
    * - ``scan_out``
-     - +3.611
-     - +4.125
-     - +4.417
-     - +0.654
-     - +0.371
-     - +0.200
+     - +3.610
+     - +4.092
+     - +4.361
+     - +0.706
+     - +0.409
+     - +0.094
    * - ``rst_*`` (recovery)
-     - +7.500
-     - +7.925
-     - +8.159
+     - +7.672
+     - +8.024
+     - +8.214
      - none
      - none
      - none
@@ -499,69 +499,68 @@ which read 1 ps less (+0.533 ns).
      - hold, typical
      - hold, fast
    * - ``w_*``
-     - +32.033
-     - +33.929
-     - +34.982
-     - +0.528
-     - +0.276
-     - +0.140
+     - +32.248
+     - +34.058
+     - +35.048
+     - +0.562
+     - +0.290
+     - +0.142
    * - ``n_pulse_start``
-     - +32.146
-     - +33.403
-     - +34.132
-     - +0.839
-     - +0.497
-     - +0.298
+     - +32.053
+     - +33.313
+     - +34.029
+     - +0.403
+     - +0.208
+     - +0.100
    * - ``e_*``
-     - +35.527
-     - +35.842
-     - +36.015
-     - +0.386
-     - +0.215
-     - +0.122
+     - +35.403
+     - +35.787
+     - +36.000
+     - +0.413
+     - +0.232
+     - +0.127
    * - ``n_reg_*`` inputs
-     - +11.728
-     - +14.498
-     - +16.057
-     - +1.716
-     - +0.685
-     - +0.129
+     - +11.148
+     - +14.144
+     - +15.823
+     - +1.740
+     - +0.704
+     - +0.144
    * - ``n_reg_*`` outputs
-     - +14.747
-     - +16.390
-     - +17.275
-     - +1.771
-     - +0.698
-     - +0.110
+     - +14.750
+     - +16.384
+     - +17.270
+     - +1.994
+     - +0.855
+     - +0.237
    * - ``scan_in``
-     - +25.492
-     - +26.874
-     - +27.612
-     - +0.580
-     - +0.296
-     - +0.145
+     - +25.425
+     - +26.839
+     - +27.592
+     - +0.384
+     - +0.138
+     - +0.008
    * - ``scan_out``
-     - +25.356
-     - +26.815
-     - +27.626
-     - +0.654
-     - +0.371
-     - +0.200
+     - +25.814
+     - +27.064
+     - +27.766
+     - +0.706
+     - +0.409
+     - +0.094
    * - ``rst_*`` (recovery)
-     - +3.563
-     - +5.548
-     - +6.675
+     - +3.839
+     - +5.690
+     - +6.750
      - none
      - none
      - none
 
-The tightest port path is ``w_ch_valid`` into ``sample_frame[8]_reg`` at the
-slow corner, which runs from the west edge through the port's input buffer
-and the frame counter's logic. At the typical and fast corners it is
-``n_pulse_start`` into the tracking loop's ``loop_delay[31]_reg``. The
-smallest hold slack at a port is at the output ``n_reg_rdata[7]`` at the fast
-corner, in both modes. The reset pins have no hold or removal check, because
-the raw resets are released through synchronizers.
+The tightest port path is ``n_pulse_start`` into the tracking loop's
+``loop_phase[16]_reg`` at all three corners. The smallest hold slack at a port
+is from ``scan_in[6]`` into the scan input of
+``u_buffer.g_channel[0].ram_write_data[0]_reg``, at every corner and in both
+modes, and it is +0.008 ns at the fast corner. The reset pins have no hold or
+removal check, because the raw resets are released through synchronizers.
 
 Software start-up
 -----------------
@@ -587,10 +586,7 @@ clocks, and each chain must be shifted on its own clock.
    * - chains
      - clock
      - flops per chain
-   * - 0, 1, 3, 5
-     - ``clk_core``
-     - 1,092
-   * - 2, 4, 6
+   * - 0 to 6
      - ``clk_core``
      - 1,093
    * - 7
@@ -785,9 +781,9 @@ cluster's lower left corner from the die's lower left corner.
 Fill and density
 ----------------
 
-The rows are closed with the kit's filler cells (119,206 of them). The block
+The rows are closed with the kit's filler cells (119,080 of them). The block
 has no metal or active fill, and sign-off does not check density. ``make
-density-report`` ran the kit's density deck on run 24's GDS. Activ and every
+density-report`` ran the kit's density deck on run 26's GDS. Activ and every
 metal lie below the kit's global minimum, and 15 of the 800 x 800 um windows
 miss the 25% window minimum on each of Metal2 to Metal5 (2 on Metal1). Fill
 is therefore the chip's. Its fill run must cover the block's area together
@@ -800,25 +796,25 @@ with the chip, and the chip's density check then judges the filled block.
      - density
      - global minimum
    * - Activ
-     - 31.98%
+     - 31.97%
      - 35%
    * - GatPoly
-     - 22.27%
+     - 22.29%
      - 15%
    * - Metal1
-     - 26.21%
+     - 26.18%
      - 35%
    * - Metal2
-     - 13.92%
+     - 13.86%
      - 35%
    * - Metal3
-     - 17.06%
+     - 17.15%
      - 35%
    * - Metal4
      - 14.50%
      - 35%
    * - Metal5
-     - 17.21%
+     - 17.53%
      - 35%
    * - TopMetal1
      - 15.03%
@@ -872,7 +868,7 @@ the constraints and no hold.
 
 ``make views`` compares every port figure of each model with the block's own
 timing and fails when one reads more than 20 ps easier than the block. In
-run 24 all 560 port figures of each corner were within 20 ps of the block's
+run 26 all 560 port figures of each corner were within 20 ps of the block's
 or on the safe side. The abstract read back beside the final database
 matched it, and each mode's constraints gave the same 3,384 port arrivals
 and required times as the session that wrote them. ``make views-bad`` showed
@@ -882,11 +878,11 @@ been read back under an empty top on this build (``make views-readback``).
 Sign-off state
 --------------
 
-Run 24 met setup and hold at every corner of both modes. Sign-off reads
+Run 26 met setup and hold at every corner of both modes. Sign-off reads
 recovery and removal with setup and hold, and reports the worse of setup and
 recovery in each row below.
 
-.. list-table:: Worst slack in run 24's sign-off (ns)
+.. list-table:: Worst slack in run 26's sign-off (ns)
    :header-rows: 1
 
    * - mode
@@ -895,37 +891,36 @@ recovery in each row below.
      - hold
    * - ``func``
      - slow
-     - +0.208
-     - +0.288
+     - +0.108
+     - +0.252
    * - ``func``
      - typical
-     - +1.903
-     - +0.154
+     - +1.813
+     - +0.122
    * - ``func``
      - fast
-     - +2.632
-     - +0.065
+     - +2.529
+     - +0.008
    * - ``shift``
      - slow
-     - +3.563
-     - +0.288
+     - +3.839
+     - +0.252
    * - ``shift``
      - typical
-     - +5.548
-     - +0.154
+     - +5.690
+     - +0.122
    * - ``shift``
      - fast
-     - +6.675
-     - +0.065
+     - +6.750
+     - +0.008
 
-The worst setup path in functional mode runs inside the resampler, from
-``u_resampler.g_lane[0].step3_carry[2]_reg`` to
-``u_resampler.g_lane[1].h2[23]_reg`` at the slow corner. At the typical and
-fast corners it is the ``n_pulse_start`` port path named in Port timing. In
-shift mode it is the path from ``rst_core_n`` (which the test mode's bypass
-joins to the reset logic directly) to the enable of the tracking loop's clock
-gate ``u_loop.u_update_gate``. The worst hold path is ``e_est_data[15]_reg``
-to the scan input of ``u_rotator.tag[10]_reg`` at the fast corner. Sign-off
+The worst setup path in functional mode runs inside the NCO, from
+``u_nco.engine_y[1]_reg`` to ``nco_sin[16]_reg`` at the slow corner. At the
+typical and fast corners it is the ``n_pulse_start`` port path named in Port
+timing. In shift mode it is the path from ``rst_core_n`` (which the test
+mode's bypass joins to the reset logic directly) to the enable of the tracking
+loop's clock gate ``u_loop.u_update_gate``. The worst hold path is the
+``scan_in[6]`` port path named in Port timing, at the fast corner. Sign-off
 ended with this line:
 
 .. code-block:: text
@@ -948,17 +943,15 @@ the same run. Sign-off leaves the items below open, in whole or in part.
        kit's 200, with the memory inputs' gate areas scaled for the macro's
        inner wiring. ``make antenna-report`` (the kit's antenna deck with the
        ratios summed from Metal1 and only a diode counted as protection)
-       finds no gate over the kit's limit on run 24's GDS. The deck lists
+       finds no gate over the kit's limit on run 26's GDS. The deck lists
        only gates over the limit, so the worst ratio below it is not known.
    * - memories
      - black boxes in DRC and LVS (the kit's macros)
    * - equivalence with the RTL
      - compared with ``scan_en`` = 0 and ``test_mode`` = 0 only, and without
        the ``scan_out`` ports. Sign-off ``rtl`` proved 150 of 150 outputs,
-       7,786 of 7,787 registers' next states and 1,338 of 1,338 memory inputs
-       equal to the RTL. The one remaining compare point
-       (``u_resampler.g_lane[0].b3[16]``) rests on 64 random runs of 20,000
-       cycles, which found no difference.
+       7,791 of 7,791 registers' next states and 1,338 of 1,338 memory inputs
+       equal to the RTL.
    * - crossings
      - checked for structure only. Gray coding, pulse widths and data
        stability are left to the bench, and the ``rst_core_n`` crossing is
