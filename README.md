@@ -476,13 +476,13 @@ which it did not stay.
   hold repair held to the setup margin (run 23 shows what happens without
   it).
 - The block has no fill, and sign-off does not check density. `make
-  density-report` was not run on run 26's GDS. On run 24's GDS every metal and Activ lie below the kit's
-  global minimum (Metal2 13.92% against 35%, TopMetal1 15.03% against 25%,
-  Activ 31.98% against 35%), as on run 17's, so the chip's fill must cover
+  density-report` on run 26's GDS: every metal and Activ lie below the kit's
+  global minimum (Metal2 13.86% against 35%, TopMetal1 15.03% against 25%,
+  Activ 31.97% against 35%), as on run 17's, so the chip's fill must cover
   the block's area.
 - `make antenna-report` (the kit's antenna deck with the ratios summed from
   Metal1 and only a diode counted as protection) found no gate over the
-  ratio of 200 on run 24's GDS (not run on run 26's), as on runs 20 and earlier builds with the
+  ratio of 200 on run 26's GDS, as on runs 24, 20 and earlier builds with the
   antenna limits (run 17 had two, at 203.7 and 201.6). The deck lists only
   gates over the limit, so the worst ratio below 200 is not known.
 - Sign-off's power check weighs the memories' enables as if they were
